@@ -1,0 +1,397 @@
+Elmira-BAQ specification
+========================
+
+Elmira-BAQ is the burst acquisition subsystem of a 16-carrier DVB-RCS2
+return-link hub demodulator in IHP SG13G2. Samples of four carriers enter
+each of four identical partitions (``baq_part``, instances ``u_part0`` to
+``u_part3`` of ``baq_top``). A partition stores each carrier's samples in a
+ring, finds the preamble of each burst in timing and frequency, measures the
+phase of each pilot block and streams the aligned burst out. The top fits the
+pilot phases of every burst, keeps a running average for each terminal and
+merges the results into one 64-bit descriptor for each slot. The main clock
+``clk`` runs at 115 MHz (8.70 ns). The AHB-Lite slave runs on ``hclk`` at
+50 MHz, asynchronous to ``clk``.
+
+Global carrier ``g`` is carrier ``g mod 4`` of partition ``g / 4``. In this
+document ``c`` is a partition's local carrier (0 to 3).
+
+Signal model
+------------
+
+Every carrier runs at up to 10 Msymbol/s with two samples a symbol, so a
+carrier delivers at most 20 Msample/s and a partition at most 80 Msample/s,
+one sample in a cycle at most. A sample is 8-bit two's complement I and Q
+(I in bits 15:8, Q in bits 7:0). Symbol ``k`` of a burst that starts at
+sample ``n0`` is the sample ``n0 + 2k``. The sample between two symbols is
+not used by the correlator or the pilot extractor, but it is streamed.
+
+A burst consists of a 64-symbol preamble, data and pilot blocks. A pilot
+block is 8 symbols long. Pilot block ``j`` (0 to ``N-1``) starts at symbol
+``64 + j * S``, where ``S`` is the pilot spacing of 16 or 32 symbols. Every
+symbol of the preamble and of a pilot block is QPSK with unit components,
+written as two bits: bit 0 set means I = -1, clear means I = +1, and bit 1
+set means Q = -1.
+
+Slots and waveforms
+-------------------
+
+The hub's slot plan arrives on the west port as ``w_slot_start`` together with
+a valid sample. That sample, of carrier ``w_carrier``, is the slot reference
+``s0``. The slot names its terminal (``w_terminal``) and waveform
+(``w_waveform``). The burst starts at ``s0 + tau`` for a timing offset
+``tau`` of 0 to 63 samples (the timing window). Consecutive slot starts of
+one carrier are at least ``2 * L + 64`` samples apart, where ``L`` is the
+burst length in symbols of the earlier slot's waveform.
+
+The waveform table holds 16 waveforms of 16 words each. Waveform ``w``
+occupies words ``16w`` to ``16w + 15``.
+
+.. list-table:: Waveform entry
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 9:0
+     - burst length ``L`` in symbols, 540 to 775
+   * - 0
+     - 14:10
+     - pilot block count ``N``, 1 to 22
+   * - 0
+     - 15
+     - pilot spacing: 0 for 16 symbols, 1 for 32 symbols
+   * - 0
+     - 31:16
+     - stored, not used by the hardware
+   * - 1 to 4
+     - 31:0
+     - preamble, symbol ``k`` in bits ``2k+1:2k`` of the 128-bit value
+       ``{word 4, word 3, word 2, word 1}``
+   * - 5
+     - 15:0
+     - pilot block pattern, symbol ``k`` in bits ``2k+1:2k``
+   * - 5 to 15
+     - rest
+     - stored, not used by the hardware
+
+Every waveform has a valid flag in flip-flops. A main reset clears all 16
+flags, and an AHB write of word 0 of waveform ``w`` sets flag ``w``. A fetch
+of word 0 by a partition returns the flag in bit 31 in place of the stored
+bit. The last pilot block must end inside the burst:
+``64 + (N-1) * S + 8 <= L``. A header that breaks this rule gives undefined
+measurements but never stops the partition.
+
+Acquisition
+-----------
+
+Acquisition of a slot searches 64 timing hypotheses (``tau`` = 0 to 63) and 8
+frequency bins. Bin ``b`` is the frequency ``b / 64`` cycle per symbol. The
+search is centred on the terminal's seed bin ``b0`` (see Terminal state) and
+covers the absolute bins ``b0 - 4`` to ``b0 + 3``.
+
+Derotation. Each sample ``x[n]`` of the window, at offset ``m = n - s0``, is
+multiplied by ``exp(-j * 2 * pi * b0 * m / 128)``. The phase ``b0 * m`` is
+kept modulo 128 and looked up in a 128-entry table of 8-bit two's complement
+cosine and sine values (127 at zero phase). The product is rounded and
+shifted right by 7, so the derotated sample keeps 9 bits.
+
+Correlation. For each hypothesis, the preamble is split into 8 segments of 8
+symbols. Segment sum ``C[tau][s] = sum over k = 8s to 8s+7 of
+y[s0 + tau + 2k] * conj(p[k])``, where ``y`` is the derotated sample and
+``p[k]`` the preamble symbol with unit components (so the product needs only
+additions). The correlator has ``LANES`` lanes, one hypothesis each, and
+takes the hypotheses in groups of ``LANES`` consecutive offsets. All lanes of
+a group share one sliding window of samples that advances by two samples a
+cycle.
+
+Combination. For each hypothesis and each relative bin ``r`` = -4 to 3,
+``X[tau][r] = sum over s of C[tau][s] * exp(-j * 2 * pi * r * s / 8)``.
+The twiddle factors are 1, -1, ``j``, ``-j`` and ``(+-1 +- j) * 0.7071``,
+the last rounded to 181/256. The energy is ``E = I^2 + Q^2`` of ``X`` after
+both components are shifted right by 2 and saturated to 16 bits signed, so
+``E`` is a 32-bit unsigned value. The peak is the largest ``E`` over all 512
+points. Ties go to the smaller ``tau``, then to the smaller ``r``.
+
+Decision. The slot is detected when ``E[31:16]`` of the peak is at least
+``cfg_threshold``. The measured timing is the peak's ``tau``, the measured
+bin is ``b = b0 + r``, and the quality is ``E[31:24]`` of the peak, or 255
+when any of ``E[31:24]`` is beyond 8 bits (it never is).
+
+Cycle budget. A group takes 64 correlation cycles plus at most 8 cycles of
+window fill and ring wait, and the 8 groups of 8 lanes take at most 576
+cycles. The result leaves the bin combiner at most 24 cycles after the last
+segment sum, so acquisition takes at most 600 cycles at 8 lanes from the
+correlator's start to the decision. The cycles scale as ``64 / LANES``
+groups of 72 cycles.
+
+Pilot extraction
+----------------
+
+For a detected slot, pilot block ``j`` gives
+``P[j] = sum over k = 0 to 7 of z[n0 + 2 * (64 + j*S + k)] * conj(q[k])``,
+where ``n0 = s0 + tau``, ``q`` is the pilot pattern and ``z`` is the sample
+derotated by the measured bin: ``z[n] = x[n] * exp(-j * 2 * pi * b * (n - n0)
+/ 128)``, with the same table and rounding as in acquisition. The phase of
+``P[j]`` is computed by a CORDIC in 12 iterations and given as a 12-bit
+unsigned fraction of a cycle (0 to 4095 for 0 to 4095/4096 cycle). Block
+``j`` can be measured once its last sample is in the ring.
+
+The residual frequency after the bin is removed is at most half a bin,
+1/128 cycle per symbol. Over a pilot spacing of 32 symbols that is a phase
+step of 0.25 cycle, which leaves 0.25 cycle for noise before the unwrapping
+in the regression fails. This is why the spacing is at most 32 symbols while
+bins are 1/64 cycle per symbol apart.
+
+Records
+-------
+
+A partition sends the results of a slot to the top as records. A detected
+slot gives ``N`` records, one for each pilot block in order, and only the
+last has ``rec_last`` set. A slot that is not detected, or whose waveform is
+invalid, gives one record with ``rec_last`` set and ``detect`` clear.
+
+.. list-table:: Record (``rec_data[54:0]``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - local carrier ``c``
+   * - 6:2
+     - pilot block index ``j``
+   * - 18:7
+     - phase of ``P[j]`` (0 in a record of an undetected slot)
+   * - 26:19
+     - terminal (last record only, else 0)
+   * - 30:27
+     - waveform (last record only, else 0)
+   * - 31
+     - detect (last record only)
+   * - 32
+     - waveform error (last record only)
+   * - 38:33
+     - timing ``tau`` (last record only)
+   * - 45:39
+     - absolute bin ``b``, two's complement (last record only)
+   * - 53:46
+     - quality (last record only)
+   * - 54
+     - pilot spacing, 0 for 16 and 1 for 32 symbols (every record)
+
+The top raises ``rec_grant`` for one cycle in four, partition ``P`` in the
+cycles where a free-running counter of the top, cleared by reset, equals
+``P``. A partition registers ``rec_grant`` at its boundary and may drive
+``rec_valid`` high only in the cycle after its registered grant is high,
+so records of different partitions never meet at the regression. The pilot
+extractor starts each CORDIC so that the phase is registered in the cycle
+before that launch cycle (R1 of the design review).
+
+A slot's last record is launched only when (a) the burst's last sample has
+been written to the ring, and (b) the stream of the carrier's previous burst
+has ended. A missed slot's record waits for the same two conditions, with
+the sample ``s0 + 63 + 2L`` in place of the burst's last sample. A slot
+whose waveform is invalid waits only for (b).
+This keeps descriptors in slot order on each carrier and keeps a descriptor
+from appearing while the carrier's previous burst is still streaming.
+
+Regression and descriptors
+--------------------------
+
+The regression keeps a context for each of the 16 carriers. For each record
+it unwraps the phase: ``u[0] = phase[0]``, and
+``u[j] = u[j-1] + d`` where ``d`` is ``phase[j] - phase[j-1]`` taken modulo
+4096 into -2048 to 2047. It accumulates ``S1 = sum of u[j]`` and
+``S2 = sum of j * u[j]``. At the last record of a detected slot with ``N``
+records it computes the slope in units of 1/4096 cycle per block,
+``slope = (2 * S2 - (N-1) * S1) * 6 / (N * (N*N - 1))``, with
+``6 / (N * (N*N - 1))`` taken from a table of 22 entries with 24 fractional
+bits, and the product rounded to 1/4096 cycle per block with 8 more
+fractional bits kept. For ``N = 1`` the slope is 0. The refined frequency,
+in units of 2^-18 cycle per symbol, is ``b * 4096 + slope * 64 / S``.
+
+.. list-table:: Descriptor (``desc_data[63:0]``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - global carrier
+   * - 59:52
+     - terminal
+   * - 51
+     - detect
+   * - 50
+     - waveform error
+   * - 49:46
+     - waveform
+   * - 45:40
+     - timing ``tau`` in samples from the slot reference
+   * - 39:33
+     - absolute frequency bin ``b``, two's complement
+   * - 32:15
+     - refined frequency, two's complement, 2^-18 cycle per symbol
+   * - 14:7
+     - quality
+   * - 6:0
+     - slot sequence number of the carrier, counted from 0 after reset
+
+Fields 45:7 are 0 in a descriptor whose detect bit is clear. Every slot start
+that the partition accepts gives exactly one descriptor, in slot order for
+each carrier.
+
+Descriptor latency. The last pilot phase of a slot is registered in the
+pilot extractor in cycle 0. ``desc_valid`` is high in cycle 9 at the east
+edge, for every instance and every slot. A missed slot's record is registered
+in the partition's launch stage at cycle 1 and its descriptor also appears
+in cycle 9.
+
+.. list-table:: Descriptor pipeline
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - last pilot phase registered in ``pilot_extractor``
+   * - 1
+     - partition output register (``rec_*``), in the launch cycle
+   * - 2
+     - top transport register at the partition's east edge
+   * - 3
+     - top transport register at the regression
+   * - 4
+     - context read and phase unwrap
+   * - 5
+     - sums updated
+   * - 6
+     - slope product, first stage
+   * - 7
+     - slope product, second stage
+   * - 8
+     - descriptor assembled
+   * - 9
+     - east-edge output register, ``desc_valid``
+
+Streams
+-------
+
+A detected burst is streamed from its ring: the samples ``n0`` to
+``n0 + 2L - 1``, with ``e_first`` on the first and ``e_last`` on the last.
+The partition's stream port carries one sample a cycle at most, in rotation
+over the carriers that have samples ready. The first sample of a burst leaves
+the partition in cycle 7 of the descriptor pipeline. The top carries the
+stream through two registers (a transport register at the partition's east
+edge and the east output register), so ``eP_first`` is high in the same
+cycle as the burst's ``desc_valid``. Before the last record is launched, the
+streamer has read the burst's first two words into a buffer of that carrier,
+so a ring write in the release cycle cannot delay the first sample (R3).
+Once a burst has started, the carrier gets at least one sample slot in four
+cycles.
+
+Burst lengths. The ring holds 2,048 samples. A burst's samples must stay in
+the ring until they are streamed, and the stream of one burst must end
+before the next burst's descriptor of that carrier. With four streams
+sharing the port each carrier drains at 28.75 Msample/s or more, against a
+fill of 20 Msample/s, so the bound is 4 x (longest) <= 5.75 x (shortest)
+(design review R2). The supported lengths are 540 to 775 symbols (1,080 to
+1,550 samples).
+
+Terminal state
+--------------
+
+The 256x48 terminal-state SRAM holds one word for each terminal.
+
+.. list-table:: Terminal word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47
+     - valid
+   * - 46:44
+     - misses in a row
+   * - 43:26
+     - averaged frequency, two's complement, 2^-18 cycle per symbol
+   * - 25:14
+     - averaged timing, unsigned, 1/64 sample
+   * - 13:6
+     - averaged quality
+   * - 5:0
+     - detected bursts, saturating at 63
+
+After every main reset ``term_avg`` writes all 256 words to zero (valid
+clear), one a cycle. Seeds and updates wait until this sweep ends.
+
+Update. Every descriptor gives an update of its terminal, except one with
+the waveform error bit set, which leaves the word unchanged. For a detected
+burst with measurement ``m`` (frequency, timing ``tau * 64``, quality) and a
+word whose valid bit is set, each average ``a`` becomes
+``a + ((m - a) >>> cfg_avg_shift)`` (arithmetic shift, rounding down), the
+miss count becomes 0 and the burst count grows by one. A word whose valid bit
+is clear takes ``m`` as its average, and its valid bit is set. A missed
+burst increments the miss count, and when the count reaches
+``cfg_miss_limit`` the valid bit and the count are cleared and the averages
+are kept. The new word is computed in one cycle from the registered SRAM
+data, or from the bypass when the previous update wrote the same terminal.
+
+Seeds. A partition asks for the seed of a slot's terminal just before the
+slot's acquisition starts. The seed bin is ``b0 = round(a_f / 4096)`` of the
+averaged frequency ``a_f``, limited to -28 to 27, or 0 when the word is not
+valid. Rounding is half away from zero. Updates and seed reads share one
+queue served in order, so a seed holds every update that entered the queue
+before it. Where a burst of the same terminal is still in acquisition or
+pilot work, its update has not been queued yet, and the seed comes from the
+bursts finished before it. The queue holds 20 entries, enough for one update
+of every carrier and one seed of every partition.
+
+Configuration and events
+------------------------
+
+The AHB register file in the ``hclk`` domain holds the configuration.
+A handshake loop copies all of it to the ``clk`` domain repeatedly. The copy
+is current once one transfer has completed after both domains have left
+reset. Until then, and while ``hresetn`` is asserted, ``cfg_enable`` to the
+partitions is low, and slot starts are discarded and counted as dropped.
+Samples are still written to the rings. A register write reaches the
+``clk`` domain within 2 microseconds.
+
+Partition events are one-cycle pulses (``evt_*``) that the top counts in
+the ``clk`` domain.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain.
+Both assert asynchronously and are released through a two-stage
+synchronizer at the top. Each partition releases its reset through a second
+two-stage synchronizer.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 8 ``hclk`` cycles (160 ns)
+     - clears the rings' pointers, all acquisition, pilot, stream and
+       descriptor state, the waveform valid flags, the event counters and
+       the ``clk`` copy of the configuration, and starts the terminal sweep.
+       The AHB register file keeps its values and is copied again.
+   * - ``hresetn``
+     - 8 ``hclk`` cycles (160 ns)
+     - returns the AHB register file to its defaults and ends any AHB
+       transfer. The ``clk`` domain keeps running, holds ``cfg_enable`` low
+       and takes the defaults once the copy completes.
+
+While the ``clk`` domain is in reset, west samples and slot starts are
+discarded, and AHB accesses to ``clk``-domain resources end with an ERROR
+response. A partition accepts samples from the fifth rising edge of ``clk``
+after ``rst_n`` rises. While ``hresetn`` is asserted ``hreadyout`` is high
+and ``hresp`` is OKAY, and no transfer is taken. An AHB transfer to a
+``clk``-domain resource that is pending when ``rst_n`` asserts ends with
+ERROR. An access to such a resource that the ``clk`` domain had already
+received is completed there.
+
+In ``test_mode`` every reset synchronizer passes its reset input straight
+through, so a shifted 0 in a synchronizer never clears the chains (R6).

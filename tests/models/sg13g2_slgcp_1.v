@@ -1,0 +1,20 @@
+// simulation model of the kit's scan clock gate for the project's own runs:
+// the enable latch is open while CLK is low, and the gate passes CLK while it holds 1
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latch <= GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
