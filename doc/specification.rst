@@ -78,9 +78,17 @@ occupies words ``16w`` to ``16w + 15``.
 Every waveform has a valid flag in flip-flops. A main reset clears all 16
 flags, and an AHB write of word 0 of waveform ``w`` sets flag ``w``. A fetch
 of word 0 by a partition returns the flag in bit 31 in place of the stored
-bit. The last pilot block must end inside the burst:
-``64 + (N-1) * S + 8 <= L``. A header that breaks this rule gives undefined
-measurements but never stops the partition.
+bit. The flag is sampled when the partition fetches word 0, shortly after
+the slot start. Software must rewrite a waveform only while no slot names it.
+
+A partition treats a waveform as invalid when its flag is clear, or when
+its header breaks any of these rules: ``1 <= N <= 22``, ``540 <= L <= 775``,
+and the last pilot block ends inside the burst
+(``64 + (N-1) * S + 8 <= L``).
+
+Each carrier holds at most two slots that have not yet given their record.
+A slot start that arrives while its carrier holds two is discarded and
+counted as dropped.
 
 Acquisition
 -----------
@@ -115,15 +123,14 @@ points. Ties go to the smaller ``tau``, then to the smaller ``r``.
 
 Decision. The slot is detected when ``E[31:16]`` of the peak is at least
 ``cfg_threshold``. The measured timing is the peak's ``tau``, the measured
-bin is ``b = b0 + r``, and the quality is ``E[31:24]`` of the peak, or 255
-when any of ``E[31:24]`` is beyond 8 bits (it never is).
+bin is ``b = b0 + r``, and the quality is ``E[31:24]`` of the peak.
 
 Cycle budget. A group takes 64 correlation cycles plus at most 8 cycles of
 window fill and ring wait, and the 8 groups of 8 lanes take at most 576
 cycles. The result leaves the bin combiner at most 24 cycles after the last
 segment sum, so acquisition takes at most 600 cycles at 8 lanes from the
-correlator's start to the decision. The cycles scale as ``64 / LANES``
-groups of 72 cycles.
+correlator's start to the decision. For other lane counts it takes
+``ceil(64 / LANES)`` groups of 72 cycles plus the same 24 cycles.
 
 Pilot extraction
 ----------------
@@ -183,16 +190,18 @@ The top raises ``rec_grant`` for one cycle in four, partition ``P`` in the
 cycles where a free-running counter of the top, cleared by reset, equals
 ``P``. A partition registers ``rec_grant`` at its boundary and may drive
 ``rec_valid`` high only in the cycle after its registered grant is high,
-so records of different partitions never meet at the regression. The pilot
+so records of different partitions never meet at the regression. The
+grant passes through the same number of top registers for every instance. The pilot
 extractor starts each CORDIC so that the phase is registered in the cycle
-before that launch cycle (R1 of the design review).
+before that launch cycle (the design review, R1).
 
 A slot's last record is launched only when (a) the burst's last sample has
 been written to the ring, and (b) the stream of the carrier's previous burst
 has ended. A missed slot's record waits for the same two conditions, with
 the sample ``s0 + 63 + 2L`` in place of the burst's last sample. A slot
-whose waveform is invalid waits only for (b).
-This keeps descriptors in slot order on each carrier and keeps a descriptor
+whose waveform is invalid waits only for (b). Every slot's record also
+waits for the last record of the carrier's previous slot, so records leave
+in slot order. This keeps descriptors in slot order on each carrier and keeps a descriptor
 from appearing while the carrier's previous burst is still streaming.
 
 Regression and descriptors
@@ -208,7 +217,9 @@ records it computes the slope in units of 1/4096 cycle per block,
 ``6 / (N * (N*N - 1))`` taken from a table of 22 entries with 24 fractional
 bits, and the product rounded to 1/4096 cycle per block with 8 more
 fractional bits kept. For ``N = 1`` the slope is 0. The refined frequency,
-in units of 2^-18 cycle per symbol, is ``b * 4096 + slope * 64 / S``.
+in units of 2^-18 cycle per symbol, is ``b * 4096 + slope * 64 / S``, with
+the fraction of the second term dropped (rounding towards minus infinity)
+and the sum saturated to the 18-bit range.
 
 .. list-table:: Descriptor (``desc_data[63:0]``)
    :header-rows: 1
@@ -284,17 +295,19 @@ stream through two registers (a transport register at the partition's east
 edge and the east output register), so ``eP_first`` is high in the same
 cycle as the burst's ``desc_valid``. Before the last record is launched, the
 streamer has read the burst's first two words into a buffer of that carrier,
-so a ring write in the release cycle cannot delay the first sample (R3).
-Once a burst has started, the carrier gets at least one sample slot in four
-cycles.
+so a ring write in the release cycle cannot delay the first sample (the
+design review, R3).
+Once a burst has started, its carrier gets one sample slot in four cycles
+on average. A first-sample release takes its cycle ahead of the rotation, so
+a carrier can wait five cycles once in a while.
 
 Burst lengths. The ring holds 2,048 samples. A burst's samples must stay in
 the ring until they are streamed, and the stream of one burst must end
 before the next burst's descriptor of that carrier. With four streams
 sharing the port each carrier drains at 28.75 Msample/s or more, against a
 fill of 20 Msample/s, so the bound is 4 x (longest) <= 5.75 x (shortest)
-(design review R2). The supported lengths are 540 to 775 symbols (1,080 to
-1,550 samples).
+(the design review, R2). The supported lengths are 540 to 775 symbols
+(1,080 to 1,550 samples).
 
 Terminal state
 --------------
@@ -328,11 +341,13 @@ burst with measurement ``m`` (frequency, timing ``tau * 64``, quality) and a
 word whose valid bit is set, each average ``a`` becomes
 ``a + ((m - a) >>> cfg_avg_shift)`` (arithmetic shift, rounding down), the
 miss count becomes 0 and the burst count grows by one. A word whose valid bit
-is clear takes ``m`` as its average, and its valid bit is set. A missed
-burst increments the miss count, and when the count reaches
-``cfg_miss_limit`` the valid bit and the count are cleared and the averages
-are kept. The new word is computed in one cycle from the registered SRAM
-data, or from the bypass when the previous update wrote the same terminal.
+is clear takes ``m`` as its average, its valid bit is set, its miss count
+is 0 and its burst count 1. A missed burst increments the miss count, and
+when the count reaches or exceeds ``cfg_miss_limit`` the valid bit and the
+count are cleared and the averages are kept. The new word is computed in one
+cycle from the registered SRAM data, or from the bypass when an update still
+in flight wrote the same terminal. Every update and every seed sees the
+effect of every update that entered the queue before it.
 
 Seeds. A partition asks for the seed of a slot's terminal just before the
 slot's acquisition starts. The seed bin is ``b0 = round(a_f / 4096)`` of the
@@ -352,7 +367,10 @@ A handshake loop copies all of it to the ``clk`` domain repeatedly. The copy
 is current once one transfer has completed after both domains have left
 reset. Until then, and while ``hresetn`` is asserted, ``cfg_enable`` to the
 partitions is low, and slot starts are discarded and counted as dropped.
-Samples are still written to the rings. A register write reaches the
+Samples are still written to the rings. The west port is a continuous
+real-time stream: a carrier's last three samples wait in the ingress until
+its next samples complete the ring word, so a carrier whose samples stop
+delays its last descriptor. A register write reaches the
 ``clk`` domain within 2 microseconds.
 
 Partition events are one-cycle pulses (``evt_*``) that the top counts in
@@ -385,13 +403,25 @@ two-stage synchronizer.
        and takes the defaults once the copy completes.
 
 While the ``clk`` domain is in reset, west samples and slot starts are
-discarded, and AHB accesses to ``clk``-domain resources end with an ERROR
-response. A partition accepts samples from the fifth rising edge of ``clk``
-after ``rst_n`` rises. While ``hresetn`` is asserted ``hreadyout`` is high
-and ``hresp`` is OKAY, and no transfer is taken. An AHB transfer to a
-``clk``-domain resource that is pending when ``rst_n`` asserts ends with
-ERROR. An access to such a resource that the ``clk`` domain had already
-received is completed there.
+discarded. A partition accepts samples from the fifth rising edge of
+``clk`` after ``rst_n`` rises, or the sixth when ``rst_n`` rises too close
+to an edge to meet the synchronizer's recovery time.
+
+AHB accesses to ``clk``-domain resources end with an ERROR response while
+``STATUS`` bit 0 is set. That bit is the main reset seen through a
+synchronizer in the ``hclk`` domain, so it rises within three ``hclk``
+cycles of ``rst_n`` falling and falls within three ``hclk`` cycles of it
+rising. A transfer to a ``clk``-domain resource that is pending when the
+bit rises ends with ERROR. A write that had already reached the ``clk``
+domain may or may not have taken effect, and a word is never written in
+part.
+
+While ``hresetn`` is asserted ``hreadyout`` is high and ``hresp`` is OKAY,
+and no transfer is taken. An access that the ``clk`` domain had already
+received when ``hresetn`` asserts is completed there, and its answer is
+dropped. The handshake returns to idle before the first transfer after
+``hresetn`` rises.
 
 In ``test_mode`` every reset synchronizer passes its reset input straight
-through, so a shifted 0 in a synchronizer never clears the chains (R6).
+through, so a shifted 0 in a synchronizer never clears the chains (the
+design review, R6).
