@@ -273,7 +273,8 @@ is in reset.
      - ``OVERRUNS``
      - RO
      - 0
-     - ring words overwritten before a pending read
+     - overruns: a ring write reached the oldest word that a stream still
+       needed (one count for each such event)
    * - 0x400 + 4i
      - ``WAVE[i]``
      - RW

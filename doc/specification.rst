@@ -116,14 +116,17 @@ cycle.
 Combination. For each hypothesis and each relative bin ``r`` = -4 to 3,
 ``X[tau][r] = sum over s of C[tau][s] * exp(-j * 2 * pi * r * s / 8)``.
 The twiddle factors are 1, -1, ``j``, ``-j`` and ``(+-1 +- j) * 0.7071``,
-the last rounded to 181/256. The energy is ``E = I^2 + Q^2`` of ``X`` after
-both components are shifted right by 2 and saturated to 16 bits signed, so
-``E`` is a 32-bit unsigned value. The peak is the largest ``E`` over all 512
+the last rounded to 181/256. The energy is ``E = I^2 + Q^2`` of ``X``, a 32-bit
+unsigned value. With 8-bit samples each component of ``X`` stays within
+16 bits signed, so ``E`` stays below 2^31. The peak is the largest ``E`` over all 512
 points. Ties go to the smaller ``tau``, then to the smaller ``r``.
 
 Decision. The slot is detected when ``E[31:16]`` of the peak is at least
 ``cfg_threshold``. The measured timing is the peak's ``tau``, the measured
-bin is ``b = b0 + r``, and the quality is ``E[31:24]`` of the peak.
+bin is ``b = b0 + r``, and the quality is ``E[29:22]`` of the peak, or
+255 when ``E[30]`` is set. A burst with components of amplitude 64 gives a
+peak of about 2^26 (``E[31:16]`` near 1,024, quality near 16), and noise
+alone stays far below the default threshold of 256.
 
 Cycle budget. A group takes 64 correlation cycles plus at most 8 cycles of
 window fill and ring wait, and the 8 groups of 8 lanes take at most 576
