@@ -218,7 +218,7 @@ it unwraps the phase: ``u[0] = phase[0]``, and
 records it computes the slope in units of 1/4096 cycle per block,
 ``slope = (2 * S2 - (N-1) * S1) * 6 / (N * (N*N - 1))``, with
 ``6 / (N * (N*N - 1))`` taken from a table of 22 entries with 24 fractional
-bits, and the product rounded to 1/4096 cycle per block with 8 more
+bits (rounded to nearest), and the product rounded to 1/4096 cycle per block with 8 more
 fractional bits kept. For ``N = 1`` the slope is 0. The refined frequency,
 in units of 2^-18 cycle per symbol, is ``b * 4096 + slope * 64 / S``, with
 the fraction of the second term dropped (rounding towards minus infinity)
