@@ -190,7 +190,7 @@ Partition ports
    * - ``cfg_threshold[15:0]``
      - in
      - 16
-     - detection threshold against ``E[31:16]``
+     - detection threshold against ``E[24:9]``
    * - ``evt_slot``, ``evt_detect``, ``evt_miss``, ``evt_wave_error``,
        ``evt_dropped``, ``evt_overrun``
      - out

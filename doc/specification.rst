@@ -116,24 +116,27 @@ cycle.
 Combination. For each hypothesis and each relative bin ``r`` = -4 to 3,
 ``X[tau][r] = sum over s of C[tau][s] * exp(-j * 2 * pi * r * s / 8)``.
 The twiddle factors are 1, -1, ``j``, ``-j`` and ``(+-1 +- j) * 0.7071``,
-the last rounded to 181/256. The energy is ``E = I^2 + Q^2`` of ``X``, a 32-bit
-unsigned value. With 8-bit samples each component of ``X`` stays within
-16 bits signed, so ``E`` stays below 2^31. The peak is the largest ``E`` over all 512
-points. Ties go to the smaller ``tau``, then to the smaller ``r``.
+the last rounded to 181/256, with each component of a product with such
+a twiddle rounded half away from zero. The energy is ``E = I^2 + Q^2`` of
+``X`` after both components are shifted right by 2. With 8-bit samples
+each component of ``X`` stays below 2^15, so ``E`` stays below 2^25. The
+peak is the largest ``E`` over all 512 points. Ties go to the smaller
+``tau``, then to the smaller ``r``.
 
-Decision. The slot is detected when ``E[31:16]`` of the peak is at least
+Decision. The slot is detected when ``E[24:9]`` of the peak is at least
 ``cfg_threshold``. The measured timing is the peak's ``tau``, the measured
-bin is ``b = b0 + r``, and the quality is ``E[29:22]`` of the peak, or
-255 when ``E[30]`` is set. A burst with components of amplitude 64 gives a
-peak of about 2^26 (``E[31:16]`` near 1,024, quality near 16), and noise
-alone stays far below the default threshold of 256.
+bin is ``b = b0 + r``, and the quality is ``E[24:17]`` of the peak. A burst
+with components of amplitude 64 gives ``E[24:9]`` near 8,192 and a quality
+near 32, while noise alone stays far below the default threshold of 256.
 
-Cycle budget. A group takes 64 correlation cycles plus at most 8 cycles of
-window fill and ring wait, and the 8 groups of 8 lanes take at most 576
-cycles. The result leaves the bin combiner at most 24 cycles after the last
-segment sum, so acquisition takes at most 600 cycles at 8 lanes from the
-correlator's start to the decision. For other lane counts it takes
-``ceil(64 / LANES)`` groups of 72 cycles plus the same 24 cycles.
+Cycle budget. The correlator takes the 64 hypotheses in
+``ceil(64 / LANES)`` groups. A group takes 64 correlation cycles and a few
+cycles of window fill, and stretches by the cycles that ring writes take
+from it. The bin combiner gives its result a few tens of cycles after the
+last segment sum. At 8 lanes a job takes at most 600 cycles from the
+correlator's start to the decision, and at 4 lanes at most 1,150, against
+the 1,550 cycles that the shortest burst leaves. The seed read comes before
+the correlator's start and is not counted.
 
 Pilot extraction
 ----------------
