@@ -1,0 +1,44 @@
+# The commands of synthesis, layout and the equivalence check. The Makefile
+# names only SYNTHESIZE, LAYOUT and prove.
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+
+# Equivalence of a level's placed netlist with its RTL: $(1) level, $(2)
+# RTL files, $(3) Liberty of the cells and macros. The checker runs in the
+# real folder of the build, because it refuses a path through a link, with
+# its inputs one folder below. The scan outputs are taken off the reference
+# as they are off the netlist, and scan_en is held low. The rule on pulses at
+# clears is off, because the kit has no flop with a set, and a register that
+# an asynchronous reset sets is held complemented in a flop with a clear,
+# which that rule can't pair.
+comma = ,
+define prove
+	@mkdir -p build/$(1)/equivalence/in
+	@gatesyn ref --top $(1) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
+	  --findings build/$(1)/equivalence/in/ref.found -o build/$(1)/equivalence/in/ref.v $(2) \
+	  > build/$(1)/equivalence/ref.log 2>&1 || { tail -n 30 build/$(1)/equivalence/ref.log; exit 1; }
+	@rm -rf build/$(1)/equivalence/in/stages
+	@cp -r build/$(1)/stages build/$(1)/equivalence/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(3),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" \
+	  > build/$(1)/equivalence/job.yaml
+	@cd $$(realpath build/$(1)/equivalence) && eqcheck --config job.yaml > check.log 2>&1 \
+	  || { tail -n 8 check.log; exit 1; }
+	@tail -n 1 build/$(1)/equivalence/check.log
+endef
+
