@@ -75,6 +75,7 @@ module streamer (
 
   logic [3:0]             stream_ready;
   logic [3:0][3:0]        older;
+  logic [5:0]             served_later;
   logic [3:0]             oldest;
   logic                   rotation_hit;
   logic [1:0]             rotation_carrier;
@@ -229,17 +230,34 @@ module streamer (
   assign serve         = forced || rotation_hit;
   assign serve_carrier = forced ? forced_carrier : rotation_carrier;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int d = 0; d < 4; d++) begin
-          older[c][d] <= c < d;
+  // service order, one bit for each pair of carriers: set when the lower
+  // carrier was served after the higher one, so that reset clears every bit
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      for (int d = 0; d < 4; d++) begin
+        if (c < d) begin
+          older[c][d] = !served_later[c * (7 - c) / 2 + d - c - 1];
+        end else if (c > d) begin
+          older[c][d] = served_later[d * (7 - d) / 2 + c - d - 1];
+        end else begin
+          older[c][d] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      served_later <= '0;
     end else if (serve) begin
-      for (int d = 0; d < 4; d++) begin
-        older[serve_carrier][d] <= 1'b0;
-        older[d][serve_carrier] <= 2'(d) != serve_carrier;
+      for (int c = 0; c < 4; c++) begin
+        for (int d = c + 1; d < 4; d++) begin
+          if (serve_carrier == 2'(c)) begin
+            served_later[c * (7 - c) / 2 + d - c - 1] <= 1'b1;
+          end else if (serve_carrier == 2'(d)) begin
+            served_later[c * (7 - c) / 2 + d - c - 1] <= 1'b0;
+          end
+        end
       end
     end
   end

@@ -1,0 +1,137 @@
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+THREADS ?= 8
+export THREADS
+export SIGNOFF_MODE ?= func
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+all: timing-baq_part abstract-baq_part equivalence-baq_part timing-baq_top check-floorplan-baq_part check-floorplan-baq_top
+
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_VIEWS = $(KIT)/sg13g2_sram
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+CORNERS = slow typ fast
+
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+baq_part_RTL = $(sort $(wildcard rtl/part/*.sv)) $(COMMON_RTL)
+baq_top_RTL = $(sort $(wildcard rtl/top/*.sv)) $(COMMON_RTL)
+
+baq_part_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist
+baq_top_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+baq_part_BLOCKS =
+baq_top_BLOCKS = baq_part
+
+# A stage is redone only when the content of an input changes. Each input
+# has a stamp of its checksum, which is rewritten only when that differs.
+STAMPS = build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.md5,$(1))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+FLOW_SETUP = flow/setup.tcl flow/kit.tcl flow/read_timing.tcl
+
+# layout stage: $(1) level, $(2) script
+define layout
+	@echo "$(1): $(2)"
+	@DESIGN=$(1) BUILD_DIR=build/$(1) $(LAYOUT) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
+	  || { tail -n 30 build/$(1)/$(2).log; exit 1; }
+endef
+
+# timing view of a level: $(1) level, $(2) corner
+define timing_view
+build/$(1)/views/$(1)_$(2).lib: $$(call stamp,build/$(1)/6_place.odb flow/timing_model.tcl $$($(1)_SETTINGS))
+	@mkdir -p $$(@D)
+	@echo "$(1): $(2) timing view"
+	@CORNER=$(2) DESIGN=$(1) BUILD_DIR=build/$(1) $$(LAYOUT) flow/timing_model.tcl > build/$(1)/timing_model_$(2).log 2>&1 \
+	  || { tail -n 30 build/$(1)/timing_model_$(2).log; exit 1; }
+endef
+
+define level
+$(1)_SETTINGS = $$(FLOW_SETUP) flow/$(1)/settings.tcl constraints/$(1).sdc
+$(1)_BLOCK_VIEWS = $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/views/$$(block).lef build/$$(block)/views/$$(block)_slow.lib)
+
+build/$(1)/synth.v: $$(call stamp,tools/synth.tcl constraints/$(1).sdc $$($(1)_RTL) $$($(1)_BLOCK_VIEWS))
+	@mkdir -p $$(@D)
+	@echo "$(1): synthesis"
+	@DESIGN=$(1) OUT_DIR=$$(@D) SDC=constraints/$(1).sdc RTL_FILES="$$($(1)_RTL)" \
+	  MACRO_LIBS="$$(foreach m,$$($(1)_MACROS),$$(SRAM_VIEWS)/lib/$$(m)_slow_1p08V_125C.lib) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))" \
+	  MACRO_LEFS="$$(foreach m,$$($(1)_MACROS),$$(SRAM_VIEWS)/lef/$$(m).lef) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))" \
+	  $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 || { tail -n 30 $$(@D)/synth.log; exit 1; }
+
+build/$(1)/1_floorplan.odb: $$(call stamp,build/$(1)/synth.v flow/floorplan.tcl flow/tracks.tcl flow/pins.tcl flow/$(1)/floorplan.tcl $$($(1)_SETTINGS) $$($(1)_BLOCK_VIEWS))
+	$$(call layout,$(1),floorplan)
+
+build/$(1)/2_scan_swap.odb: $$(call stamp,build/$(1)/1_floorplan.odb flow/scan_swap.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),scan_swap)
+
+build/$(1)/3_pdn.odb: $$(call stamp,build/$(1)/2_scan_swap.odb flow/pdn.tcl flow/$(1)/pdn.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),pdn)
+
+build/$(1)/4_global_place.odb: $$(call stamp,build/$(1)/3_pdn.odb flow/place.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),place)
+
+build/$(1)/5_scan_stitch.odb: $$(call stamp,build/$(1)/4_global_place.odb flow/scan_stitch.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),scan_stitch)
+
+build/$(1)/6_place.odb: $$(call stamp,build/$(1)/5_scan_stitch.odb flow/legalize.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),legalize)
+
+build/$(1)/6_place_timing.rpt: $$(call stamp,build/$(1)/6_place.odb flow/report_timing.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),report_timing)
+	@head -n 2 $$@
+
+build/$(1)/views/$(1).lef: $$(call stamp,build/$(1)/6_place.odb flow/abstract_lef.tcl $$($(1)_SETTINGS))
+	@mkdir -p $$(@D)
+	$$(call layout,$(1),abstract_lef)
+
+$$(foreach corner,$$(CORNERS),$$(eval $$(call timing_view,$(1),$$(corner))))
+
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/1_floorplan.odb
+scan-swap-$(1): build/$(1)/2_scan_swap.odb
+pdn-$(1): build/$(1)/3_pdn.odb
+place-$(1): build/$(1)/4_global_place.odb
+scan-stitch-$(1): build/$(1)/5_scan_stitch.odb
+legalize-$(1): build/$(1)/6_place.odb
+timing-$(1): build/$(1)/6_place_timing.rpt
+abstract-$(1): build/$(1)/views/$(1).lef $$(foreach corner,$$(CORNERS),build/$(1)/views/$(1)_$$(corner).lib)
+
+build/$(1)/place.png: $$(call stamp,build/$(1)/6_place.odb flow/picture.tcl flow/$(1)/settings.tcl)
+	@echo "$(1): picture"
+	@DESIGN=$(1) BUILD_DIR=build/$(1) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 \
+	  || { tail -n 30 build/$(1)/picture.log; exit 1; }
+
+picture-$(1): build/$(1)/place.png
+
+build/$(1)/equivalence/in/net.v: $$(call stamp,build/$(1)/6_place.odb flow/equiv_netlist.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),equiv_netlist)
+
+equivalence-$(1): build/$(1)/equivalence/in/net.v
+	@echo "$(1): equivalence"
+	$$(call prove,$(1),$$($(1)_RTL),$$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $$(foreach m,$$($(1)_MACROS),$$(SRAM_VIEWS)/lib/$$(m)_slow_1p08V_125C.lib))
+
+check-floorplan-$(1): $$(call stamp,build/$(1)/6_place.odb flow/check_floorplan.tcl flow/$(1)/check.tcl signoff/$(1).limits.toml $$($(1)_SETTINGS))
+	$$(call layout,$(1),check_floorplan)
+	@tail -n 1 build/$(1)/check_floorplan.log
+
+.PHONY: equivalence-$(1) picture-$(1) synth-$(1) floorplan-$(1) scan-swap-$(1) pdn-$(1) place-$(1) scan-stitch-$(1) legalize-$(1) timing-$(1) abstract-$(1) check-floorplan-$(1)
+endef
+
+$(eval $(call level,baq_part))
+$(eval $(call level,baq_top))
+
+check-floorplan: check-floorplan-baq_part
+place-part: legalize-baq_part
+synth-top: synth-baq_top
+
+.PHONY: all check-floorplan place-part synth-top

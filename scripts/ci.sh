@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# the landing checks in order; each step is counted, and a step that cannot run fails
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name"
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - start)) s, last lines:"
+    tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+verdict() {
+  # a sign-off run passes here only with an explicit verdict line
+  local log=$1
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@"
+  if [ -f "build/ci/$name.log" ] && ! verdict "build/ci/$name.log"; then
+    if [[ ! " ${failures[*]-} " =~ " $name " ]]; then
+      passed=$((passed - 1))
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "   no sign-off verdict in the log"
+    fi
+  fi
+}
+
+signoff_step lock-design-bench-part signoff/baq_part.toml --only lock,design,bench,mutants
+signoff_step lock-design-bench-top signoff/baq_top.toml --only lock,design,bench,mutants
+step probe-latency make probe
+step flow-part-place make place-part
+step floorplan-check make check-floorplan
+step equivalence-part make equivalence-baq_part
+signoff_step early-part signoff/baq_part.toml --early build/baq_part/place.def
+step flow-top-synth make synth-top
+signoff_step early-top signoff/baq_top.toml --early build/baq_top/synth.v
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,37 @@
+include = "signoff/baq_part.limits.toml"
+design = "designs/baq_part.json"
+patience = 2
+
+[files]
+synth = "build/baq_part/synth.v"
+def = "build/baq_part/final.def"
+gds = "build/baq_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/baq_part.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/baq_part.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# one budget set for all four instances: every boundary path takes at most
+# 3.0 ns inside the partition, which leaves 5.7 ns of the 8.70 ns period
+# outside it
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 5.7]
+output_ns = [0.0, 5.7]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
