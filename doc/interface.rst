@@ -294,7 +294,7 @@ is in reset.
 Writes to read-only registers and counters end with ERROR and have no effect.
 Counters are 32 bits, wrap, and are cleared by the main reset only. A slot
 with an invalid waveform counts in ``WAVE_ERRORS`` and not in ``MISSES``. A write
-of ``TERM_LO`` is held in one register, cleared by either reset, and the next write of any ``TERM_HI`` writes that terminal's
+of ``TERM_LO`` is held in one register, cleared by the main reset, and the next write of any ``TERM_HI`` writes that terminal's
 whole word with the held low half. A read of either half reads the SRAM.
 
 Shared resources

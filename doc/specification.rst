@@ -96,7 +96,12 @@ Acquisition
 Acquisition of a slot searches 64 timing hypotheses (``tau`` = 0 to 63) and 8
 frequency bins. Bin ``b`` is the frequency ``b / 64`` cycle per symbol. The
 search is centred on the terminal's seed bin ``b0`` (see Terminal state) and
-covers the absolute bins ``b0 - 4`` to ``b0 + 3``.
+covers the absolute bins ``b0 - 4`` to ``b0 + 3``. A burst whose frequency
+lies outside these bins is seen through the combination at a bin 8 away,
+with a loss of energy, so its bin and refined frequency are wrong. A
+terminal must therefore not move by more than 3.5 bins between bursts.
+After a wrong measurement its average moves towards the wrong bin, and
+the terminal recovers only through missed bursts and the miss limit.
 
 Derotation. Each sample ``x[n]`` of the window, at offset ``m = n - s0``, is
 multiplied by ``exp(-j * 2 * pi * b0 * m / 128)``. The phase ``b0 * m`` is
@@ -423,7 +428,13 @@ domain may or may not have taken effect, and a word is never written in
 part.
 
 While ``hresetn`` is asserted ``hreadyout`` is high and ``hresp`` is OKAY,
-and no transfer is taken. An access that the ``clk`` domain had already
+and no transfer is taken. The slave leaves reset two ``hclk`` cycles after
+``hresetn`` rises, through its synchronizer: a transfer whose address phase
+is at the first or second rising edge of ``hclk`` after the rise is ignored
+(OKAY, read data 0, no effect), and one at the third edge or later is
+served. A fabric master must therefore leave two idle cycles after reset,
+as it does after any reset that the system releases through a
+synchronizer. An access that the ``clk`` domain had already
 received when ``hresetn`` asserts is completed there, and its answer is
 dropped. The handshake returns to idle before the first transfer after
 ``hresetn`` rises.
