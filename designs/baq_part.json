@@ -56,7 +56,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_main",
+      "+test=reset_fabric",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=terminal",
+      "+test=ring_release",
+      "+test=waveform"
     ],
     "instance": "dut.u_part0"
   },

@@ -1,0 +1,1149 @@
+package baq_model_pkg;
+
+  localparam int  CARRIERS        = 16;
+  localparam int  TERMINALS       = 256;
+  localparam int  HISTORY         = 16384;
+  localparam real PI              = 3.141592653589793;
+  localparam real SAMPLE_CYCLES   = 5.75;
+
+  // a register write reaches the clk domain within 2 us
+  localparam int  COPY_CYCLES     = 230;
+
+  // updates enter the seed queue a few cycles around their descriptor
+  localparam int  QUEUE_SLACK     = 4;
+
+  // a slot start counts against records given up to here before a descriptor
+  localparam int  RECORD_CYCLES   = 12;
+
+  // latest decision: four carriers of 16 groups of 72 cycles at 4 lanes, plus the combiner
+  localparam int  DECISION_CYCLES = 5000;
+
+  // derotation error per sample (table and rounding), in LSB of magnitude
+  localparam real DEROTATE_ERROR  = 2.0;
+  localparam real TABLE_GAIN      = 127.0 / 128.0;
+
+  // register map
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL     = 12'h004;
+  localparam logic [11:0] ADDR_THRESHOLD   = 12'h008;
+  localparam logic [11:0] ADDR_AVERAGING   = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS      = 12'h010;
+  localparam logic [11:0] ADDR_SLOTS       = 12'h100;
+  localparam logic [11:0] ADDR_DETECTS     = 12'h104;
+  localparam logic [11:0] ADDR_MISSES      = 12'h108;
+  localparam logic [11:0] ADDR_WAVE_ERRORS = 12'h10C;
+  localparam logic [11:0] ADDR_DROPPED     = 12'h110;
+  localparam logic [11:0] ADDR_OVERRUNS    = 12'h114;
+  localparam logic [11:0] ADDR_WAVE        = 12'h400;
+  localparam logic [11:0] ADDR_TERM        = 12'h800;
+
+  localparam logic [31:0] ID_VALUE            = 32'h4241_5130;
+  localparam int          CONTROL_DEFAULT     = 32'h1;
+  localparam int          THRESHOLD_DEFAULT   = 32'h100;
+  localparam int          THRESHOLD_NEVER     = 32'h7fff;
+  localparam int          AVERAGING_DEFAULT   = 32'h42;
+
+  typedef struct {
+    bit valid;
+    int misses;
+    int freq;
+    int timing;
+    int quality;
+    int count;
+  } term_state_t;
+
+  typedef struct {
+    longint earliest;
+    longint latest;
+    bit     enable;
+    int     threshold;
+    int     avg_shift;
+    int     miss_limit;
+  } cfg_t;
+
+  function automatic logic [47:0] term_pack(term_state_t s);
+    logic [47:0] w;
+    w[47]    = s.valid;
+    w[46:44] = 3'(s.misses);
+    w[43:26] = 18'(s.freq);
+    w[25:14] = 12'(s.timing);
+    w[13:6]  = 8'(s.quality);
+    w[5:0]   = 6'(s.count);
+    return w;
+  endfunction
+
+  function automatic term_state_t term_unpack(logic [47:0] w);
+    term_state_t s;
+    s.valid   = w[47];
+    s.misses  = int'(w[46:44]);
+    s.freq    = int'($signed(w[43:26]));
+    s.timing  = int'(w[25:14]);
+    s.quality = int'(w[13:6]);
+    s.count   = int'(w[5:0]);
+    return s;
+  endfunction
+
+  function automatic int round_bin(int freq);
+    int magnitude;
+    int bin;
+    magnitude = freq < 0 ? -freq : freq;
+    bin = (magnitude + 2048) / 4096;
+    bin = freq < 0 ? -bin : bin;
+    if (bin < -28) bin = -28;
+    if (bin > 27) bin = 27;
+    return bin;
+  endfunction
+
+  function automatic int seed_bin(term_state_t s);
+    return s.valid ? round_bin(s.freq) : 0;
+  endfunction
+
+  function automatic real abs_real(real x);
+    return x < 0.0 ? -x : x;
+  endfunction
+
+  function automatic real clamp_asin(real x);
+    return x >= 1.0 ? PI / 2.0 : $asin(x);
+  endfunction
+
+  class baq_random;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed == 0 ? 32'h2545_f491 : seed;
+    endfunction
+
+    function int unsigned next();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % (high - low + 1));
+    endfunction
+
+    function real uniform();
+      return real'(next()) / 4294967296.0;
+    endfunction
+  endclass
+
+  class baq_waveform;
+    int       length;
+    int       blocks;
+    int       spacing;
+    bit [1:0] preamble[64];
+    bit [1:0] pilot[8];
+
+    function new(logic [31:0] words[16]);
+      length  = int'(words[0][9:0]);
+      blocks  = int'(words[0][14:10]);
+      spacing = words[0][15] ? 32 : 16;
+      for (int k = 0; k < 64; k++) begin
+        preamble[k] = words[1 + k / 16][2 * (k % 16) +: 2];
+      end
+      for (int k = 0; k < 8; k++) begin
+        pilot[k] = words[5][2 * k +: 2];
+      end
+    endfunction
+
+    function bit [1:0] symbol(int k, baq_random rng);
+      int offset;
+      if (k < 64) return preamble[k];
+      offset = k - 64;
+      if (offset / spacing < blocks && offset % spacing < 8) return pilot[offset % spacing];
+      return 2'(rng.next());
+    endfunction
+  endclass
+
+  function automatic real symbol_i(bit [1:0] s);
+    return s[0] ? -1.0 : 1.0;
+  endfunction
+
+  function automatic real symbol_q(bit [1:0] s);
+    return s[1] ? -1.0 : 1.0;
+  endfunction
+
+  function automatic logic [7:0] saturate(real x);
+    int value;
+    value = $rtoi(x < 0.0 ? x - 0.5 : x + 0.5);
+    if (value > 127) value = 127;
+    if (value < -128) value = -128;
+    return 8'(value);
+  endfunction
+
+  class baq_slot;
+    int          carrier;
+    int          terminal;
+    int          waveform;
+    longint      s0;
+    int          tau;
+    real         freq;
+    real         amplitude;
+    real         phase;
+    int          noise;
+    bit          has_burst;
+    baq_waveform wave;
+    logic [15:0] burst[];
+
+    // set when the slot start is taken at the port
+    longint      start_cycle;
+    int          status;
+    bit          wave_valid;
+    int          seq;
+
+    // set by its descriptor
+    bit          seen;
+    longint      desc_cycle;
+    bit          detect;
+    int          tau_measured;
+    int          bin;
+    int          refined;
+    int          seed_count;
+    int          seed_used;
+
+    function new(int carrier, int terminal, int waveform, baq_waveform wave, int tau, real freq,
+                 real amplitude, int noise, bit has_burst);
+      this.carrier   = carrier;
+      this.terminal  = terminal;
+      this.waveform  = waveform;
+      this.wave      = wave;
+      this.tau       = tau;
+      this.freq      = freq;
+      this.amplitude = amplitude;
+      this.noise     = noise;
+      this.has_burst = has_burst;
+      status         = 0;
+      seen           = 0;
+      seed_used      = 0;
+      seed_count     = 0;
+    endfunction
+
+    function int samples();
+      return 2 * wave.length;
+    endfunction
+
+    // two samples a symbol, the odd one halfway between its neighbours
+    function void build(baq_random rng);
+      bit [1:0] symbols[];
+      int       length;
+      length = wave.length;
+      phase = 2.0 * PI * rng.uniform();
+      symbols = new[length];
+      for (int k = 0; k < length; k++) begin
+        symbols[k] = wave.symbol(k, rng);
+      end
+      burst = new[2 * length];
+      for (int i = 0; i < 2 * length; i++) begin
+        real si;
+        real sq;
+        real angle;
+        real ri;
+        real rq;
+        int  k;
+        k = i / 2;
+        si = symbol_i(symbols[k]);
+        sq = symbol_q(symbols[k]);
+        if (i % 2 == 1) begin
+          si = k + 1 < length ? (si + symbol_i(symbols[k + 1])) / 2.0 : si / 2.0;
+          sq = k + 1 < length ? (sq + symbol_q(symbols[k + 1])) / 2.0 : sq / 2.0;
+        end
+        angle = 2.0 * PI * freq / 2.0 * real'(i) + phase;
+        ri = amplitude * (si * $cos(angle) - sq * $sin(angle)) + real'(rng.range(-noise, noise));
+        rq = amplitude * (si * $sin(angle) + sq * $cos(angle)) + real'(rng.range(-noise, noise));
+        burst[i] = {saturate(ri), saturate(rq)};
+      end
+    endfunction
+  endclass
+
+  // samples of one carrier: noise, with the planned slots laid over it
+  class baq_carrier;
+    int        carrier;
+    longint    count;
+    int        noise;
+    baq_random rng;
+    baq_slot   plan[$];
+    longint    last_s0;
+    int        last_samples;
+
+    function new(int carrier, int unsigned seed);
+      this.carrier = carrier;
+      count        = 0;
+      noise        = 2;
+      rng          = new(seed);
+      last_s0      = -1000000;
+      last_samples = 0;
+    endfunction
+
+    // a slot at or after sample `earliest`, kept 2L + 64 samples behind the previous one
+    function void add(baq_slot slot, longint earliest);
+      longint s0;
+      s0 = earliest > count + 4 ? earliest : count + 4;
+      if (s0 < last_s0 + last_samples + 64) s0 = last_s0 + last_samples + 64;
+      slot.s0 = s0;
+      slot.carrier = carrier;
+      if (slot.has_burst) slot.build(rng);
+      last_s0 = s0;
+      last_samples = slot.samples();
+      plan.push_back(slot);
+    endfunction
+
+    // a slot start in the very next sample of this carrier
+    function void place(baq_slot slot);
+      int position;
+      slot.s0 = count;
+      slot.carrier = carrier;
+      if (slot.has_burst) slot.build(rng);
+      position = 0;
+      while (position < plan.size() && plan[position].s0 < count) position++;
+      plan.insert(position, slot);
+      if (count + slot.samples() > last_s0 + last_samples) begin
+        last_s0 = count;
+        last_samples = slot.samples();
+      end
+    endfunction
+
+    // a slot start at a chosen sample, spacing rule or not
+    function void place_at(baq_slot slot, longint s0);
+      int position;
+      slot.s0 = s0;
+      slot.carrier = carrier;
+      if (slot.has_burst) slot.build(rng);
+      position = 0;
+      while (position < plan.size() && plan[position].s0 < s0) position++;
+      plan.insert(position, slot);
+    endfunction
+
+    function longint next_free();
+      longint free;
+      free = last_s0 + last_samples + 64;
+      return free > count + 4 ? free : count + 4;
+    endfunction
+
+    function bit busy();
+      return plan.size() != 0;
+    endfunction
+
+    function void next(output logic [15:0] iq, output baq_slot start);
+      longint n;
+      n = count;
+      start = null;
+      iq = {8'(rng.range(-noise, noise)), 8'(rng.range(-noise, noise))};
+      foreach (plan[i]) begin
+        if (plan[i].s0 == n) start = plan[i];
+        if (plan[i].has_burst && n >= plan[i].s0 + plan[i].tau && n < plan[i].s0 + plan[i].tau + plan[i].samples()) begin
+          iq = plan[i].burst[n - plan[i].s0 - plan[i].tau];
+        end
+      end
+      while (plan.size() != 0 && n >= plan[0].s0 + 63 + plan[0].samples()) begin
+        void'(plan.pop_front());
+      end
+      count++;
+    endfunction
+  endclass
+
+  // one sample a cycle at most, each carrier at one sample in 5.75 cycles on average
+  class baq_port_sched;
+    real due[4];
+    bit  active[4];
+    bit  dense[4];
+
+    function new(int part);
+      for (int c = 0; c < 4; c++) begin
+        due[c]    = 1.0 + 1.4375 * real'(c) + 0.25 * real'(part);
+        active[c] = 1;
+        dense[c]  = 0;
+      end
+    endfunction
+
+    function int pick(longint cycle);
+      int best;
+      best = -1;
+      for (int c = 0; c < 4; c++) begin
+        if (active[c] && dense[c]) begin
+          best = c;
+          break;
+        end
+      end
+      if (best < 0) begin
+        for (int c = 0; c < 4; c++) begin
+          if (active[c] && due[c] <= real'(cycle) && (best < 0 || due[c] < due[best])) best = c;
+        end
+      end
+      if (best >= 0) due[best] += SAMPLE_CYCLES;
+      return best;
+    endfunction
+
+    function baq_port_sched copy();
+      baq_port_sched other;
+      other = new(0);
+      other.due = due;
+      other.active = active;
+      other.dense = dense;
+      return other;
+    endfunction
+  endclass
+
+  class baq_model;
+    logic [31:0] wave_words[256];
+    bit          wave_flag[16];
+
+    // register file and its copies in the clk domain
+    int          reg_control;
+    int          reg_threshold;
+    int          reg_averaging;
+    cfg_t        cfg_log[$];
+
+    // terminal states after each update, from the last sweep on
+    term_state_t term_state[TERMINALS][$];
+    longint      term_cycle[TERMINALS][$];
+    bit          term_unknown[TERMINALS];
+
+    // samples as the partitions took them
+    logic [15:0] history[CARRIERS][HISTORY];
+    longint      arrival[CARRIERS][HISTORY];
+    longint      received[CARRIERS];
+
+    baq_slot     expect_desc[CARRIERS][$];
+    longint      crowded[CARRIERS][$];
+    int          slot_sequence[CARRIERS];
+    bit          in_reset;
+    longint      accept_from;
+
+    // streams
+    baq_slot     stream_pending[CARRIERS];
+    baq_slot     stream_slot[CARRIERS];
+    int          stream_position[CARRIERS];
+
+    // event counts since the main reset
+    longint      count_slots;
+    longint      count_detects;
+    longint      count_misses;
+    longint      count_wave_errors;
+    longint      count_dropped;
+
+    // results
+    longint      lost_samples;
+    longint      missed_bursts;
+    longint      bursts;
+    longint      descriptors;
+    longint      samples_streamed;
+    int          errors;
+    int          notes;
+    bit          verbose;
+    longint      now;
+
+    real         table_cos[128];
+    real         table_sin[128];
+
+    function new();
+      for (int i = 0; i < 128; i++) begin
+        table_cos[i] = $cos(2.0 * PI * real'(i) / 128.0);
+        table_sin[i] = $sin(2.0 * PI * real'(i) / 128.0);
+      end
+      for (int i = 0; i < 256; i++) begin
+        wave_words[i] = 'x;
+      end
+      for (int g = 0; g < CARRIERS; g++) begin
+        received[g] = 0;
+        stream_pending[g] = null;
+        stream_slot[g] = null;
+      end
+      reg_control   = CONTROL_DEFAULT;
+      reg_threshold = THRESHOLD_DEFAULT;
+      reg_averaging = AVERAGING_DEFAULT;
+      lost_samples  = 0;
+      missed_bursts = 0;
+      bursts        = 0;
+      descriptors   = 0;
+      samples_streamed = 0;
+      errors        = 0;
+      notes         = 0;
+      verbose       = $test$plusargs("verbose");
+      in_reset      = 1;
+      accept_from   = 0;
+      clear_main_state(0);
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      if (errors <= 40) $display("[%0d] ERROR %s", now, message);
+    endfunction
+
+    function void note(string message);
+      notes++;
+      if (notes <= 40) $display("[%0d] NOTE %s", now, message);
+    endfunction
+
+    function void clear_main_state(longint cycle);
+      term_state_t zero;
+      zero = '{valid: 0, misses: 0, freq: 0, timing: 0, quality: 0, count: 0};
+      for (int t = 0; t < TERMINALS; t++) begin
+        term_state[t].delete();
+        term_cycle[t].delete();
+        term_state[t].push_back(zero);
+        term_cycle[t].push_back(cycle);
+        term_unknown[t] = 0;
+      end
+      for (int g = 0; g < CARRIERS; g++) begin
+        expect_desc[g].delete();
+        crowded[g].delete();
+        slot_sequence[g] = 0;
+        stream_pending[g] = null;
+        stream_slot[g] = null;
+      end
+      for (int w = 0; w < 16; w++) begin
+        wave_flag[w] = 0;
+      end
+      count_slots       = 0;
+      count_detects     = 0;
+      count_misses      = 0;
+      count_wave_errors = 0;
+      count_dropped     = 0;
+    endfunction
+
+    function cfg_t cfg_from_registers(longint earliest, longint latest, bit enable);
+      cfg_t c;
+      c.earliest   = earliest;
+      c.latest     = latest;
+      c.enable     = enable & reg_control[0];
+      c.threshold  = reg_threshold & 32'hffff;
+      c.avg_shift  = reg_averaging & 3;
+      c.miss_limit = (reg_averaging >> 4) & 7;
+      if (c.miss_limit == 0) c.miss_limit = 1;
+      return c;
+    endfunction
+
+    // configurations that may be in force at some cycle of [first, last]
+    function void cfg_window(longint first, longint last, ref cfg_t found[$]);
+      found.delete();
+      for (int i = 0; i < cfg_log.size(); i++) begin
+        bit superseded;
+        superseded = 0;
+        for (int j = i + 1; j < cfg_log.size(); j++) begin
+          if (cfg_log[j].latest <= first) superseded = 1;
+        end
+        if (!superseded && cfg_log[i].earliest <= last) found.push_back(cfg_log[i]);
+      end
+    endfunction
+
+    // a status read showed the copy current, so every earlier change has arrived
+    function void cfg_settled(longint cycle);
+      foreach (cfg_log[i]) begin
+        if (cfg_log[i].latest > cycle) cfg_log[i].latest = cycle;
+        if (cfg_log[i].earliest > cycle) cfg_log[i].earliest = cycle;
+      end
+    endfunction
+
+    // resets
+    function void main_reset_assert(longint cycle);
+      foreach (stream_slot[g]) begin
+        if (stream_slot[g] != null) note($sformatf("carrier %0d stream cut by the main reset", g));
+      end
+      clear_main_state(cycle);
+      in_reset = 1;
+      cfg_log.push_back(cfg_from_registers(cycle, cycle, 0));
+    endfunction
+
+    // the copy needs a handshake through two synchronizers after the release
+    function void main_reset_release(longint first_edge);
+      in_reset = 0;
+      accept_from = first_edge + 4;
+      cfg_log.push_back(cfg_from_registers(first_edge + 8, first_edge + COPY_CYCLES, 1));
+    endfunction
+
+    function void fabric_reset_assert(longint cycle);
+      cfg_t c;
+      c = cfg_log[$];
+      c.earliest = cycle;
+      c.latest = cycle + 10;
+      c.enable = 0;
+      cfg_log.push_back(c);
+      reg_control   = CONTROL_DEFAULT;
+      reg_threshold = THRESHOLD_DEFAULT;
+      reg_averaging = AVERAGING_DEFAULT;
+    endfunction
+
+    function void fabric_reset_release(longint cycle);
+      cfg_log.push_back(cfg_from_registers(cycle + 8, cycle + COPY_CYCLES, 1));
+    endfunction
+
+    // register writes that ended OKAY
+    function void register_write(logic [11:0] address, logic [31:0] data, longint cycle);
+      case (address)
+        ADDR_CONTROL:   reg_control   = data & 32'h1;
+        ADDR_THRESHOLD: reg_threshold = data & 32'hffff;
+        ADDR_AVERAGING: reg_averaging = data & 32'h73;
+        default: ;
+      endcase
+      if (address == ADDR_CONTROL || address == ADDR_THRESHOLD || address == ADDR_AVERAGING) begin
+        cfg_log.push_back(cfg_from_registers(cycle, cycle + COPY_CYCLES, 1));
+      end
+    endfunction
+
+    function void wave_write(int index, logic [31:0] data);
+      wave_words[index] = data;
+      if (index % 16 == 0) wave_flag[index / 16] = 1;
+    endfunction
+
+    function bit header_valid(int w);
+      logic [31:0] header;
+      int          length;
+      int          blocks;
+      int          spacing;
+      header = wave_words[16 * w];
+      if ($isunknown(header[15:0])) return 0;
+      length  = int'(header[9:0]);
+      blocks  = int'(header[14:10]);
+      spacing = header[15] ? 32 : 16;
+      return blocks >= 1 && blocks <= 22 && length >= 540 && length <= 775 && 64 + (blocks - 1) * spacing + 8 <= length;
+    endfunction
+
+    function baq_waveform waveform(int w);
+      logic [31:0] words[16];
+      baq_waveform result;
+      for (int i = 0; i < 16; i++) begin
+        words[i] = wave_words[16 * w + i];
+      end
+      result = new(words);
+      return result;
+    endfunction
+
+    function void term_write(int t, term_state_t s, longint cycle);
+      term_state[t].push_back(s);
+      term_cycle[t].push_back(cycle);
+      term_unknown[t] = 0;
+    endfunction
+
+    function bit term_known(int t);
+      return !term_unknown[t];
+    endfunction
+
+    function term_state_t term_latest(int t);
+      return term_state[t][$];
+    endfunction
+
+    // inputs as taken at a clk edge
+    function void capture(int g, longint n, logic [15:0] iq, baq_slot start, longint cycle, bit reset_high);
+      cfg_t found[$];
+      bit   any_on;
+      bit   any_off;
+      history[g][n % HISTORY] = iq;
+      arrival[g][n % HISTORY] = cycle;
+      received[g] = n + 1;
+      if (start == null) return;
+      start.start_cycle = cycle;
+      if (!reset_high || in_reset || cycle < accept_from) begin
+        start.status = 3;
+        return;
+      end
+      cfg_window(cycle, cycle, found);
+      any_on = 0;
+      any_off = 0;
+      foreach (found[i]) begin
+        if (found[i].enable) any_on = 1;
+        else any_off = 1;
+      end
+      if (any_on && any_off) begin
+        fail($sformatf("bench: slot start of carrier %0d at a cycle where the enable is not settled", g));
+        start.status = 3;
+        return;
+      end
+      if (any_off) begin
+        start.status = 2;
+        count_dropped++;
+        return;
+      end
+
+      // a carrier holds two slots without their record at most
+      if (expect_desc[g].size() >= 2) begin
+        start.status = 2;
+        count_dropped++;
+        crowded[g].push_back(cycle);
+        return;
+      end
+      start.status = 1;
+      start.seq = slot_sequence[g];
+      slot_sequence[g] = (slot_sequence[g] + 1) % 128;
+      start.wave_valid = wave_flag[start.waveform] && header_valid(start.waveform);
+      count_slots++;
+      if (start.has_burst && start.wave_valid) bursts++;
+      expect_desc[g].push_back(start);
+    endfunction
+
+    function bit arrived(int g, longint n);
+      return n < received[g] && n >= received[g] - HISTORY;
+    endfunction
+
+    function void sample_at(int g, longint n, output real i_part, output real q_part);
+      logic [15:0] iq;
+      iq = history[g][n % HISTORY];
+      i_part = real'($signed(iq[15:8]));
+      q_part = real'($signed(iq[7:0]));
+    endfunction
+
+    // |X| of every timing hypothesis and relative bin, from the samples as taken
+    function void acquire(int g, longint s0, int b0, baq_waveform w, ref real magnitude[64][8]);
+      for (int tau = 0; tau < 64; tau++) begin
+        real cr[8];
+        real ci[8];
+        for (int s = 0; s < 8; s++) begin
+          cr[s] = 0.0;
+          ci[s] = 0.0;
+        end
+        for (int k = 0; k < 64; k++) begin
+          int  m;
+          int  index;
+          real xi;
+          real xq;
+          real yi;
+          real yq;
+          real pi_part;
+          real pq_part;
+          m = tau + 2 * k;
+          index = ((b0 * m) % 128 + 128) % 128;
+          sample_at(g, s0 + m, xi, xq);
+          yi = TABLE_GAIN * (xi * table_cos[index] + xq * table_sin[index]);
+          yq = TABLE_GAIN * (xq * table_cos[index] - xi * table_sin[index]);
+          pi_part = symbol_i(w.preamble[k]);
+          pq_part = symbol_q(w.preamble[k]);
+          cr[k / 8] += yi * pi_part + yq * pq_part;
+          ci[k / 8] += yq * pi_part - yi * pq_part;
+        end
+        for (int r = -4; r < 4; r++) begin
+          real xr;
+          real xi;
+          xr = 0.0;
+          xi = 0.0;
+          for (int s = 0; s < 8; s++) begin
+            int index;
+            index = ((r * s * 16) % 128 + 128) % 128;
+            xr += cr[s] * table_cos[index] + ci[s] * table_sin[index];
+            xi += ci[s] * table_cos[index] - cr[s] * table_sin[index];
+          end
+          magnitude[tau][r + 4] = $sqrt(xr * xr + xi * xi);
+        end
+      end
+    endfunction
+
+    function real acquire_margin();
+      return 64.0 * $sqrt(2.0) * DEROTATE_ERROR + 16.0;
+    endfunction
+
+    function real energy(real magnitude);
+      return magnitude < 0.0 ? 0.0 : magnitude * magnitude;
+    endfunction
+
+    // refined frequency from the pilot blocks, with its tolerance against the port value
+    // and against the frequency the burst was made with
+    function void pilots(int g, longint n0, int bin, baq_waveform w, int noise,
+                         output real estimate, output real tolerance, output real tolerance_true);
+      real    unwrapped[22];
+      real    weight;
+      real    s1;
+      real    s2;
+      real    slope;
+      real    sum_error;
+      real    sum_noise;
+      int     blocks;
+      real    previous;
+      blocks = w.blocks;
+      s1 = 0.0;
+      s2 = 0.0;
+      sum_error = 0.0;
+      sum_noise = 0.0;
+      previous = 0.0;
+      for (int j = 0; j < blocks; j++) begin
+        real pr;
+        real pi_sum;
+        real phase;
+        real magnitude;
+        real step;
+        pr = 0.0;
+        pi_sum = 0.0;
+        for (int k = 0; k < 8; k++) begin
+          int     m;
+          int     index;
+          real    xi;
+          real    xq;
+          real    zi;
+          real    zq;
+          real    qi;
+          real    qq;
+          m = 2 * (64 + j * w.spacing + k);
+          index = ((bin * m) % 128 + 128) % 128;
+          sample_at(g, n0 + m, xi, xq);
+          zi = xi * table_cos[index] + xq * table_sin[index];
+          zq = xq * table_cos[index] - xi * table_sin[index];
+          qi = symbol_i(w.pilot[k]);
+          qq = symbol_q(w.pilot[k]);
+          pr += zi * qi + zq * qq;
+          pi_sum += zq * qi - zi * qq;
+        end
+        phase = $atan2(pi_sum, pr) / (2.0 * PI) * 4096.0;
+        if (phase < 0.0) phase += 4096.0;
+        magnitude = TABLE_GAIN * $sqrt(pr * pr + pi_sum * pi_sum);
+        if (j == 0) begin
+          unwrapped[0] = phase;
+        end else begin
+          step = phase - previous;
+          while (step >= 2048.0) step -= 4096.0;
+          while (step < -2048.0) step += 4096.0;
+          unwrapped[j] = unwrapped[j - 1] + step;
+        end
+        previous = phase;
+        weight = blocks > 1 ? abs_real(6.0 * real'(2 * j - (blocks - 1)) / real'(blocks * (blocks * blocks - 1))) : 0.0;
+        sum_error += weight * (2.0 + clamp_asin(8.0 * $sqrt(2.0) * DEROTATE_ERROR / magnitude) * 4096.0 / (2.0 * PI));
+        sum_noise += weight * clamp_asin(16.0 * (real'(noise) + 0.5) / magnitude) * 4096.0 / (2.0 * PI);
+        s1 += unwrapped[j];
+        s2 += real'(j) * unwrapped[j];
+      end
+      if (blocks > 1) begin
+        slope = (2.0 * s2 - real'(blocks - 1) * s1) * 6.0 / real'(blocks * (blocks * blocks - 1));
+      end else begin
+        slope = 0.0;
+      end
+      estimate = real'(bin) * 4096.0 + slope * 64.0 / real'(w.spacing);
+      tolerance = blocks > 1 ? sum_error * 64.0 / real'(w.spacing) + 2.0 : 0.0;
+      tolerance_true = blocks > 1 ? tolerance + sum_noise * 64.0 / real'(w.spacing) : 4096.0;
+    endfunction
+
+    // seeds that the slot may have used: every update queued before its first window
+    // was in, and at most those whose descriptors came before its own
+    function void seed_candidates(baq_slot s, ref int first, ref int last);
+      longint window_in;
+      int     t;
+      t = s.terminal;
+      window_in = arrival[s.carrier][(s.s0 + 126) % HISTORY];
+      first = 0;
+      last = 0;
+      for (int k = 0; k < term_cycle[t].size(); k++) begin
+        if (term_cycle[t][k] + QUEUE_SLACK < window_in) first = k;
+        if (term_cycle[t][k] < s.desc_cycle) last = k;
+      end
+      if (last < first) last = first;
+    endfunction
+
+    function term_state_t term_update(term_state_t s, bit detect, int freq, int tau, int quality,
+                                      int shift, int limit);
+      term_state_t n;
+      n = s;
+      if (detect) begin
+        if (s.valid) begin
+          n.freq    = s.freq + ((freq - s.freq) >>> shift);
+          n.timing  = s.timing + ((tau * 64 - s.timing) >>> shift);
+          n.quality = s.quality + ((quality - s.quality) >>> shift);
+        end else begin
+          n.freq    = freq;
+          n.timing  = tau * 64;
+          n.quality = quality;
+          n.valid   = 1;
+        end
+        n.misses = 0;
+        n.count  = !s.valid ? 1 : s.count < 63 ? s.count + 1 : 63;
+      end else begin
+        n.misses = s.misses + 1;
+        if (n.misses >= limit) begin
+          n.valid  = 0;
+          n.misses = 0;
+        end
+      end
+      return n;
+    endfunction
+
+    // one descriptor at the east edge
+    function void descriptor(longint cycle, logic [63:0] d);
+      baq_slot     s;
+      int          g;
+      bit          detect;
+      bit          wave_error;
+      int          tau;
+      int          bin;
+      int          refined;
+      int          quality;
+      int          first;
+      int          last;
+      cfg_t        found[$];
+      bit          matched;
+      bit          quality_checked;
+      real         model_quality;
+      bit          must_detect;
+      string       why;
+      longint      decided;
+      now = cycle;
+      descriptors++;
+      g          = int'(d[63:60]);
+      detect     = d[51];
+      wave_error = d[50];
+      tau        = int'(d[45:40]);
+      bin        = int'($signed(d[39:33]));
+      refined    = int'($signed(d[32:15]));
+      quality    = int'(d[14:7]);
+
+      if (in_reset) begin
+        fail($sformatf("descriptor %h during the main reset", d));
+        return;
+      end
+      if (stream_slot[g] != null) begin
+        fail($sformatf("descriptor of carrier %0d while its stream runs (sample %0d of %0d)",
+                       g, stream_position[g], stream_slot[g].samples()));
+      end
+      if (expect_desc[g].size() == 0) begin
+        fail($sformatf("descriptor %h of carrier %0d without an accepted slot", d, g));
+        return;
+      end
+      s = expect_desc[g].pop_front();
+      s.seen = 1;
+
+      // the record leaves eight cycles ahead of its descriptor
+      while (crowded[g].size() != 0) begin
+        if (crowded[g][0] + RECORD_CYCLES >= cycle) begin
+          fail($sformatf("bench: slot start of carrier %0d too close to a record to tell whether it was dropped", g));
+        end
+        void'(crowded[g].pop_front());
+      end
+      s.desc_cycle = cycle;
+      s.detect = detect;
+      s.tau_measured = tau;
+      s.bin = bin;
+      s.refined = refined;
+
+      if (int'(d[59:52]) != s.terminal) fail($sformatf("carrier %0d terminal %0d, expected %0d", g, d[59:52], s.terminal));
+      if (int'(d[49:46]) != s.waveform) fail($sformatf("carrier %0d waveform %0d, expected %0d", g, d[49:46], s.waveform));
+      if (int'(d[6:0]) != s.seq) fail($sformatf("carrier %0d sequence %0d, expected %0d", g, d[6:0], s.seq));
+
+      // invalid waveform
+      if (!s.wave_valid) begin
+        count_wave_errors++;
+        if (detect || !wave_error || d[45:7] != 0) begin
+          fail($sformatf("carrier %0d slot %0d of invalid waveform %0d gave %h", g, s.seq, s.waveform, d));
+        end
+        return;
+      end
+      if (wave_error) fail($sformatf("carrier %0d waveform %0d is valid but the error bit is set", g, s.waveform));
+      if (!detect && d[45:7] != 0) fail($sformatf("carrier %0d missed slot with fields 45:7 = %h", g, d[45:7]));
+
+      // the record waits for the burst's last sample, or s0 + 63 + 2L for a missed slot
+      begin
+        longint needed;
+        needed = detect ? s.s0 + tau + s.samples() - 1 : s.s0 + 63 + s.samples();
+        if (!arrived(g, needed) || arrival[g][needed % HISTORY] >= cycle) begin
+          fail($sformatf("carrier %0d descriptor before sample %0d was taken", g, needed - s.s0));
+        end
+      end
+
+      // decision against every seed and threshold that may have applied
+      seed_candidates(s, first, last);
+      decided = arrival[g][(s.s0 + 189) % HISTORY] + DECISION_CYCLES;
+      cfg_window(s.start_cycle, cycle < decided ? cycle : decided, found);
+      matched = 0;
+      quality_checked = 0;
+      model_quality = 0.0;
+      must_detect = 1;
+      why = "";
+      s.seed_count = 0;
+      begin
+        int  tried[$];
+        for (int k = first; k <= last; k++) begin
+          int  b0;
+          real magnitude[64][8];
+          real peak;
+          int  peak_tau;
+          int  peak_r;
+          bit  seen_before;
+          b0 = seed_bin(term_state[s.terminal][k]);
+          seen_before = 0;
+          foreach (tried[i]) if (tried[i] == b0) seen_before = 1;
+          if (seen_before) continue;
+          tried.push_back(b0);
+          s.seed_count++;
+          acquire(g, s.s0, b0, s.wave, magnitude);
+          peak = -1.0;
+          peak_tau = 0;
+          peak_r = 0;
+          for (int t = 0; t < 64; t++) begin
+            for (int r = 0; r < 8; r++) begin
+              if (magnitude[t][r] > peak) begin
+                peak = magnitude[t][r];
+                peak_tau = t;
+                peak_r = r - 4;
+              end
+            end
+          end
+          foreach (found[i]) begin
+            real limit;
+            bit  can;
+            bit  must;
+            limit = real'(found[i].threshold) * 65536.0;
+            can  = energy(peak + acquire_margin()) >= limit;
+            must = energy(peak - acquire_margin()) >= limit;
+            if (!must) must_detect = 0;
+            if (detect) begin
+              int r;
+              r = bin - b0;
+              if (can && r >= -4 && r <= 3 &&
+                  magnitude[tau][r + 4] >= peak - 2.0 * acquire_margin()) begin
+                int floor_quality;
+                matched = 1;
+                s.seed_used = b0;
+                floor_quality = $rtoi(energy(magnitude[tau][r + 4] - acquire_margin()) / 4194304.0);
+                model_quality = energy(magnitude[tau][r + 4]) / 4194304.0;
+                if (floor_quality > 255) floor_quality = 255;
+                if (quality < floor_quality && !quality_checked) begin
+                  fail($sformatf("carrier %0d quality %0d below %0d", g, quality, floor_quality));
+                end
+                quality_checked = 1;
+                if (s.has_burst && must && magnitude[s.tau][peak_r + 4] < peak - 2.0 * acquire_margin()) begin
+                  fail($sformatf("bench: carrier %0d peak at tau %0d, burst made at %0d", g, peak_tau, s.tau));
+                end
+              end
+            end else if (!must) begin
+              matched = 1;
+              s.seed_used = b0;
+            end
+            why = {why, $sformatf(" [seed %0d thr %0d: peak tau %0d bin %0d E16 %0.1f]", b0,
+                                  found[i].threshold, peak_tau, b0 + peak_r, energy(peak) / 65536.0)};
+          end
+        end
+      end
+      if (!matched) begin
+        fail($sformatf("carrier %0d slot %0d detect %0d tau %0d bin %0d, expected%s", g, s.seq, detect, tau, bin, why));
+      end
+
+      // refined frequency
+      if (detect && matched) begin
+        real estimate;
+        real tolerance;
+        real tolerance_true;
+        pilots(g, s.s0 + tau, bin, s.wave, s.noise, estimate, tolerance, tolerance_true);
+        if (abs_real(real'(refined) - estimate) > tolerance) begin
+          fail($sformatf("carrier %0d waveform %0d bin %0d refined frequency %0d, model %0.1f +- %0.1f", g, s.waveform,
+                         bin, refined, estimate, tolerance));
+        end
+        // a burst outside the searched bins is measured eight bins off, so only bursts inside are held to the truth
+        if (s.has_burst && s.freq * 64.0 >= real'(s.seed_used - 4) && s.freq * 64.0 <= real'(s.seed_used + 3) &&
+            abs_real(real'(refined) - s.freq * 262144.0) > tolerance_true) begin
+          fail($sformatf("carrier %0d waveform %0d bin %0d refined frequency %0d, burst made at %0.1f +- %0.1f",
+                         g, s.waveform, bin, refined, s.freq * 262144.0, tolerance_true));
+        end
+      end
+
+      if (verbose) begin
+        $display("[%0d] descriptor carrier %0d seq %0d terminal %0d waveform %0d detect %0d tau %0d/%0d bin %0d refined %0d (made at %0.0f) quality %0d (%0.1f) seeds %0d..%0d",
+                 cycle, g, s.seq, s.terminal, s.waveform, detect, tau, s.tau, bin, refined, s.freq * 262144.0, quality, model_quality,
+                 seed_bin(term_state[s.terminal][first]), seed_bin(term_state[s.terminal][last]));
+      end
+      if (s.has_burst && !detect) missed_bursts++;
+      if (detect) count_detects++;
+      else count_misses++;
+
+      // terminal update with the averaging in force at the descriptor
+      begin
+        cfg_t        update_cfg[$];
+        term_state_t next;
+        cfg_window(cycle, cycle + 50, update_cfg);
+        foreach (update_cfg[i]) begin
+          if (update_cfg[i].avg_shift != update_cfg[0].avg_shift ||
+              update_cfg[i].miss_limit != update_cfg[0].miss_limit) begin
+            term_unknown[s.terminal] = 1;
+          end
+        end
+        if (term_unknown[s.terminal]) begin
+          note($sformatf("terminal %0d no longer predicted", s.terminal));
+        end
+        next = term_update(term_state[s.terminal][$], detect, refined, tau, quality,
+                           update_cfg[$].avg_shift, update_cfg[$].miss_limit);
+        term_state[s.terminal].push_back(next);
+        term_cycle[s.terminal].push_back(cycle);
+      end
+
+      if (detect) stream_pending[g] = s;
+    endfunction
+
+    // one sample of a stream port
+    function void stream_sample(int g, logic [15:0] iq, bit first, bit last, longint cycle);
+      baq_slot     s;
+      logic [15:0] expected;
+      now = cycle;
+      if (in_reset) begin
+        fail($sformatf("stream sample of carrier %0d during the main reset", g));
+        return;
+      end
+      if (first) begin
+        if (stream_slot[g] != null) begin
+          fail($sformatf("carrier %0d new stream after %0d of %0d samples", g, stream_position[g],
+                         stream_slot[g].samples()));
+          lost_samples += stream_slot[g].samples() - stream_position[g];
+        end
+        if (stream_pending[g] == null || stream_pending[g].desc_cycle != cycle) begin
+          fail($sformatf("carrier %0d first sample without its descriptor", g));
+          stream_slot[g] = null;
+          return;
+        end
+        stream_slot[g] = stream_pending[g];
+        stream_pending[g] = null;
+        stream_position[g] = 0;
+      end
+      if (stream_slot[g] == null) begin
+        fail($sformatf("carrier %0d stream sample outside a burst", g));
+        return;
+      end
+      s = stream_slot[g];
+      samples_streamed++;
+      expected = history[g][(s.s0 + s.tau_measured + stream_position[g]) % HISTORY];
+      if (iq !== expected) begin
+        lost_samples++;
+        fail($sformatf("carrier %0d stream sample %0d is %h, expected %h", g, stream_position[g], iq, expected));
+      end
+      if (last != (stream_position[g] == s.samples() - 1)) begin
+        fail($sformatf("carrier %0d last flag %0d on sample %0d of %0d", g, last, stream_position[g], s.samples()));
+      end
+      stream_position[g]++;
+      if (last || stream_position[g] == s.samples()) begin
+        if (!last) lost_samples++;
+        stream_slot[g] = null;
+      end
+    endfunction
+
+    // a descriptor whose first sample did not come in its own cycle
+    function void end_cycle(longint cycle);
+      foreach (stream_pending[g]) begin
+        if (stream_pending[g] != null && stream_pending[g].desc_cycle < cycle) begin
+          now = cycle;
+          fail($sformatf("carrier %0d descriptor without its first sample", g));
+          lost_samples += stream_pending[g].samples();
+          stream_pending[g] = null;
+        end
+      end
+    endfunction
+
+    function bit idle();
+      foreach (expect_desc[g]) begin
+        if (expect_desc[g].size() != 0 || stream_slot[g] != null || stream_pending[g] != null) return 0;
+      end
+      return 1;
+    endfunction
+
+    // bursts and streams still owed at the end of a run
+    function void close(longint cycle);
+      now = cycle;
+      foreach (expect_desc[g]) begin
+        foreach (expect_desc[g][i]) begin
+          fail($sformatf("carrier %0d slot %0d (s0 %0d) got no descriptor", g, expect_desc[g][i].seq,
+                         expect_desc[g][i].s0));
+          if (expect_desc[g][i].has_burst && expect_desc[g][i].wave_valid) begin
+            missed_bursts++;
+            lost_samples += expect_desc[g][i].samples();
+          end
+        end
+        if (stream_slot[g] != null) begin
+          fail($sformatf("carrier %0d stream ended after %0d of %0d samples", g, stream_position[g],
+                         stream_slot[g].samples()));
+          lost_samples += stream_slot[g].samples() - stream_position[g];
+        end
+      end
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1147 @@
+`timescale 1ns / 1ps
+
+module baq_tb;
+  import baq_model_pkg::*;
+
+  localparam real HCLK_HALF      = 10.0;
+  localparam real RESET_MIN_NS   = 160.0;
+  localparam int  AHB_WAIT_LIMIT = 400;
+  localparam real AMPLITUDE      = 88.0;
+  localparam real AMPLITUDE_WEAK  = 30.0;
+  localparam real AMPLITUDE_BELOW = 26.0;
+  localparam real AMPLITUDE_ABOVE = 40.0;
+  localparam int  THRESHOLD_LOW  = 64;
+  localparam int  DENSE_SAMPLES  = 56;
+
+  real         clk_half;
+  logic        clk;
+  logic        hclk;
+  logic        rst_n;
+  logic        hresetn;
+
+  logic [15:0] w_iq         [4];
+  logic [1:0]  w_carrier    [4];
+  logic        w_valid      [4];
+  logic        w_slot_start [4];
+  logic [7:0]  w_terminal   [4];
+  logic [3:0]  w_waveform   [4];
+
+  wire  [15:0] e_iq      [4];
+  wire  [1:0]  e_carrier [4];
+  wire         e_valid   [4];
+  wire         e_first   [4];
+  wire         e_last    [4];
+  wire         desc_valid;
+  wire  [63:0] desc_data;
+
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  wire         hready;
+  wire         hreadyout;
+  wire         hresp;
+  wire  [31:0] hrdata;
+  logic        scan_en;
+  logic        test_mode;
+  logic [9:0]  scan_in;
+  wire  [9:0]  scan_out;
+
+  // the only slave on the bus
+  assign hready = hreadyout;
+
+  baq_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .w0_iq         (w_iq[0]),
+    .w0_carrier    (w_carrier[0]),
+    .w0_valid      (w_valid[0]),
+    .w0_slot_start (w_slot_start[0]),
+    .w0_terminal   (w_terminal[0]),
+    .w0_waveform   (w_waveform[0]),
+    .w1_iq         (w_iq[1]),
+    .w1_carrier    (w_carrier[1]),
+    .w1_valid      (w_valid[1]),
+    .w1_slot_start (w_slot_start[1]),
+    .w1_terminal   (w_terminal[1]),
+    .w1_waveform   (w_waveform[1]),
+    .w2_iq         (w_iq[2]),
+    .w2_carrier    (w_carrier[2]),
+    .w2_valid      (w_valid[2]),
+    .w2_slot_start (w_slot_start[2]),
+    .w2_terminal   (w_terminal[2]),
+    .w2_waveform   (w_waveform[2]),
+    .w3_iq         (w_iq[3]),
+    .w3_carrier    (w_carrier[3]),
+    .w3_valid      (w_valid[3]),
+    .w3_slot_start (w_slot_start[3]),
+    .w3_terminal   (w_terminal[3]),
+    .w3_waveform   (w_waveform[3]),
+    .e0_iq         (e_iq[0]),
+    .e0_carrier    (e_carrier[0]),
+    .e0_valid      (e_valid[0]),
+    .e0_first      (e_first[0]),
+    .e0_last       (e_last[0]),
+    .e1_iq         (e_iq[1]),
+    .e1_carrier    (e_carrier[1]),
+    .e1_valid      (e_valid[1]),
+    .e1_first      (e_first[1]),
+    .e1_last       (e_last[1]),
+    .e2_iq         (e_iq[2]),
+    .e2_carrier    (e_carrier[2]),
+    .e2_valid      (e_valid[2]),
+    .e2_first      (e_first[2]),
+    .e2_last       (e_last[2]),
+    .e3_iq         (e_iq[3]),
+    .e3_carrier    (e_carrier[3]),
+    .e3_valid      (e_valid[3]),
+    .e3_first      (e_first[3]),
+    .e3_last       (e_last[3]),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  baq_model      model;
+  baq_carrier    carriers [CARRIERS];
+  baq_port_sched sched    [4];
+  baq_random     rng;
+  logic [31:0]   wave_file [256];
+  string         test_name;
+  longint        cycle;
+  real           watchdog_ns;
+  bit            started;
+  bit            rst_high_before;
+  int            ahb_max_wait;
+  realtime       ahb_end_time;
+  realtime       main_reset_time;
+  bit            workload_figures;
+
+  // west port overrides: a slot start in a chosen cycle, and runs of one carrier a cycle
+  baq_slot       force_slot    [4];
+  longint        force_cycle   [4];
+  int            force_offset  [4];
+  longint        dense_trigger [CARRIERS];
+  int            dense_phase   [CARRIERS];
+  bit            dense_armed   [CARRIERS];
+  int            dense_left    [4];
+
+  // driven in one cycle, taken at the next edge
+  int            drive_carrier [4];
+  longint        drive_index   [4];
+  logic [15:0]   drive_iq      [4];
+  baq_slot       drive_start   [4];
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // clocks
+  initial begin
+    real period;
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period)) period = 8.7;
+    clk_half = period / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 0;
+    #3.3;
+    forever #(HCLK_HALF) hclk = ~hclk;
+  end
+
+  initial begin
+    #0.5;
+    #(watchdog_ns);
+    $display("[%0d] ERROR watchdog after %0.0f ns", cycle, watchdog_ns);
+    $display("BENCH FAIL");
+    $fatal(1, "watchdog");
+  end
+
+  // west samples, east checks
+  always @(posedge clk) begin
+    if (started) begin
+      cycle = cycle + 1;
+      model.now = cycle;
+
+      if (rst_n && !rst_high_before) begin
+        model.main_reset_release(cycle);
+        for (int p = 0; p < 4; p++) begin
+          if (force_offset[p] > 0) begin
+            force_cycle[p] = cycle + force_offset[p] - 1;
+            force_offset[p] = -1;
+          end
+        end
+      end
+      rst_high_before = rst_n;
+
+      for (int p = 0; p < 4; p++) begin
+        if (drive_carrier[p] >= 0) begin
+          model.capture(4 * p + drive_carrier[p], drive_index[p], drive_iq[p], drive_start[p], cycle, rst_n);
+        end
+      end
+
+      check_outputs();
+      drive_inputs();
+    end
+  end
+
+  // From a random start the reset is low without an edge, so the flops clear only at the first clock edge.
+  task automatic check_outputs();
+    if (cycle == 1) return;
+    if (!rst_n) begin
+      if (desc_valid !== 1'b0) fail("desc_valid during the main reset");
+      for (int p = 0; p < 4; p++) begin
+        if (e_valid[p] !== 1'b0) fail($sformatf("e%0d_valid during the main reset", p));
+      end
+      return;
+    end
+    if ($isunknown(desc_valid)) fail("desc_valid unknown");
+    for (int p = 0; p < 4; p++) begin
+      if ($isunknown({e_valid[p], e_first[p], e_last[p]})) fail($sformatf("stream %0d control unknown", p));
+      if (e_valid[p] !== 1'b1 && (e_first[p] === 1'b1 || e_last[p] === 1'b1)) begin
+        fail($sformatf("e%0d_first or e%0d_last without e%0d_valid", p, p, p));
+      end
+    end
+    if (desc_valid === 1'b1) model.descriptor(cycle, desc_data);
+    for (int p = 0; p < 4; p++) begin
+      if (e_valid[p] === 1'b1) model.stream_sample(4 * p + e_carrier[p], e_iq[p], e_first[p], e_last[p], cycle);
+    end
+    model.end_cycle(cycle);
+  endtask
+
+  task automatic drive_inputs();
+    for (int p = 0; p < 4; p++) begin
+      int          c;
+      int          g;
+      logic [15:0] iq;
+      baq_slot     start;
+
+      for (int k = 0; k < 4; k++) begin
+        g = 4 * p + k;
+        if (dense_trigger[g] >= 0 && carriers[g].count >= dense_trigger[g]) begin
+          dense_armed[g] = 1;
+          dense_trigger[g] = -1;
+        end
+        if (dense_armed[g] && dense_left[p] == 0 && cycle % 4 == dense_phase[g]) begin
+          dense_armed[g] = 0;
+          dense_left[p] = DENSE_SAMPLES;
+          sched[p].dense[k] = 1;
+        end
+      end
+
+      if (force_slot[p] != null && cycle == force_cycle[p]) begin
+        c = force_slot[p].carrier % 4;
+        carriers[force_slot[p].carrier].place(force_slot[p]);
+        force_slot[p] = null;
+      end else begin
+        c = sched[p].pick(cycle);
+      end
+      drive_carrier[p] = c;
+
+      // idle cycles carry junk that must be ignored
+      if (c < 0) begin
+        w_valid[p]      <= 1'b0;
+        w_slot_start[p] <= 1'(rng.next());
+        w_iq[p]         <= 16'(rng.next());
+        w_carrier[p]    <= 2'(rng.next());
+        w_terminal[p]   <= 8'(rng.next());
+        w_waveform[p]   <= 4'(rng.next());
+        continue;
+      end
+
+      g = 4 * p + c;
+      drive_index[p] = carriers[g].count;
+      carriers[g].next(iq, start);
+      drive_iq[p] = iq;
+      drive_start[p] = start;
+      w_valid[p]      <= 1'b1;
+      w_carrier[p]    <= 2'(c);
+      w_iq[p]         <= iq;
+      w_slot_start[p] <= start != null;
+      w_terminal[p]   <= start != null ? 8'(start.terminal) : 8'(rng.next());
+      w_waveform[p]   <= start != null ? 4'(start.waveform) : 4'(rng.next());
+      if (sched[p].dense[c]) begin
+        dense_left[p]--;
+        if (dense_left[p] == 0) sched[p].dense[c] = 0;
+      end
+    end
+  endtask
+
+  // every first sample comes with its own descriptor, and every detected descriptor with its first sample
+  for (genvar p = 0; p < 4; p++) begin : g_first
+    assert property (@(posedge clk) disable iff (!rst_n || !started)
+        e_valid[p] && e_first[p] |-> desc_valid && desc_data[51] && desc_data[63:62] == 2'(p) &&
+                                     desc_data[61:60] == e_carrier[p])
+      else fail($sformatf("e%0d_first without its descriptor in the same cycle", p));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !started)
+      desc_valid && desc_data[51] |->
+        (desc_data[63:62] == 2'd0 && e_valid[0] && e_first[0] && e_carrier[0] == desc_data[61:60]) ||
+        (desc_data[63:62] == 2'd1 && e_valid[1] && e_first[1] && e_carrier[1] == desc_data[61:60]) ||
+        (desc_data[63:62] == 2'd2 && e_valid[2] && e_first[2] && e_carrier[2] == desc_data[61:60]) ||
+        (desc_data[63:62] == 2'd3 && e_valid[3] && e_first[3] && e_carrier[3] == desc_data[61:60]))
+    else fail("detected descriptor without the first sample of its stream");
+
+  // no transfer is taken while the fabric reset is asserted
+  always @(posedge hclk) begin
+    if (started && $realtime > 2.0 * HCLK_HALF && !hresetn && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+      fail("hreadyout low or ERROR during the fabric reset");
+    end
+    if (started && hresetn && $isunknown({hreadyout, hresp})) fail("hreadyout or hresp unknown");
+  end
+
+  // AHB-Lite master
+  task automatic ahb_idle();
+    hsel   <= 1'b0;
+    htrans <= 2'b00;
+    hwrite <= 1'b0;
+    hsize  <= 3'd2;
+    haddr  <= '0;
+  endtask
+
+  // Inputs change 1 ns after an edge. A nonblocking write made right at the edge by a resumed task
+  // reaches the DUT's flops at that same edge in Verilator.
+  // response: 0 OKAY, 1 ERROR, 2 ended by the fabric reset, 3 no response
+  task automatic ahb(input bit write, input logic [11:0] address, input logic [31:0] wdata, input logic [2:0] size,
+                     output logic [31:0] rdata, output int response, output int waits);
+    bit error_first;
+    rdata = 'x;
+    waits = 0;
+    #1.0;
+    hsel   <= 1'b1;
+    haddr  <= address;
+    htrans <= 2'b10;
+    hwrite <= write;
+    hsize  <= size;
+    @(posedge hclk or negedge hresetn);
+    if (!hresetn) begin
+      ahb_idle();
+      response = 2;
+      return;
+    end
+    #1.0;
+    ahb_idle();
+    hwdata <= wdata;
+    error_first = 0;
+    forever begin
+      @(posedge hclk or negedge hresetn);
+      if (!hresetn) begin
+        response = 2;
+        return;
+      end
+      if (hreadyout === 1'b1) begin
+        ahb_end_time = $realtime;
+        response = hresp === 1'b1 ? 1 : 0;
+        rdata = hrdata;
+        if (response == 1 && !error_first) fail($sformatf("ERROR at %h without its first cycle", address));
+        break;
+      end
+      if (hresp === 1'b1) error_first = 1;
+      else if (error_first) fail($sformatf("ERROR at %h withdrawn", address));
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("transfer at %h never ends", address));
+        response = 3;
+        return;
+      end
+    end
+    if (waits > ahb_max_wait) ahb_max_wait = waits;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    int          response;
+    int          waits;
+    ahb(1, address, data, 3'd2, rdata, response, waits);
+    if (response != 0) begin
+      fail($sformatf("write %h to %h ended with response %0d", data, address, response));
+      return;
+    end
+    model.register_write(address, data, cycle);
+    if (address >= ADDR_WAVE && address < ADDR_TERM) model.wave_write((address - ADDR_WAVE) / 4, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    int response;
+    int waits;
+    ahb(0, address, '0, 3'd2, data, response, waits);
+    if (response != 0) fail($sformatf("read of %h ended with response %0d", address, response));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %h gave %h, expected %h under %h", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [31:0] data, logic [2:0] size);
+    logic [31:0] rdata;
+    int          response;
+    int          waits;
+    ahb(write, address, data, size, rdata, response, waits);
+    if (response != 1) fail($sformatf("%s of %h size %0d ended with response %0d, expected ERROR",
+                                      write ? "write" : "read", address, size, response));
+  endtask
+
+  task automatic wait_status(logic [31:0] bits, int limit_hclk = 2000);
+    logic [31:0] data;
+    int          tries;
+    tries = 0;
+    forever begin
+      reg_read(ADDR_STATUS, data);
+      if ((data & bits) == bits && !data[0]) break;
+      repeat (4) @(posedge hclk);
+      tries += 8;
+      if (tries > limit_hclk) begin
+        fail($sformatf("STATUS stays %h, waiting for %h", data, bits));
+        return;
+      end
+    end
+    if (bits[1]) model.cfg_settled(cycle);
+  endtask
+
+  task automatic wave_load(int w, int words = 6);
+    for (int i = 1; i < words; i++) begin
+      reg_write(ADDR_WAVE + 12'(4 * (16 * w + i)), wave_file[16 * w + i]);
+    end
+    reg_write(ADDR_WAVE + 12'(64 * w), wave_file[16 * w]);
+  endtask
+
+  task automatic term_write(int t, term_state_t s);
+    logic [47:0] word;
+    word = term_pack(s);
+    reg_write(ADDR_TERM + 12'(8 * t), word[31:0]);
+    reg_write(ADDR_TERM + 12'(8 * t + 4), {16'h0, word[47:32]});
+    model.term_write(t, s, cycle);
+  endtask
+
+  task automatic term_check(int t);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [47:0] expected;
+    if (!model.term_known(t)) return;
+    reg_read(ADDR_TERM + 12'(8 * t), low);
+    reg_read(ADDR_TERM + 12'(8 * t + 4), high);
+    expected = term_pack(model.term_latest(t));
+    if ({high[15:0], low} !== expected) begin
+      fail($sformatf("terminal %0d word %h, expected %h", t, {high[15:0], low}, expected));
+    end
+  endtask
+
+  task automatic counters_check();
+    reg_expect(ADDR_SLOTS, 32'(model.count_slots));
+    reg_expect(ADDR_DETECTS, 32'(model.count_detects));
+    reg_expect(ADDR_MISSES, 32'(model.count_misses));
+    reg_expect(ADDR_WAVE_ERRORS, 32'(model.count_wave_errors));
+    reg_expect(ADDR_DROPPED, 32'(model.count_dropped));
+    reg_expect(ADDR_OVERRUNS, 32'h0);
+  endtask
+
+  // slots
+  function automatic baq_waveform table_wave(int w);
+    logic [31:0] words[16];
+    baq_waveform result;
+    for (int i = 0; i < 16; i++) begin
+      words[i] = $isunknown(model.wave_words[16 * w + i]) ? wave_file[16 * w + i] : model.wave_words[16 * w + i];
+    end
+    result = new(words);
+    return result;
+  endfunction
+
+  function automatic baq_slot make_slot(int g, int terminal, int w, int tau, real offset_bins, bit burst = 1,
+                                        real amplitude = AMPLITUDE);
+    baq_slot     s;
+    baq_waveform wave;
+    wave = table_wave(w);
+    s = new(g, terminal, w, wave, tau, offset_bins / 64.0, amplitude, carriers[g].noise, burst);
+    return s;
+  endfunction
+
+  function automatic longint sample_now();
+    longint latest;
+    latest = 0;
+    foreach (carriers[g]) begin
+      if (carriers[g].count > latest) latest = carriers[g].count;
+    end
+    return latest;
+  endfunction
+
+  function automatic bit plans_busy();
+    foreach (carriers[g]) begin
+      if (carriers[g].busy()) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic real random_bins(real limit);
+    return (2.0 * rng.uniform() - 1.0) * limit;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(longint limit);
+    longint deadline;
+    int     quiet;
+    deadline = cycle + limit;
+    quiet = 0;
+    while (quiet < 16) begin
+      @(posedge clk);
+      if (model.idle() && !plans_busy()) quiet++;
+      else quiet = 0;
+      if (cycle > deadline) begin
+        fail("traffic did not drain");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_started(baq_slot s);
+    while (s.status == 0) @(posedge clk);
+  endtask
+
+  // resets
+  task automatic main_reset_assert();
+    main_reset_time = $realtime;
+    rst_n = 1'b0;
+    model.main_reset_assert(cycle);
+  endtask
+
+  task automatic fabric_reset_assert();
+    hresetn = 1'b0;
+    model.fabric_reset_assert(cycle);
+    ahb_idle();
+  endtask
+
+  task automatic fabric_reset_release();
+    hresetn = 1'b1;
+    model.fabric_reset_release(cycle);
+  endtask
+
+  task automatic recover();
+    wait_status(32'h6);
+  endtask
+
+  task automatic bring_up(real length_ns);
+    #(length_ns);
+    rst_n = 1'b1;
+    fabric_reset_release();
+    reg_expect(ADDR_ID, ID_VALUE);
+    recover();
+    reg_expect(ADDR_ID, ID_VALUE);
+  endtask
+
+  function automatic void expect_figure_zero(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+    if (value != 0) fail($sformatf("%s is %0d", name, value));
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    int     pattern[5];
+    int     taus[5];
+    longint base;
+    longint first_cycle;
+    pattern = '{1, 0, 0, 1, 0};
+    bring_up(200.0);
+    wave_load(0);
+    wave_load(1);
+
+    // longest to shortest on every carrier at once, with the tightest timing offsets
+    base = sample_now() + 40;
+    first_cycle = cycle;
+    for (int g = 0; g < CARRIERS; g++) begin
+      real offset_bins;
+      offset_bins = random_bins(3.0);
+      taus = '{63, 0, rng.range(0, 63), 63, 0};
+      for (int k = 0; k < 5; k++) begin
+        carriers[g].add(make_slot(g, 32 + g, pattern[k], taus[k], offset_bins), base);
+      end
+    end
+    wait_idle(80000);
+    counters_check();
+    for (int g = 0; g < CARRIERS; g++) begin
+      term_check(32 + g);
+    end
+    $display("FIGURE cycles %0d", cycle - first_cycle);
+    workload_figures = 1;
+  endtask
+
+  task automatic run_reset_main();
+    logic [31:0] data;
+    int          response;
+    int          waits;
+    longint      deadline;
+    bring_up(200.0);
+    wave_load(0);
+    wave_load(2);
+    reg_write(ADDR_THRESHOLD, THRESHOLD_LOW);
+    for (int g = 0; g < CARRIERS; g++) begin
+      if (g % 4 == 3) continue;
+      carriers[g].add(make_slot(g, 64 + g, 0, rng.range(0, 63), random_bins(3.0)), sample_now() + 20);
+    end
+
+    // the main reset alone, while bursts stream
+    deadline = cycle + 20000;
+    while (model.samples_streamed < 300 && cycle < deadline) @(posedge clk);
+    if (model.samples_streamed < 300) fail("no stream before the main reset");
+    #1.7;
+    main_reset_assert();
+    force_slot[2] = make_slot(11, 90, 0, 5, 0.0);
+    force_cycle[2] = cycle + 12;
+
+    // the register file answers, the clk-domain resources end with ERROR
+    repeat (3) @(posedge hclk);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h7);
+    expect_error(1, ADDR_WAVE + 12'(4 * 6), 32'h1234_5678, 3'd2);
+    expect_error(0, ADDR_WAVE + 12'(4 * 1), '0, 3'd2);
+    expect_error(0, ADDR_SLOTS, '0, 3'd2);
+    expect_error(1, ADDR_TERM + 12'(8 * 5), 32'h5555_aaaa, 3'd2);
+    expect_error(0, ADDR_TERM + 12'(8 * 5 + 4), '0, 3'd2);
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_LOW);
+
+    // slot starts at the fourth edge after the release are discarded, at the fifth they are dropped
+    force_slot[0] = make_slot(3, 91, 0, 5, 0.0);
+    force_offset[0] = 3;
+    force_slot[1] = make_slot(7, 92, 0, 5, 0.0);
+    force_offset[1] = 4;
+    @(posedge hclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // a clk-domain access in the first cycle: ERROR, or the word that the table kept
+    ahb(0, ADDR_WAVE + 12'(4 * 1), '0, 3'd2, data, response, waits);
+    $display("[%0d] access after the main reset: response %0d data %h", cycle, response, data);
+    if (response == 0 && data !== wave_file[1]) fail($sformatf("WAVE[1] read %h after the reset", data));
+    if (response > 1) fail("access after the main reset did not end");
+    recover();
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_LOW);
+    reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+    reg_expect(ADDR_DROPPED, 32'h1);
+
+    // the reset cleared the waveform flags but kept the table
+    term_write(95, '{valid: 1, misses: 1, freq: 2 * 4096, timing: 640, quality: 3, count: 9});
+    carriers[8].add(make_slot(8, 95, 0, 12, 1.0), sample_now() + 20);
+    carriers[13].add(make_slot(13, 96, 2, 40, -1.0), sample_now() + 20);
+    wait_idle(20000);
+    term_check(95);
+    term_check(96);
+    reg_write(ADDR_WAVE, wave_file[0]);
+    reg_write(ADDR_WAVE + 12'(64 * 2), wave_file[32]);
+
+    // weak bursts pass the kept threshold and would fail the default one
+    for (int g = 0; g < CARRIERS; g++) begin
+      carriers[g].add(make_slot(g, 64 + g, g % 2 == 0 ? 0 : 2, rng.range(0, 63), random_bins(0.4), 1, AMPLITUDE_WEAK),
+                      sample_now() + 20);
+    end
+    wait_idle(20000);
+    counters_check();
+    for (int g = 0; g < CARRIERS; g++) begin
+      term_check(64 + g);
+    end
+  endtask
+
+  task automatic run_reset_fabric();
+    longint latest_start;
+    baq_slot in_flight[$];
+    bring_up(200.0);
+    wave_load(0);
+    wave_load(1);
+    reg_write(ADDR_THRESHOLD, THRESHOLD_NEVER);
+    reg_write(ADDR_AVERAGING, 32'h21);
+    for (int g = 0; g < CARRIERS; g++) begin
+      baq_slot s;
+      if (g % 4 == 3) continue;
+      s = make_slot(g, 100 + g, 1, rng.range(0, 63), random_bins(3.0));
+      carriers[g].add(s, sample_now() + 20);
+      in_flight.push_back(s);
+    end
+
+    // the fabric reset alone, after the decisions and before the bursts end
+    latest_start = 0;
+    foreach (in_flight[i]) begin
+      wait_started(in_flight[i]);
+      if (in_flight[i].start_cycle > latest_start) latest_start = in_flight[i].start_cycle;
+    end
+    while (cycle < latest_start + 7000) @(posedge clk);
+    #1.1;
+    fabric_reset_assert();
+    force_slot[0] = make_slot(3, 110, 0, 5, 0.0);
+    force_cycle[0] = cycle + 12;
+    force_slot[1] = make_slot(7, 111, 0, 5, 0.0);
+    force_cycle[1] = cycle + 16;
+
+    // a write held on the bus during the reset is not taken
+    hsel   <= 1'b1;
+    haddr  <= ADDR_THRESHOLD;
+    htrans <= 2'b10;
+    hwrite <= 1'b1;
+    hwdata <= 32'h0000_0003;
+    repeat (10) @(posedge hclk);
+    #1.0;
+    ahb_idle();
+    #2.0;
+    fabric_reset_release();
+
+    // an access in the first cycle after the release sees the defaults
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
+    reg_expect(ADDR_AVERAGING, AVERAGING_DEFAULT);
+    reg_expect(ADDR_CONTROL, CONTROL_DEFAULT);
+    recover();
+    wait_idle(20000);
+    reg_expect(ADDR_DROPPED, 32'h2);
+
+    // the default threshold is in force: bursts a little below it are missed, a little above it detected
+    for (int g = 0; g < CARRIERS; g++) begin
+      carriers[g].add(make_slot(g, 100 + g, 0, rng.range(0, 63), random_bins(0.4), 1,
+                                g % 2 == 0 ? AMPLITUDE_BELOW : AMPLITUDE_ABOVE), sample_now() + 20);
+    end
+    wait_idle(20000);
+    counters_check();
+    for (int g = 0; g < CARRIERS; g++) begin
+      term_check(100 + g);
+    end
+  endtask
+
+  task automatic pulse_resets(bit main, bit fabric, real length_ns);
+    #(20.0 * rng.uniform());
+    if (main) main_reset_assert();
+    if (fabric) fabric_reset_assert();
+    #(length_ns);
+    if (main) rst_n = 1'b1;
+    if (fabric) fabric_reset_release();
+  endtask
+
+  // a reset in a chosen cycle of a write that crosses to the clk domain
+  task automatic reset_in_transfer(int kind, int offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int          response;
+    int          waits;
+    realtime     end_time;
+    old_value = model.wave_words[200];
+    new_value = rng.next();
+    @(posedge hclk);
+    #1.0;
+    fork
+      ahb(1, ADDR_WAVE + 12'(4 * 200), new_value, 3'd2, data, response, waits);
+      begin
+        @(posedge hclk);
+        repeat (offset) @(posedge hclk);
+        #(1.0 + 2.5 * real'(offset % 7));
+        if (kind != 1) main_reset_assert();
+        if (kind != 0) fabric_reset_assert();
+        #(RESET_MIN_NS);
+        if (kind != 1) rst_n = 1'b1;
+        if (kind != 0) fabric_reset_release();
+      end
+    join
+    end_time = ahb_end_time;
+    recover();
+    reg_read(ADDR_WAVE + 12'(4 * 200), data);
+    $display("[%0d] reset %0d in cycle %0d of a transfer: response %0d, word %s", cycle, kind, offset, response,
+             data === new_value ? "written" : data === old_value ? "kept" : "corrupted");
+    if (response == 0 && data !== new_value) fail("write ended OKAY but did not take effect");
+
+    // STATUS bit 0 rises within three hclk cycles of rst_n falling, and a transfer still pending then ends with ERROR
+    if (kind == 0 && response == 0 && end_time > main_reset_time + 3.0 * 2.0 * HCLK_HALF) begin
+      fail($sformatf("write ended OKAY %0.1f ns after rst_n fell", end_time - main_reset_time));
+    end
+    if (data !== new_value && data !== old_value) fail($sformatf("word 200 is %h after a reset", data));
+    if (response == 3) fail("transfer hung across a reset");
+    model.wave_words[200] = data;
+  endtask
+
+  task automatic run_reset_min();
+    logic [31:0] data;
+    int          response;
+    int          waits;
+    int          transfer;
+
+    // both together from the start state, at the minimum length
+    bring_up(RESET_MIN_NS);
+    reg_expect(ADDR_CONTROL, CONTROL_DEFAULT);
+
+    pulse_resets(1, 0, RESET_MIN_NS);
+    recover();
+    pulse_resets(0, 1, RESET_MIN_NS);
+    recover();
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
+    pulse_resets(1, 1, RESET_MIN_NS);
+    recover();
+
+    // the held low half of a terminal word is cleared by either reset
+    reg_write(ADDR_TERM + 12'(8 * 72), 32'hcafe_f00d);
+    pulse_resets(0, 1, RESET_MIN_NS);
+    recover();
+    reg_write(ADDR_TERM + 12'(8 * 72 + 4), 32'h0000_8123);
+    model.term_write(72, term_unpack(48'h8123_0000_0000), cycle);
+    term_check(72);
+    reg_write(ADDR_TERM + 12'(8 * 73), 32'h1234_5678);
+    pulse_resets(1, 0, RESET_MIN_NS);
+    recover();
+    reg_write(ADDR_TERM + 12'(8 * 73 + 4), 32'h0000_0456);
+    model.term_write(73, term_unpack(48'h0456_0000_0000), cycle);
+    term_check(73);
+
+    // each cycle of a transfer to the clk domain
+    model.wave_words[200] = rng.next();
+    ahb(1, ADDR_WAVE + 12'(4 * 200), model.wave_words[200], 3'd2, data, response, transfer);
+    if (response != 0) fail("write of WAVE[200] failed");
+    $display("[%0d] a write to the clk domain takes %0d wait states", cycle, transfer);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= transfer + 1; offset++) begin
+        reset_in_transfer(kind, offset);
+      end
+    end
+
+    // traffic after all of it
+    wave_load(0);
+    wave_load(3);
+    for (int g = 0; g < CARRIERS; g++) begin
+      carriers[g].add(make_slot(g, 140 + g, g % 2 == 0 ? 0 : 3, rng.range(0, 63), random_bins(3.0)), sample_now() + 20);
+    end
+    wait_idle(20000);
+    counters_check();
+  endtask
+
+  task automatic run_terminal();
+    baq_slot a;
+    baq_slot b;
+    baq_slot b2;
+    baq_slot b3;
+    baq_slot offset[3];
+    baq_slot lock[3];
+    longint  base;
+    bring_up(200.0);
+    for (int w = 0; w < 8; w++) begin
+      wave_load(w);
+    end
+    reg_write(ADDR_AVERAGING, 32'h20);
+    term_write(10, '{valid: 1, misses: 0, freq: 0, timing: 2048, quality: 0, count: 3});
+    term_write(30, '{valid: 1, misses: 0, freq: 12 * 4096, timing: 0, quality: 0, count: 5});
+
+    // one terminal on four partitions: b ends before a, b3 starts where a ends, b2 after a's descriptor
+    base = sample_now() + 40;
+    a  = make_slot(0, 10, 1, 20, 3.1);
+    b  = make_slot(4, 10, 0, 30, -2.9);
+    b3 = make_slot(12, 10, 0, 10, 6.2);
+    b2 = make_slot(8, 10, 0, 40, 6.2);
+    carriers[0].add(a, base);
+    carriers[4].add(b, base + 100);
+    carriers[12].add(b3, base + 20 + 1550);
+    carriers[8].add(b2, base + 20 + 1550 + 300);
+
+    // a terminal at +3 bins, then beyond the first search
+    offset[0] = make_slot(1, 20, 0, 17, 3.1);
+    offset[1] = make_slot(1, 20, 0, 45, 3.1);
+    offset[2] = make_slot(1, 20, 0, 5, 6.2);
+    // a terminal whose seed is 12 bins off
+    lock[0] = make_slot(5, 30, 0, 33, 0.2);
+    lock[1] = make_slot(5, 30, 0, 8, 0.2);
+    lock[2] = make_slot(5, 30, 0, 51, 0.2);
+    for (int k = 0; k < 3; k++) begin
+      carriers[1].add(offset[k], carriers[1].next_free() + 300);
+      carriers[5].add(lock[k], carriers[5].next_free() + 300);
+    end
+
+    // frequencies midway between two bins
+    carriers[9].add(make_slot(9, 40, 1, 25, 1.5), base);
+    carriers[9].add(make_slot(9, 40, 0, 60, 1.5), carriers[9].next_free() + 300);
+    carriers[9].add(make_slot(9, 40, 2, 3, 2.5), carriers[9].next_free() + 300);
+
+    // first bursts of new terminals
+    for (int g = 0; g < CARRIERS; g++) begin
+      real offset_bins;
+      if (g % 4 < 2 && g != 13) continue;
+      offset_bins = random_bins(3.0);
+      for (int k = 0; k < 2; k++) begin
+        carriers[g].add(make_slot(g, 50 + g, 2 + (g + k) % 6, rng.range(0, 63), offset_bins),
+                        carriers[g].next_free() + 300);
+      end
+    end
+
+    wait_idle(60000);
+    if (b.seed_count != 1 || b.bin != -3) fail($sformatf("seed of b: %0d candidates, bin %0d", b.seed_count, b.bin));
+    if (b3.seed_count != 1 || b3.bin != 6) fail($sformatf("seed of b3: %0d candidates, bin %0d", b3.seed_count, b3.bin));
+    if (a.bin != 3 || b2.bin != 6) fail($sformatf("bins of a and b2: %0d %0d", a.bin, b2.bin));
+    if (offset[0].bin != 3 || offset[1].bin != 3 || offset[2].bin != 6 || offset[2].seed_used != 3) begin
+      fail($sformatf("offset terminal bins %0d %0d %0d", offset[0].bin, offset[1].bin, offset[2].bin));
+    end
+    if (lock[0].detect || lock[1].detect || !lock[2].detect || lock[2].seed_used != 0) begin
+      fail($sformatf("lock-out detects %0d %0d %0d", lock[0].detect, lock[1].detect, lock[2].detect));
+    end
+    $display("seed candidates: a %0d, b %0d, b2 %0d, b3 %0d", a.seed_count, b.seed_count, b2.seed_count, b3.seed_count);
+    foreach (carriers[g]) begin
+      term_check(50 + g);
+    end
+    term_check(10);
+    term_check(20);
+    term_check(30);
+    term_check(40);
+    term_check(200);
+    counters_check();
+  endtask
+
+  // a run of one carrier a cycle after each burst puts a ring write in every cycle near the release
+  task automatic run_ring_release();
+    bring_up(200.0);
+    wave_load(0);
+    for (int round = 0; round < 2; round++) begin
+      longint base;
+      base = sample_now() + 40;
+      for (int g = 0; g < CARRIERS; g++) begin
+        baq_slot s;
+        longint  s0;
+        int      position;
+        int      tau;
+        s0 = base + 300 * (g % 4);
+        if (carriers[g].next_free() > s0) s0 = carriers[g].next_free();
+        position = (g + 2 * round) % 4;
+        tau = 4 * rng.range(0, 14) + int'(((position - s0 - 1080) % 4 + 4) % 4);
+        s = make_slot(g, 160 + g, 0, tau, random_bins(3.0));
+        carriers[g].add(s, s0);
+        dense_trigger[g] = s0 + tau + 1080 - 8;
+        dense_phase[g] = 2 * round;
+      end
+      wait_idle(30000);
+    end
+    counters_check();
+  endtask
+
+  task automatic run_waveform();
+    logic [31:0] data;
+    baq_slot     held;
+    bring_up(200.0);
+
+    // register defaults and error responses
+    reg_expect(ADDR_CONTROL, CONTROL_DEFAULT);
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
+    reg_expect(ADDR_AVERAGING, AVERAGING_DEFAULT);
+    reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+    expect_error(1, ADDR_THRESHOLD, 32'h7, 3'd0);
+    expect_error(1, ADDR_THRESHOLD, 32'h7, 3'd1);
+    expect_error(0, ADDR_ID, '0, 3'd1);
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
+    expect_error(0, 12'h014, '0, 3'd2);
+    expect_error(1, 12'h0fc, 32'h1, 3'd2);
+    expect_error(0, 12'h118, '0, 3'd2);
+    expect_error(1, 12'h200, 32'h1, 3'd2);
+    expect_error(0, 12'h3fc, '0, 3'd2);
+    for (int w = 0; w < 8; w++) begin
+      if (w != 2) wave_load(w);
+    end
+    reg_write(ADDR_WAVE + 12'(64 * 2), wave_file[32]);
+    for (int i = 1; i < 10; i++) begin
+      reg_write(ADDR_WAVE + 12'(4 * (32 + i)), wave_file[32 + i]);
+    end
+    expect_error(1, ADDR_WAVE + 12'(4 * 3), 32'hffff_ffff, 3'd0);
+    expect_error(0, ADDR_WAVE + 12'(4 * 3), '0, 3'd1);
+    reg_expect(ADDR_WAVE + 12'(4 * 3), wave_file[3]);
+    reg_expect(ADDR_WAVE, wave_file[0]);
+    reg_expect(ADDR_WAVE + 12'(64 * 5), wave_file[80]);
+
+    // read-only registers refuse writes
+    expect_error(1, ADDR_ID, 32'h0, 3'd2);
+    expect_error(1, ADDR_STATUS, 32'h0, 3'd2);
+    expect_error(1, ADDR_SLOTS, 32'h5, 3'd2);
+    expect_error(1, ADDR_OVERRUNS, 32'h5, 3'd2);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_SLOTS, 32'h0);
+
+    // a low half alone is held, and the next high half of any terminal takes it
+    reg_write(ADDR_TERM + 12'(8 * 70), 32'hdead_beef);
+    reg_expect(ADDR_TERM + 12'(8 * 70), 32'h0);
+    reg_write(ADDR_TERM + 12'(8 * 74 + 4), 32'h0000_0042);
+    model.term_write(74, term_unpack({16'h0042, 32'hdead_beef}), cycle);
+    term_check(74);
+    term_check(70);
+    term_write(70, '{valid: 0, misses: 2, freq: -5000, timing: 77, quality: 200, count: 63});
+    term_check(70);
+    term_write(60, '{valid: 1, misses: 0, freq: 4096, timing: 1000, quality: 10, count: 4});
+    term_write(61, '{valid: 1, misses: 3, freq: -8192, timing: 64, quality: 0, count: 1});
+
+    // headers that break the rules make their waveforms invalid
+    reg_write(ADDR_WAVE + 12'(64 * 10), {wave_file[160][31:15], 5'd23, 10'd540});
+    reg_write(ADDR_WAVE + 12'(64 * 11), {wave_file[176][31:15], 5'd2, 10'd776});
+    reg_write(ADDR_WAVE + 12'(64 * 13), {wave_file[208][31:16], 1'b1, 5'd22, 10'd740});
+    reg_write(ADDR_WAVE + 12'(64 * 14), {wave_file[224][31:15], 5'd0, 10'd600});
+    carriers[12].add(make_slot(12, 62, 10, 4, 0.0), sample_now() + 20);
+    carriers[12].add(make_slot(12, 62, 11, 4, 0.0), 0);
+    carriers[13].add(make_slot(13, 63, 13, 4, 0.0), sample_now() + 20);
+    carriers[13].add(make_slot(13, 63, 14, 4, 0.0), 0);
+
+    // waveform 12 was never written
+    for (int g = 0; g < CARRIERS; g++) begin
+      int w;
+      if (g == 12 || g == 13) continue;
+      w = g == 0 || g == 5 ? 12 : g % 8 == 2 ? 0 : g % 8;
+      carriers[g].add(make_slot(g, g == 0 ? 60 : g == 5 ? 61 : 180 + g, w, rng.range(0, 63), random_bins(3.0)),
+                      sample_now() + 20);
+    end
+
+    // table and terminal accesses while the slots run
+    repeat (200) @(posedge hclk);
+    for (int i = 1; i < 16; i++) begin
+      reg_write(ADDR_WAVE + 12'(4 * (16 * 9 + i)), wave_file[16 * 9 + i]);
+    end
+    reg_write(ADDR_WAVE + 12'(64 * 9), wave_file[16 * 9]);
+    for (int i = 0; i < 16; i++) begin
+      reg_expect(ADDR_WAVE + 12'(4 * (16 * 9 + i)), wave_file[16 * 9 + i]);
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_expect(ADDR_WAVE + 12'(4 * i), wave_file[i]);
+    end
+    term_write(71, '{valid: 1, misses: 0, freq: 123, timing: 4000, quality: 255, count: 0});
+    term_check(71);
+    term_check(60);
+    term_check(70);
+
+    // the preamble of waveform 2 is replaced by the one kept in its words 6 to 9
+    for (int i = 1; i < 5; i++) begin
+      reg_write(ADDR_WAVE + 12'(4 * (32 + i)), wave_file[32 + 5 + i]);
+    end
+    wait_idle(20000);
+    term_check(60);
+    term_check(61);
+
+    // a third slot start while two wait for their records is dropped
+    begin
+      baq_slot crowd[3];
+      longint  s0;
+      s0 = carriers[15].next_free() + 20;
+      crowd[0] = make_slot(15, 193, 0, 40, 1.0);
+      crowd[1] = make_slot(15, 193, 0, 0, 1.0, 0);
+      crowd[2] = make_slot(15, 193, 0, 0, 1.0, 0);
+      carriers[15].add(crowd[0], s0);
+      carriers[15].place_at(crowd[1], s0 + 12);
+      carriers[15].place_at(crowd[2], s0 + 24);
+      wait_idle(20000);
+      if (crowd[1].status != 1 || crowd[2].status != 2 || crowd[1].tau_measured != 28) begin
+        fail($sformatf("crowded slots: status %0d %0d, second tau %0d", crowd[1].status, crowd[2].status,
+                       crowd[1].tau_measured));
+      end
+    end
+
+    // slot starts while the enable is clear are dropped
+    reg_write(ADDR_CONTROL, 32'h0);
+    wait_cycles(2 * COPY_CYCLES);
+    held = make_slot(3, 190, 0, 5, 0.0);
+    carriers[3].add(held, sample_now() + 20);
+    carriers[7].add(make_slot(7, 191, 0, 5, 0.0), sample_now() + 20);
+    carriers[14].add(make_slot(14, 192, 0, 5, 0.0), sample_now() + 20);
+    wait_cycles(20 * 6 + 100);
+    wait_started(held);
+    reg_write(ADDR_CONTROL, 32'h1);
+    wait_idle(20000);
+    wait_cycles(2 * COPY_CYCLES);
+
+    // the new waveforms are fetched
+    for (int g = 0; g < CARRIERS; g++) begin
+      carriers[g].add(make_slot(g, 180 + g, g % 2 == 0 ? 9 : 2, rng.range(0, 63), random_bins(3.0)), sample_now() + 20);
+    end
+    wait_idle(20000);
+    counters_check();
+    term_check(60);
+    term_check(61);
+    for (int g = 0; g < CARRIERS; g++) begin
+      term_check(180 + g);
+    end
+    $display("FIGURE ahb_max_wait %0d", ahb_max_wait);
+  endtask
+
+  // test selection
+  initial begin
+    model = new();
+    rng = new(32'h5eed_0001);
+    cycle = 0;
+    started = 0;
+    rst_high_before = 0;
+    ahb_max_wait = 0;
+    workload_figures = 0;
+    watchdog_ns = 2.0e6;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    hwdata = '0;
+    ahb_idle();
+    for (int p = 0; p < 4; p++) begin
+      sched[p] = new(p);
+      force_slot[p] = null;
+      force_cycle[p] = -1;
+      force_offset[p] = -1;
+      dense_left[p] = 0;
+      drive_carrier[p] = -1;
+      w_valid[p] = 1'b0;
+      w_slot_start[p] = 1'b0;
+      w_iq[p] = '0;
+      w_carrier[p] = '0;
+      w_terminal[p] = '0;
+      w_waveform[p] = '0;
+    end
+    for (int g = 0; g < CARRIERS; g++) begin
+      carriers[g] = new(g, 32'h9e37_79b9 * (g + 1));
+      dense_trigger[g] = -1;
+      dense_phase[g] = 0;
+      dense_armed[g] = 0;
+    end
+    $readmemh("tests/cases/baq_waveforms.hex", wave_file);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    model.main_reset_assert(0);
+    model.fabric_reset_assert(0);
+    started = 1;
+
+    case (test_name)
+      "workload":     begin watchdog_ns = 1.0e6; run_workload(); end
+      "reset_main":   begin watchdog_ns = 6.0e5; run_reset_main(); end
+      "reset_fabric": begin watchdog_ns = 6.0e5; run_reset_fabric(); end
+      "reset_min":    begin watchdog_ns = 6.0e5; run_reset_min(); end
+      "terminal":     begin watchdog_ns = 8.0e5; run_terminal(); end
+      "ring_release": begin watchdog_ns = 6.0e5; run_ring_release(); end
+      "waveform":     begin watchdog_ns = 6.0e5; run_waveform(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    model.close(cycle);
+    if (workload_figures) begin
+      expect_figure_zero("lost_samples", model.lost_samples);
+      expect_figure_zero("missed_bursts", model.missed_bursts);
+    end
+    $display("%s: %0d cycles, %0d bursts, %0d descriptors, %0d samples streamed, %0d errors", test_name, cycle,
+             model.bursts, model.descriptors, model.samples_streamed, model.errors);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+    $display("BENCH FAIL");
+    $fatal(1, "%0d errors", model.errors);
+  end
+
+endmodule
