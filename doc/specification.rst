@@ -432,7 +432,10 @@ and no transfer is taken. The slave leaves reset two ``hclk`` cycles after
 ``hresetn`` rises, through its synchronizer: a transfer whose address phase
 is at the first or second rising edge of ``hclk`` after the rise is ignored
 (OKAY, read data 0, no effect), and one at the third edge or later is
-served. A fabric master must therefore leave two idle cycles after reset,
+served. The main-reset flag of ``STATUS`` bit 0 passes through its own
+synchronizer after the slave's, so it reads 1 at the third and fourth edge
+and accesses to ``clk``-domain resources whose address phase is there end
+with ERROR. They are served from the fifth edge. A fabric master must therefore leave two idle cycles after reset,
 as it does after any reset that the system releases through a
 synchronizer. An access that the ``clk`` domain had already
 received when ``hresetn`` asserts is completed there, and its answer is

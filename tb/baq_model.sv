@@ -22,6 +22,10 @@ package baq_model_pkg;
   localparam real DEROTATE_ERROR  = 2.0;
   localparam real TABLE_GAIN      = 127.0 / 128.0;
 
+  // weights of E[9] (threshold) and E[17] (quality)
+  localparam real ENERGY_STEP     = 512.0;
+  localparam real QUALITY_STEP    = 131072.0;
+
   // register map
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CONTROL     = 12'h004;
@@ -203,6 +207,9 @@ package baq_model_pkg;
     int          seed_count;
     int          seed_used;
 
+    // set for a burst placed on purpose more than 3.5 bins from its seed
+    bit          jump;
+
     function new(int carrier, int terminal, int waveform, baq_waveform wave, int tau, real freq,
                  real amplitude, int noise, bit has_burst);
       this.carrier   = carrier;
@@ -217,6 +224,7 @@ package baq_model_pkg;
       status         = 0;
       seen           = 0;
       seed_used      = 0;
+      jump           = 0;
       seed_count     = 0;
     endfunction
 
@@ -727,12 +735,14 @@ package baq_model_pkg;
       end
     endfunction
 
+    // the shift before squaring drops up to 3 of each component
     function real acquire_margin();
-      return 64.0 * $sqrt(2.0) * DEROTATE_ERROR + 16.0;
+      return 64.0 * $sqrt(2.0) * DEROTATE_ERROR + 16.0 + 3.0 * $sqrt(2.0);
     endfunction
 
+    // E of a point whose |X| is given, after the shift right by 2
     function real energy(real magnitude);
-      return magnitude < 0.0 ? 0.0 : magnitude * magnitude;
+      return magnitude < 0.0 ? 0.0 : magnitude * magnitude / 16.0;
     endfunction
 
     // refined frequency from the pilot blocks, with its tolerance against the port value
@@ -866,7 +876,8 @@ package baq_model_pkg;
       int          last;
       cfg_t        found[$];
       bit          matched;
-      bit          quality_checked;
+      bit          quality_ok;
+      string       quality_range;
       real         model_quality;
       bit          must_detect;
       string       why;
@@ -938,7 +949,8 @@ package baq_model_pkg;
       decided = arrival[g][(s.s0 + 189) % HISTORY] + DECISION_CYCLES;
       cfg_window(s.start_cycle, cycle < decided ? cycle : decided, found);
       matched = 0;
-      quality_checked = 0;
+      quality_ok = 0;
+      quality_range = "";
       model_quality = 0.0;
       must_detect = 1;
       why = "";
@@ -953,6 +965,10 @@ package baq_model_pkg;
           int  peak_r;
           bit  seen_before;
           b0 = seed_bin(term_state[s.terminal][k]);
+          if (s.has_burst && !s.jump && abs_real(s.freq * 64.0 - real'(b0)) > 3.5) begin
+            fail($sformatf("bench: carrier %0d terminal %0d burst at %0.2f bins may be searched around bin %0d",
+                           g, s.terminal, s.freq * 64.0, b0));
+          end
           seen_before = 0;
           foreach (tried[i]) if (tried[i] == b0) seen_before = 1;
           if (seen_before) continue;
@@ -975,7 +991,7 @@ package baq_model_pkg;
             real limit;
             bit  can;
             bit  must;
-            limit = real'(found[i].threshold) * 65536.0;
+            limit = real'(found[i].threshold) * ENERGY_STEP;
             can  = energy(peak + acquire_margin()) >= limit;
             must = energy(peak - acquire_margin()) >= limit;
             if (!must) must_detect = 0;
@@ -985,15 +1001,15 @@ package baq_model_pkg;
               if (can && r >= -4 && r <= 3 &&
                   magnitude[tau][r + 4] >= peak - 2.0 * acquire_margin()) begin
                 int floor_quality;
+                int ceiling_quality;
                 matched = 1;
                 s.seed_used = b0;
-                floor_quality = $rtoi(energy(magnitude[tau][r + 4] - acquire_margin()) / 4194304.0);
-                model_quality = energy(magnitude[tau][r + 4]) / 4194304.0;
-                if (floor_quality > 255) floor_quality = 255;
-                if (quality < floor_quality && !quality_checked) begin
-                  fail($sformatf("carrier %0d quality %0d below %0d", g, quality, floor_quality));
-                end
-                quality_checked = 1;
+                floor_quality = $rtoi($floor(energy(magnitude[tau][r + 4] - acquire_margin()) / QUALITY_STEP));
+                ceiling_quality = $rtoi($floor(energy(magnitude[tau][r + 4] + acquire_margin()) / QUALITY_STEP));
+                model_quality = energy(magnitude[tau][r + 4]) / QUALITY_STEP;
+                if (ceiling_quality > 255) ceiling_quality = 255;
+                if (quality >= floor_quality && quality <= ceiling_quality) quality_ok = 1;
+                quality_range = {quality_range, $sformatf(" %0d to %0d", floor_quality, ceiling_quality)};
                 if (s.has_burst && must && magnitude[s.tau][peak_r + 4] < peak - 2.0 * acquire_margin()) begin
                   fail($sformatf("bench: carrier %0d peak at tau %0d, burst made at %0d", g, peak_tau, s.tau));
                 end
@@ -1002,13 +1018,16 @@ package baq_model_pkg;
               matched = 1;
               s.seed_used = b0;
             end
-            why = {why, $sformatf(" [seed %0d thr %0d: peak tau %0d bin %0d E16 %0.1f]", b0,
-                                  found[i].threshold, peak_tau, b0 + peak_r, energy(peak) / 65536.0)};
+            why = {why, $sformatf(" [seed %0d thr %0d: peak tau %0d bin %0d E[24:9] %0.1f]", b0,
+                                  found[i].threshold, peak_tau, b0 + peak_r, energy(peak) / ENERGY_STEP)};
           end
         end
       end
       if (!matched) begin
         fail($sformatf("carrier %0d slot %0d detect %0d tau %0d bin %0d, expected%s", g, s.seq, detect, tau, bin, why));
+      end
+      if (detect && matched && !quality_ok) begin
+        fail($sformatf("carrier %0d slot %0d quality %0d, model%s", g, s.seq, quality, quality_range));
       end
 
       // refined frequency
@@ -1021,8 +1040,9 @@ package baq_model_pkg;
           fail($sformatf("carrier %0d waveform %0d bin %0d refined frequency %0d, model %0.1f +- %0.1f", g, s.waveform,
                          bin, refined, estimate, tolerance));
         end
-        // a burst outside the searched bins is measured eight bins off, so only bursts inside are held to the truth
-        if (s.has_burst && s.freq * 64.0 >= real'(s.seed_used - 4) && s.freq * 64.0 <= real'(s.seed_used + 3) &&
+        // A burst outside the searched bins is measured eight bins off, so only bursts whose nearest bin is
+        // searched, a quarter bin clear of the alias, are held to the truth.
+        if (s.has_burst && s.freq * 64.0 >= real'(s.seed_used) - 4.25 && s.freq * 64.0 <= real'(s.seed_used) + 3.25 &&
             abs_real(real'(refined) - s.freq * 262144.0) > tolerance_true) begin
           fail($sformatf("carrier %0d waveform %0d bin %0d refined frequency %0d, burst made at %0.1f +- %0.1f",
                          g, s.waveform, bin, refined, s.freq * 262144.0, tolerance_true));
@@ -1033,6 +1053,7 @@ package baq_model_pkg;
         $display("[%0d] descriptor carrier %0d seq %0d terminal %0d waveform %0d detect %0d tau %0d/%0d bin %0d refined %0d (made at %0.0f) quality %0d (%0.1f) seeds %0d..%0d",
                  cycle, g, s.seq, s.terminal, s.waveform, detect, tau, s.tau, bin, refined, s.freq * 262144.0, quality, model_quality,
                  seed_bin(term_state[s.terminal][first]), seed_bin(term_state[s.terminal][last]));
+        $display("[%0d] decision of carrier %0d seq %0d:%s", cycle, g, s.seq, why);
       end
       if (s.has_burst && !detect) missed_bursts++;
       if (detect) count_detects++;

@@ -6,11 +6,15 @@ module baq_tb;
   localparam real HCLK_HALF      = 10.0;
   localparam real RESET_MIN_NS   = 160.0;
   localparam int  AHB_WAIT_LIMIT = 400;
+  localparam int  THRESHOLD_LOW  = 32;
   localparam real AMPLITUDE      = 88.0;
-  localparam real AMPLITUDE_WEAK  = 30.0;
-  localparam real AMPLITUDE_BELOW = 26.0;
-  localparam real AMPLITUDE_ABOVE = 40.0;
-  localparam int  THRESHOLD_LOW  = 64;
+
+  // These amplitudes decide clear of the model's margin within 0.4 bin of a searched bin. A weak burst passes
+  // THRESHOLD_LOW and fails the default, and a locked-out burst 12 bins from its seed stays below the default.
+  localparam real AMPLITUDE_WEAK  = 8.0;
+  localparam real AMPLITUDE_BELOW = 9.0;
+  localparam real AMPLITUDE_ABOVE = 20.0;
+  localparam real AMPLITUDE_LOCK  = 20.0;
   localparam int  DENSE_SAMPLES  = 56;
 
   real         clk_half;
@@ -133,6 +137,8 @@ module baq_tb;
   realtime       ahb_end_time;
   realtime       main_reset_time;
   bit            workload_figures;
+  real           home       [TERMINALS];
+  bit            home_drawn [TERMINALS];
 
   // west port overrides: a slot start in a chosen cycle, and runs of one carrier a cycle
   baq_slot       force_slot    [4];
@@ -499,6 +505,15 @@ module baq_tb;
     return (2.0 * rng.uniform() - 1.0) * limit;
   endfunction
 
+  // one frequency for every burst of a terminal, drawn at its first burst
+  function automatic real home_bins(int terminal);
+    if (!home_drawn[terminal]) begin
+      home[terminal] = random_bins(3.0);
+      home_drawn[terminal] = 1;
+    end
+    return home[terminal];
+  endfunction
+
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -536,9 +551,20 @@ module baq_tb;
     ahb_idle();
   endtask
 
-  task automatic fabric_reset_release();
+  // The slave ignores transfers at the first two hclk edges after the release, so a master leaves them idle.
+  task automatic fabric_reset_release(bit idle = 1);
     hresetn = 1'b1;
     model.fabric_reset_release(cycle);
+    if (idle) repeat (2) @(posedge hclk);
+  endtask
+
+  // asserted and released 5 ns after an hclk edge
+  task automatic fabric_reset_pulse();
+    @(posedge hclk);
+    #5.0;
+    fabric_reset_assert();
+    #(RESET_MIN_NS);
+    fabric_reset_release(0);
   endtask
 
   task automatic recover();
@@ -596,6 +622,7 @@ module baq_tb;
     int          response;
     int          waits;
     longint      deadline;
+    baq_slot     weak_slot[CARRIERS];
     bring_up(200.0);
     wave_load(0);
     wave_load(2);
@@ -655,10 +682,13 @@ module baq_tb;
 
     // weak bursts pass the kept threshold and would fail the default one
     for (int g = 0; g < CARRIERS; g++) begin
-      carriers[g].add(make_slot(g, 64 + g, g % 2 == 0 ? 0 : 2, rng.range(0, 63), random_bins(0.4), 1, AMPLITUDE_WEAK),
-                      sample_now() + 20);
+      weak_slot[g] = make_slot(g, 64 + g, g % 2 == 0 ? 0 : 2, rng.range(0, 63), random_bins(0.4), 1, AMPLITUDE_WEAK);
+      carriers[g].add(weak_slot[g], sample_now() + 20);
     end
     wait_idle(20000);
+    foreach (weak_slot[g]) begin
+      if (!weak_slot[g].detect) fail($sformatf("weak burst of carrier %0d missed at the kept threshold", g));
+    end
     counters_check();
     for (int g = 0; g < CARRIERS; g++) begin
       term_check(64 + g);
@@ -705,9 +735,16 @@ module baq_tb;
     #1.0;
     ahb_idle();
     #2.0;
-    fabric_reset_release();
+    fabric_reset_release(0);
 
-    // an access in the first cycle after the release sees the defaults
+    // a write at the first edge is ignored, a read at the third is served and sees the defaults
+    begin
+      logic [31:0] data;
+      int          response;
+      int          waits;
+      ahb(1, ADDR_THRESHOLD, 32'h0000_0003, 3'd2, data, response, waits);
+      if (response != 0) fail($sformatf("write at the first edge after the fabric reset ended with %0d", response));
+    end
     reg_expect(ADDR_THRESHOLD, THRESHOLD_DEFAULT);
     reg_expect(ADDR_AVERAGING, AVERAGING_DEFAULT);
     reg_expect(ADDR_CONTROL, CONTROL_DEFAULT);
@@ -716,11 +753,19 @@ module baq_tb;
     reg_expect(ADDR_DROPPED, 32'h2);
 
     // the default threshold is in force: bursts a little below it are missed, a little above it detected
+    in_flight.delete();
     for (int g = 0; g < CARRIERS; g++) begin
-      carriers[g].add(make_slot(g, 100 + g, 0, rng.range(0, 63), random_bins(0.4), 1,
-                                g % 2 == 0 ? AMPLITUDE_BELOW : AMPLITUDE_ABOVE), sample_now() + 20);
+      baq_slot s;
+      s = make_slot(g, 100 + g, 0, rng.range(0, 63), random_bins(0.4), 1,
+                    g % 2 == 0 ? AMPLITUDE_BELOW : AMPLITUDE_ABOVE);
+      carriers[g].add(s, sample_now() + 20);
+      in_flight.push_back(s);
     end
     wait_idle(20000);
+    foreach (in_flight[g]) begin
+      if (in_flight[g].detect != (g % 2)) fail($sformatf("carrier %0d detect %0d at the default threshold", g,
+                                                         in_flight[g].detect));
+    end
     counters_check();
     for (int g = 0; g < CARRIERS; g++) begin
       term_check(100 + g);
@@ -795,12 +840,39 @@ module baq_tb;
     pulse_resets(1, 1, RESET_MIN_NS);
     recover();
 
-    // the held low half of a terminal word is cleared by either reset
+    // transfers at the first and second hclk edge after the fabric reset are ignored, those from the third are served,
+    // and clk-domain resources answer ERROR at the third and fourth while the main-reset flag settles
+    reg_write(ADDR_WAVE + 12'(4 * 201), 32'h0123_4567);
+    fabric_reset_pulse();
+    @(posedge hclk);
+    ahb(0, ADDR_ID, '0, 3'd2, data, response, waits);
+    if (response != 0 || data !== 32'h0) fail($sformatf("read at the second edge gave %h, response %0d", data, response));
+    fabric_reset_pulse();
+    ahb(1, ADDR_WAVE + 12'(4 * 201), 32'h89ab_cdef, 3'd2, data, response, waits);
+    if (response != 0) fail($sformatf("write at the first edge ended with response %0d", response));
+    reg_write(ADDR_THRESHOLD, 32'h77);
+    reg_expect(ADDR_THRESHOLD, 32'h77);
+    fabric_reset_pulse();
+    repeat (2) @(posedge hclk);
+    ahb(0, ADDR_WAVE + 12'(4 * 201), '0, 3'd2, data, response, waits);
+    if (response != 1) fail($sformatf("clk-domain read at the third edge gave response %0d, expected ERROR", response));
+    reg_expect(ADDR_WAVE + 12'(4 * 201), 32'h0123_4567);
+    fabric_reset_pulse();
+    repeat (2) @(posedge hclk);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1);
+    fabric_reset_pulse();
+    repeat (4) @(posedge hclk);
+    reg_expect(ADDR_STATUS, 32'h0, 32'h1);
+    reg_expect(ADDR_WAVE + 12'(4 * 201), 32'h0123_4567);
+    recover();
+    reg_expect(ADDR_WAVE + 12'(4 * 201), 32'h0123_4567);
+
+    // the held low half of a terminal word survives the fabric reset and not the main reset
     reg_write(ADDR_TERM + 12'(8 * 72), 32'hcafe_f00d);
     pulse_resets(0, 1, RESET_MIN_NS);
     recover();
     reg_write(ADDR_TERM + 12'(8 * 72 + 4), 32'h0000_8123);
-    model.term_write(72, term_unpack(48'h8123_0000_0000), cycle);
+    model.term_write(72, term_unpack(48'h8123_cafe_f00d), cycle);
     term_check(72);
     reg_write(ADDR_TERM + 12'(8 * 73), 32'h1234_5678);
     pulse_resets(1, 0, RESET_MIN_NS);
@@ -837,6 +909,7 @@ module baq_tb;
     baq_slot b3;
     baq_slot offset[3];
     baq_slot lock[3];
+    baq_slot midway[3];
     longint  base;
     bring_up(200.0);
     for (int w = 0; w < 8; w++) begin
@@ -846,12 +919,14 @@ module baq_tb;
     term_write(10, '{valid: 1, misses: 0, freq: 0, timing: 2048, quality: 0, count: 3});
     term_write(30, '{valid: 1, misses: 0, freq: 12 * 4096, timing: 0, quality: 0, count: 5});
 
-    // one terminal on four partitions: b ends before a, b3 starts where a ends, b2 after a's descriptor
+    // One terminal on four partitions: b ends before a, b3 starts where a ends, b2 after a's descriptor.
+    // The update of b may come before the seed read of a, six bins away, so a is marked as a jump.
     base = sample_now() + 40;
     a  = make_slot(0, 10, 1, 20, 3.1);
     b  = make_slot(4, 10, 0, 30, -2.9);
     b3 = make_slot(12, 10, 0, 10, 6.2);
     b2 = make_slot(8, 10, 0, 40, 6.2);
+    a.jump = 1;
     carriers[0].add(a, base);
     carriers[4].add(b, base + 100);
     carriers[12].add(b3, base + 20 + 1550);
@@ -862,18 +937,23 @@ module baq_tb;
     offset[1] = make_slot(1, 20, 0, 45, 3.1);
     offset[2] = make_slot(1, 20, 0, 5, 6.2);
     // a terminal whose seed is 12 bins off
-    lock[0] = make_slot(5, 30, 0, 33, 0.2);
-    lock[1] = make_slot(5, 30, 0, 8, 0.2);
-    lock[2] = make_slot(5, 30, 0, 51, 0.2);
+    lock[0] = make_slot(5, 30, 0, 33, 0.2, 1, AMPLITUDE_LOCK);
+    lock[1] = make_slot(5, 30, 0, 8, 0.2, 1, AMPLITUDE_LOCK);
+    lock[2] = make_slot(5, 30, 0, 51, 0.2, 1, AMPLITUDE_LOCK);
+    lock[0].jump = 1;
+    lock[1].jump = 1;
     for (int k = 0; k < 3; k++) begin
       carriers[1].add(offset[k], carriers[1].next_free() + 300);
       carriers[5].add(lock[k], carriers[5].next_free() + 300);
     end
 
-    // frequencies midway between two bins
-    carriers[9].add(make_slot(9, 40, 1, 25, 1.5), base);
-    carriers[9].add(make_slot(9, 40, 0, 60, 1.5), carriers[9].next_free() + 300);
-    carriers[9].add(make_slot(9, 40, 2, 3, 2.5), carriers[9].next_free() + 300);
+    // frequencies midway between two bins, held to the true frequency by the model
+    midway[0] = make_slot(9, 40, 1, 25, 1.5);
+    midway[1] = make_slot(9, 40, 0, 60, 1.5);
+    midway[2] = make_slot(9, 40, 2, 3, 2.5);
+    carriers[9].add(midway[0], base);
+    carriers[9].add(midway[1], carriers[9].next_free() + 300);
+    carriers[9].add(midway[2], carriers[9].next_free() + 300);
 
     // first bursts of new terminals
     for (int g = 0; g < CARRIERS; g++) begin
@@ -890,11 +970,18 @@ module baq_tb;
     if (b.seed_count != 1 || b.bin != -3) fail($sformatf("seed of b: %0d candidates, bin %0d", b.seed_count, b.bin));
     if (b3.seed_count != 1 || b3.bin != 6) fail($sformatf("seed of b3: %0d candidates, bin %0d", b3.seed_count, b3.bin));
     if (a.bin != 3 || b2.bin != 6) fail($sformatf("bins of a and b2: %0d %0d", a.bin, b2.bin));
-    if (offset[0].bin != 3 || offset[1].bin != 3 || offset[2].bin != 6 || offset[2].seed_used != 3) begin
+    if (offset[0].bin != 3 || offset[1].bin != 3 || offset[1].seed_used != 3 || offset[2].bin != 6 ||
+        offset[2].seed_used != 3) begin
       fail($sformatf("offset terminal bins %0d %0d %0d", offset[0].bin, offset[1].bin, offset[2].bin));
     end
     if (lock[0].detect || lock[1].detect || !lock[2].detect || lock[2].seed_used != 0) begin
       fail($sformatf("lock-out detects %0d %0d %0d", lock[0].detect, lock[1].detect, lock[2].detect));
+    end
+    foreach (midway[k]) begin
+      if (!midway[k].detect || midway[k].bin != int'(midway[k].freq * 64.0 - 0.5) &&
+          midway[k].bin != int'(midway[k].freq * 64.0 + 0.5)) begin
+        fail($sformatf("midway burst %0d detect %0d bin %0d", k, midway[k].detect, midway[k].bin));
+      end
     end
     $display("seed candidates: a %0d, b %0d, b2 %0d, b3 %0d", a.seed_count, b.seed_count, b2.seed_count, b3.seed_count);
     foreach (carriers[g]) begin
@@ -924,7 +1011,7 @@ module baq_tb;
         if (carriers[g].next_free() > s0) s0 = carriers[g].next_free();
         position = (g + 2 * round) % 4;
         tau = 4 * rng.range(0, 14) + int'(((position - s0 - 1080) % 4 + 4) % 4);
-        s = make_slot(g, 160 + g, 0, tau, random_bins(3.0));
+        s = make_slot(g, 160 + g, 0, tau, home_bins(160 + g));
         carriers[g].add(s, s0);
         dense_trigger[g] = s0 + tau + 1080 - 8;
         dense_phase[g] = 2 * round;
@@ -969,10 +1056,12 @@ module baq_tb;
     // read-only registers refuse writes
     expect_error(1, ADDR_ID, 32'h0, 3'd2);
     expect_error(1, ADDR_STATUS, 32'h0, 3'd2);
-    expect_error(1, ADDR_SLOTS, 32'h5, 3'd2);
-    expect_error(1, ADDR_OVERRUNS, 32'h5, 3'd2);
+    for (int i = 0; i < 6; i++) begin
+      expect_error(1, ADDR_SLOTS + 12'(4 * i), 32'h5, 3'd2);
+    end
     reg_expect(ADDR_ID, ID_VALUE);
-    reg_expect(ADDR_SLOTS, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h6, 32'h7);
+    counters_check();
 
     // a low half alone is held, and the next high half of any terminal takes it
     reg_write(ADDR_TERM + 12'(8 * 70), 32'hdead_beef);
@@ -991,17 +1080,19 @@ module baq_tb;
     reg_write(ADDR_WAVE + 12'(64 * 11), {wave_file[176][31:15], 5'd2, 10'd776});
     reg_write(ADDR_WAVE + 12'(64 * 13), {wave_file[208][31:16], 1'b1, 5'd22, 10'd740});
     reg_write(ADDR_WAVE + 12'(64 * 14), {wave_file[224][31:15], 5'd0, 10'd600});
+    reg_write(ADDR_WAVE + 12'(64 * 15), {wave_file[240][31:15], 5'd0, 10'd900});
     carriers[12].add(make_slot(12, 62, 10, 4, 0.0), sample_now() + 20);
     carriers[12].add(make_slot(12, 62, 11, 4, 0.0), 0);
     carriers[13].add(make_slot(13, 63, 13, 4, 0.0), sample_now() + 20);
     carriers[13].add(make_slot(13, 63, 14, 4, 0.0), 0);
+    carriers[14].add(make_slot(14, 64, 15, 4, 0.0), sample_now() + 20);
 
     // waveform 12 was never written
     for (int g = 0; g < CARRIERS; g++) begin
       int w;
-      if (g == 12 || g == 13) continue;
+      if (g >= 12 && g <= 14) continue;
       w = g == 0 || g == 5 ? 12 : g % 8 == 2 ? 0 : g % 8;
-      carriers[g].add(make_slot(g, g == 0 ? 60 : g == 5 ? 61 : 180 + g, w, rng.range(0, 63), random_bins(3.0)),
+      carriers[g].add(make_slot(g, g == 0 ? 60 : g == 5 ? 61 : 180 + g, w, rng.range(0, 63), home_bins(180 + g)),
                       sample_now() + 20);
     end
 
@@ -1063,7 +1154,8 @@ module baq_tb;
 
     // the new waveforms are fetched
     for (int g = 0; g < CARRIERS; g++) begin
-      carriers[g].add(make_slot(g, 180 + g, g % 2 == 0 ? 9 : 2, rng.range(0, 63), random_bins(3.0)), sample_now() + 20);
+      carriers[g].add(make_slot(g, 180 + g, g % 2 == 0 ? 9 : 2, rng.range(0, 63), home_bins(180 + g)),
+                      sample_now() + 20);
     end
     wait_idle(20000);
     counters_check();
@@ -1112,6 +1204,9 @@ module baq_tb;
       dense_phase[g] = 0;
       dense_armed[g] = 0;
     end
+    for (int t = 0; t < TERMINALS; t++) begin
+      home_drawn[t] = 0;
+    end
     $readmemh("tests/cases/baq_waveforms.hex", wave_file);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     model.main_reset_assert(0);
@@ -1139,9 +1234,10 @@ module baq_tb;
     if (model.errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", model.errors);
     end
-    $display("BENCH FAIL");
-    $fatal(1, "%0d errors", model.errors);
   end
 
 endmodule

@@ -466,7 +466,9 @@ module term_avg (
   always_comb begin
     if (resolved.detect) begin
       updated_word = {1'b1, 3'd0, frequency_average, timing_average, quality_average, stored_bursts};
-      if (stored_bursts != 6'd63) begin
+      if (!stored_valid) begin
+        updated_word[5:0] = 6'd1;
+      end else if (stored_bursts != 6'd63) begin
         updated_word[5:0] = stored_bursts + 6'd1;
       end
     end else if (miss_count >= {1'b0, miss_limit}) begin

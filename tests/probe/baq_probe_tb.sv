@@ -3,8 +3,7 @@
 module baq_probe_tb;
   import baq_model_pkg::*;
 
-  localparam int LATENCY_LIMIT    = 10;
-  localparam int CORRELATOR_LIMIT = 600;
+  localparam int LATENCY_LIMIT = 10;
 
   real         clk_half;
   logic        clk;
@@ -136,6 +135,8 @@ module baq_probe_tb;
   int            latency_high [4];
   int            latency_count [4];
   int            correlator_worst;
+  int            correlator_limit;
+  int            lanes;
   bit            end_phases [4][4];
 
   function automatic void fail(string message);
@@ -287,6 +288,17 @@ module baq_probe_tb;
     cycle = 0;
     errors = 0;
     correlator_worst = 0;
+
+    // job budget of the lane count in use
+    lanes = dut.u_part0.LANES;
+    case (lanes)
+      4:       correlator_limit = 1150;
+      8:       correlator_limit = 600;
+      default: begin
+        correlator_limit = 0;
+        fail($sformatf("no job budget is stated for LANES = %0d", lanes));
+      end
+    endcase
     rst_n = 1'b0;
     hresetn = 1'b0;
     hsel = 1'b0;
@@ -342,13 +354,14 @@ module baq_probe_tb;
         if (!end_phases[p][k]) fail($sformatf("u_part%0d had no burst ending in grant phase %0d", p, k));
       end
     end
-    $display("CORRELATOR worst %0d cycles", correlator_worst);
-    if (correlator_worst > CORRELATOR_LIMIT) fail($sformatf("correlator took %0d cycles", correlator_worst));
+    $display("CORRELATOR worst %0d cycles, limit %0d at %0d lanes", correlator_worst, correlator_limit, lanes);
+    if (correlator_worst > correlator_limit) fail($sformatf("correlator took %0d cycles", correlator_worst));
     if (errors == 0) begin
       $display("PROBE PASS");
       $finish;
+    end else begin
+      $fatal(1, "PROBE FAIL");
     end
-    $fatal(1, "PROBE FAIL");
   end
 
 endmodule
