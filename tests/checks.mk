@@ -1,0 +1,82 @@
+include tools/checks.mk
+
+CHECKS = build/checks
+CHECK_THREADS = 4
+CHECK_TIME_LIMIT = 1800
+
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+memory_models = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(foreach macro,$(1),$(SRAM_MODELS)/$(macro).v)
+cell_models = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+
+# stops a recipe when a file that a check reads is missing
+require_files = for file in $(1); do test -r $$file || { echo "$(2): missing $$file"; exit 1; }; done
+
+# scan shift
+# The netlists of a level are its own and those of its blocks. Each chain is
+# traced in them first, and the simulation then shifts through it.
+SCAN_NETLISTS_baq_part ?= build/baq_part/final.v
+SCAN_NETLISTS_baq_top ?= build/baq_top/final.v build/baq_part/final.v
+SCAN_MACROS_baq_part = $(baq_part_MACROS)
+SCAN_MACROS_baq_top = $(baq_top_MACROS) $(baq_part_MACROS)
+SCAN_BENCH = tests/scan/scan_chain_check.sv tests/scan/scan_result.sv
+
+define scan_shift
+scan-shift-$(1):
+	@rm -rf $(CHECKS)/scan/$(1)
+	@mkdir -p $(CHECKS)/scan/$(1)
+	@$$(call require_files,$$(SCAN_NETLISTS_$(1)),scan-shift-$(1))
+	@tclsh tests/scan/trace_chains.tcl $(1) $(CHECKS)/scan/$(1)/chains.args $$(SCAN_NETLISTS_$(1)) > $(CHECKS)/scan/$(1)/trace.log \
+	  || { cat $(CHECKS)/scan/$(1)/trace.log; exit 1; }
+	@cat $(CHECKS)/scan/$(1)/trace.log
+	@printf '%s\n' $$(call cell_models) $$(call memory_models,$$(SCAN_MACROS_$(1))) $$(SCAN_NETLISTS_$(1)) \
+	  $$(SCAN_BENCH) tests/scan/$(1)_scan_tb.sv > $(CHECKS)/scan/$(1)/files.f
+	@timeout $$(CHECK_TIME_LIMIT) $$(call simulate,$(CHECKS)/scan/$(1)/files.f,$(1)_scan_tb) $$$$(cat $(CHECKS)/scan/$(1)/chains.args) \
+	  > $(CHECKS)/scan/$(1)/shift.log 2>&1 || { tail -n 20 $(CHECKS)/scan/$(1)/shift.log; exit 1; }
+	@grep '^chain' $(CHECKS)/scan/$(1)/shift.log | sort -V
+	@grep '^SCAN PASS' $(CHECKS)/scan/$(1)/shift.log
+
+.PHONY: scan-shift-$(1)
+endef
+
+$(eval $(call scan_shift,baq_part))
+$(eval $(call scan_shift,baq_top))
+
+# four-state reset of the top's RTL
+xprop:
+	@rm -rf $(CHECKS)/xprop
+	@mkdir -p $(CHECKS)/xprop
+	@printf '%s\n' $(call cell_models) $(call memory_models,$(baq_part_MACROS) $(baq_top_MACROS)) \
+	  $(sort $(baq_part_RTL) $(baq_top_RTL)) tests/xprop/baq_xprop_tb.sv > $(CHECKS)/xprop/files.f
+	@timeout $(CHECK_TIME_LIMIT) $(call simulate,$(CHECKS)/xprop/files.f,baq_xprop_tb) \
+	  > $(CHECKS)/xprop/xprop.log 2>&1 || { tail -n 20 $(CHECKS)/xprop/xprop.log; exit 1; }
+	@grep '^XPROP PASS' $(CHECKS)/xprop/xprop.log
+
+# flat timing of the top with its partitions
+# Each level is read as the sign-off run extracted it, its netlist and its
+# parasitics, so that the two always agree. One session per mode and corner.
+FLAT_DESIGN ?= baq_top
+FLAT_LEVELS = baq_part baq_top
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+SIGNOFF_RUN_baq_part ?= build/signoff/baq_part
+SIGNOFF_RUN_baq_top ?= build/signoff/baq_top
+FLAT_NETLIST_baq_part ?= $(SIGNOFF_RUN_baq_part)/layout/final.v
+FLAT_NETLIST_baq_top ?= $(SIGNOFF_RUN_baq_top)/layout/final.v
+flat_levels = $(foreach level,$(FLAT_LEVELS),NETLIST_$(level)=$(FLAT_NETLIST_$(level)) PARASITICS_$(level)=$(SIGNOFF_RUN_$(level))/parasitics)
+
+flat-timing:
+	@rm -rf $(CHECKS)/flat
+	@mkdir -p $(CHECKS)/flat
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing: $(FLAT_DESIGN), $$mode, $$corner"; \
+	    DESIGN=$(FLAT_DESIGN) CORNER=$$corner SIGNOFF_MODE=$$mode THREADS=$(CHECK_THREADS) FLAT_OUT=$(CHECKS)/flat $(flat_levels) \
+	      timeout $(CHECK_TIME_LIMIT) $(LAYOUT) tests/flat/flat_timing.tcl > $(CHECKS)/flat/$$mode-$$corner.log 2>&1 \
+	      || tail -n 5 $(CHECKS)/flat/$$mode-$$corner.log; \
+	  done; \
+	done
+	@tclsh tests/flat/summary.tcl $(CHECKS)/flat "$(FLAT_MODES)" "$(FLAT_CORNERS)" slow > $(CHECKS)/flat/summary.txt; \
+	  status=$$?; cat $(CHECKS)/flat/summary.txt; exit $$status
+
+.PHONY: xprop flat-timing
