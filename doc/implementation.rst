@@ -420,13 +420,14 @@ Timing budgets
 
 Every input and output of the partition is registered at its boundary. Of
 the 8.70 ns period, 3.0 ns is given to the partition and 5.7 ns to the
-outside. The setup uncertainty of 0.26 ns is charged once, to the outside,
-so the top has 5.44 ns of the 8.44 ns left at the slow corner. The
-partition's constraints therefore put an input and output delay of 5.44 ns
-on every boundary port together with the 0.26 ns uncertainty, which leaves
-exactly 3.0 ns inside. Both sides are measured from the partition's clock
-pin, with the minimum input and output delays at 0, and the hold of the
-joined path is checked flat.
+outside. The partition's constraints put an input and output delay of
+5.70 ns on every boundary port. Its own setup uncertainty of 0.26 ns then
+comes out of its share, so a boundary path has 2.74 ns inside the partition
+and the budget of 3.0 ns holds with the uncertainty included. The top is
+held to the same 5.70 ns at the boundary, of which its own uncertainty
+takes 0.26 ns, leaving 5.44 ns of path. Both sides are measured from the
+partition's clock pin, with the minimum input and output delays at 0, and
+the hold of the joined path is checked flat.
 
 .. list-table:: Partition budget set at the slow corner
    :header-rows: 1
