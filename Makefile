@@ -7,6 +7,10 @@ export SIGNOFF_MODE ?= func
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# database that a level's abstract and timing views are written from; the
+# placed one (6_place.odb) lets the top start before the partition is routed
+export VIEW_DB ?= 11_fill.odb
+
 all: timing-baq_part abstract-baq_part equivalence-baq_part timing-baq_top check-floorplan-baq_part check-floorplan-baq_top
 
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -38,7 +42,7 @@ FORCE:
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-FLOW_SETUP = flow/setup.tcl flow/kit.tcl flow/read_timing.tcl
+FLOW_SETUP = flow/setup.tcl flow/kit.tcl flow/read_timing.tcl flow/metrics.tcl
 
 # layout stage: $(1) level, $(2) script
 define layout
@@ -49,7 +53,7 @@ endef
 
 # timing view of a level: $(1) level, $(2) corner
 define timing_view
-build/$(1)/views/$(1)_$(2).lib: $$(call stamp,build/$(1)/6_place.odb flow/timing_model.tcl $$($(1)_SETTINGS))
+build/$(1)/views/$(1)_$(2).lib: $$(call stamp,build/$(1)/$$(VIEW_DB) flow/timing_model.tcl $$($(1)_SETTINGS))
 	@mkdir -p $$(@D)
 	@echo "$(1): $(2) timing view"
 	@CORNER=$(2) DESIGN=$(1) BUILD_DIR=build/$(1) $$(LAYOUT) flow/timing_model.tcl > build/$(1)/timing_model_$(2).log 2>&1 \
@@ -58,6 +62,7 @@ endef
 
 define level
 $(1)_SETTINGS = $$(FLOW_SETUP) flow/$(1)/settings.tcl constraints/$(1).sdc
+$(1)_BLOCK_GDS = $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds)
 $(1)_BLOCK_VIEWS = $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/views/$$(block).lef build/$$(block)/views/$$(block)_slow.lib)
 
 build/$(1)/synth.v: $$(call stamp,tools/synth.tcl constraints/$(1).sdc $$($(1)_RTL) $$($(1)_BLOCK_VIEWS))
@@ -86,11 +91,37 @@ build/$(1)/5_scan_stitch.odb: $$(call stamp,build/$(1)/4_global_place.odb flow/s
 build/$(1)/6_place.odb: $$(call stamp,build/$(1)/5_scan_stitch.odb flow/legalize.tcl $$($(1)_SETTINGS))
 	$$(call layout,$(1),legalize)
 
+build/$(1)/7_cts.odb: $$(call stamp,build/$(1)/6_place.odb flow/cts.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),cts)
+
+build/$(1)/8_cts_repair.odb: $$(call stamp,build/$(1)/7_cts.odb flow/cts_repair.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),cts_repair)
+
+build/$(1)/9_global_route.odb: $$(call stamp,build/$(1)/8_cts_repair.odb flow/global_route.tcl flow/block_antennas.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),global_route)
+
+build/$(1)/10_route.odb: $$(call stamp,build/$(1)/9_global_route.odb flow/detailed_route.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),detailed_route)
+
+build/$(1)/final.def: $$(call stamp,build/$(1)/10_route.odb flow/fill.tcl $$($(1)_SETTINGS))
+	$$(call layout,$(1),fill)
+
+build/$(1)/11_fill.odb: build/$(1)/final.def ;
+build/$(1)/place.def: build/$(1)/6_place.odb ;
+build/$(1)/cts.def: build/$(1)/8_cts_repair.odb ;
+
+build/$(1)/final.gds: $$(call stamp,build/$(1)/final.def flow/merge_gds.py $$($(1)_BLOCK_GDS) $$($(1)_BLOCK_VIEWS))
+	@echo "$(1): gds"
+	@DESIGN=$(1) BUILD_DIR=build/$(1) MACRO_GDS="$$(foreach m,$$($(1)_MACROS),$$(SRAM_VIEWS)/gds/$$(m).gds) $$($(1)_BLOCK_GDS)" \
+	  MACRO_LEFS="$$(foreach m,$$($(1)_MACROS),$$(SRAM_VIEWS)/lef/$$(m).lef) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))" \
+	  klayout -zz -r flow/merge_gds.py > build/$(1)/merge_gds.log 2>&1 \
+	  || { tail -n 30 build/$(1)/merge_gds.log; exit 1; }
+
 build/$(1)/6_place_timing.rpt: $$(call stamp,build/$(1)/6_place.odb flow/report_timing.tcl $$($(1)_SETTINGS))
 	$$(call layout,$(1),report_timing)
 	@head -n 2 $$@
 
-build/$(1)/views/$(1).lef: $$(call stamp,build/$(1)/6_place.odb flow/abstract_lef.tcl $$($(1)_SETTINGS))
+build/$(1)/views/$(1).lef: $$(call stamp,build/$(1)/$$(VIEW_DB) flow/abstract_lef.tcl $$($(1)_SETTINGS))
 	@mkdir -p $$(@D)
 	$$(call layout,$(1),abstract_lef)
 
@@ -104,14 +135,20 @@ place-$(1): build/$(1)/4_global_place.odb
 scan-stitch-$(1): build/$(1)/5_scan_stitch.odb
 legalize-$(1): build/$(1)/6_place.odb
 timing-$(1): build/$(1)/6_place_timing.rpt
+cts-$(1): build/$(1)/7_cts.odb
+cts-repair-$(1): build/$(1)/8_cts_repair.odb
+global-route-$(1): build/$(1)/9_global_route.odb
+route-$(1): build/$(1)/10_route.odb
+fill-$(1): build/$(1)/final.def
+gds-$(1): build/$(1)/final.gds
 abstract-$(1): build/$(1)/views/$(1).lef $$(foreach corner,$$(CORNERS),build/$(1)/views/$(1)_$$(corner).lib)
 
-build/$(1)/place.png: $$(call stamp,build/$(1)/6_place.odb flow/picture.tcl flow/$(1)/settings.tcl)
-	@echo "$(1): picture"
-	@DESIGN=$(1) BUILD_DIR=build/$(1) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 \
-	  || { tail -n 30 build/$(1)/picture.log; exit 1; }
+build/$(1)/%.png: $$(call stamp,build/$(1)/%.def flow/picture.tcl flow/$(1)/settings.tcl)
+	@echo "$(1): picture of $$*"
+	@STAGE=$$* DESIGN=$(1) BUILD_DIR=build/$(1) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > build/$(1)/picture_$$*.log 2>&1 \
+	  || { tail -n 30 build/$(1)/picture_$$*.log; exit 1; }
 
-picture-$(1): build/$(1)/place.png
+picture-$(1): build/$(1)/place.png build/$(1)/cts.png build/$(1)/final.png
 
 build/$(1)/equivalence/in/net.v: $$(call stamp,build/$(1)/6_place.odb flow/equiv_netlist.tcl $$($(1)_SETTINGS))
 	$$(call layout,$(1),equiv_netlist)
@@ -124,7 +161,8 @@ check-floorplan-$(1): $$(call stamp,build/$(1)/6_place.odb flow/check_floorplan.
 	$$(call layout,$(1),check_floorplan)
 	@tail -n 1 build/$(1)/check_floorplan.log
 
-.PHONY: equivalence-$(1) picture-$(1) synth-$(1) floorplan-$(1) scan-swap-$(1) pdn-$(1) place-$(1) scan-stitch-$(1) legalize-$(1) timing-$(1) abstract-$(1) check-floorplan-$(1)
+.PHONY: equivalence-$(1) picture-$(1) synth-$(1) floorplan-$(1) scan-swap-$(1) pdn-$(1) place-$(1) scan-stitch-$(1) legalize-$(1) timing-$(1) abstract-$(1) check-floorplan-$(1) \
+  cts-$(1) cts-repair-$(1) global-route-$(1) route-$(1) fill-$(1) gds-$(1)
 endef
 
 $(eval $(call level,baq_part))
@@ -135,3 +173,13 @@ place-part: legalize-baq_part
 synth-top: synth-baq_top
 
 .PHONY: all check-floorplan place-part synth-top
+
+probe:
+	@bash tests/probe/run.sh
+
+ci:
+	@bash scripts/ci.sh
+
+.PHONY: probe ci
+
+include tests/checks.mk

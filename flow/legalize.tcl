@@ -19,5 +19,6 @@ estimate_parasitics -placement
 report_wns
 report_tns
 report_design_area
+record_stage 6_place
 write_db $build/6_place.odb
 write_def $build/place.def

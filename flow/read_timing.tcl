@@ -10,7 +10,34 @@ foreach query $queries {
     return $found
   }]
 }
-read_sdc constraints/$design.sdc
+
+# Stages that repair read every mode, each with its own scenes, since shift
+# has hold checks between clk and hclk that functional timing drops.
+if {![info exists timing_modes]} {
+  set timing_modes [list $::env(SIGNOFF_MODE)]
+}
+foreach mode $timing_modes {
+  if {[llength $timing_modes] > 1} {
+    set_mode $mode
+  }
+  set ::SIGNOFF_MODE $mode
+  if {$mode ne [lindex $timing_modes 0]} {
+    foreach view $timing_corners {
+      define_scene ${mode}_$view -mode $mode -liberty [dict get $corner_libs $view]
+    }
+  }
+  read_sdc constraints/$design.sdc
+
+  # Hold into the memories is padded further than at the registers, because
+  # their input checks move most once the wires are extracted. The extra
+  # uncertainty on their clock pins lives in the repair sessions alone.
+  if {[info exists pad_sram_hold]} {
+    set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter is_macro] -filter "name == A_CLK"]
+    if {[llength $sram_clocks]} {
+      set_clock_uncertainty -hold [expr {$sdc_hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clocks
+    }
+  }
+}
 foreach query $queries {
   rename $query {}
   rename plain_$query $query

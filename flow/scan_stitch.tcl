@@ -97,6 +97,11 @@ foreach chain $scan_chains {
     set order [lreplace [lreplace $order $other $other [lindex $order $last]] $last $last [lindex $order $other]]
   }
 
+  # Buffer and net names go without brackets, which parasitics files would
+  # read as a bus index.
+  set in_label [string map {[ _ ] {}} $scan_in]
+  set out_label [string map {[ _ ] {}} $scan_out]
+
   # scan_in through a buffer to the first flop
   set in_port [$block findBTerm $scan_in]
   set in_net [$in_port getNet]
@@ -104,7 +109,7 @@ foreach chain $scan_chains {
     set in_net [odb::dbNet_create $block $scan_in]
     $in_port connect $in_net
   }
-  lassign [add_buffer ${scan_in}_buffer {*}[center $in_port]] buffer_in chain_net
+  lassign [add_buffer ${in_label}_buffer {*}[center $in_port]] buffer_in chain_net
   $buffer_in connect $in_net
   foreach flop $order {
     set inst [lindex $flop 0]
@@ -117,9 +122,14 @@ foreach chain $scan_chains {
   set old_net [$out_port getNet]
   $out_port disconnect
   remove_dead_driver $old_net
-  lassign [add_buffer ${scan_out}_buffer {*}[center $out_port]] buffer_in out_net
+  lassign [add_buffer ${out_label}_buffer {*}[center $out_port]] buffer_in out_net
   $buffer_in connect $chain_net
   $out_port connect $out_net
+
+  # Later repairs would take out a port buffer that gains no time.
+  foreach name [list ${in_label}_buffer ${out_label}_buffer] {
+    [$block findInst $name] setDoNotTouch 1
+  }
   puts "scan stitch: $scan_in to $scan_out, [llength $order] flops"
 }
 

@@ -1,15 +1,34 @@
+set stage_start [clock milliseconds]
 set design $::env(DESIGN)
 set build $::env(BUILD_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 source flow/kit.tcl
 source flow/$design/settings.tcl
 set_thread_count $::env(THREADS)
+source flow/metrics.tcl
 
-# timing views of one corner
-read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
-foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corner_names $corner].lib
+# timing views, of one corner unless the stage names several
+if {![info exists timing_corners]} {
+  set timing_corners [list $corner]
 }
-foreach block $blocks {
-  read_liberty [file dirname $build]/$block/views/${block}_$corner.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+set corner_libs {}
+foreach view $timing_corners {
+  set libs [list $platform/lib/sg13g2_stdcell_[dict get $corner_names $view].lib]
+  foreach macro $macros {
+    lappend libs $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corner_names $view].lib
+  }
+  foreach block $blocks {
+    lappend libs [file dirname $build]/$block/views/${block}_$view.lib
+  }
+  dict set corner_libs $view $libs
+  foreach lib $libs {
+    if {[llength $timing_corners] > 1} {
+      read_liberty -corner $view $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }

@@ -30,6 +30,13 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the top's memories, for the top's bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

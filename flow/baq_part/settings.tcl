@@ -49,6 +49,30 @@ set scan_chains {
   {scan_in[1] scan_out[1] clk south}
 }
 
+# clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 100.0
+set cts_max_skew 0.15
+
+# timing repair
+set setup_margin 0.10
+set hold_margin 0.05
+set sram_hold_margin 0.10
+set sdc_hold_uncertainty 0.05
+
+# routing capacity kept back for detailed routing, which crowded lower
+# layers slow down most
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+}
+set antenna_margin 30
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # reports
 set report_paths 30
 set picture_resolution 1.5

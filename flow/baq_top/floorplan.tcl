@@ -54,7 +54,7 @@ set channel [expr {floor($partition_channel / $row_height) * $row_height}]
 set strip [expr {round($west_strip / $site_width) * $site_width}]
 set core_height [expr {4 * $partition_height + 3 * $channel}]
 set column [expr {($cell_area / $utilization + $sram_area) / $core_height}]
-set column [expr {ceil(max($column, $sram_width + $macro_halo + 100.0) / $site_width) * $site_width}]
+set column [expr {ceil(max($column, $sram_width + $macro_halo + $logic_band + $output_band) / $site_width) * $site_width}]
 set core_width [expr {$strip + $partition_width + $column}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
@@ -66,6 +66,18 @@ initialize_floorplan -site $site \
 source flow/tracks.tcl
 puts [format "floorplan: top cell area %.0f um2, die %.2f x %.2f um, column %.2f um" $cell_area $die_width $die_height $column]
 
+# memories against the east edge at mid-height, pins towards the logic
+set middle [expr {$margin_y + $core_height / 2}]
+lassign $sram_insts upper upper_orientation lower lower_orientation
+set x [expr {$margin_x + $core_width - $sram_width}]
+place_macro -macro_name [$upper getName] -location [list $x [expr {$middle + $sram_gap / 2}]] -orientation $upper_orientation
+set lower_height [expr {[[$lower getMaster] getWidth] / double($dbu)}]
+place_macro -macro_name [$lower getName] -location [list $x [expr {$middle - $sram_gap / 2 - $lower_height}]] -orientation $lower_orientation
+
+# Rows stop a full halo short of the memories, which leaves room for the
+# memories' power grid to keep its straps apart from the core's.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # partitions, u_part0 in the north
 set x [expr {$margin_x + $strip}]
 set y [expr {$margin_y + $core_height - $partition_height}]
@@ -74,19 +86,18 @@ foreach name $partitions {
   set y [expr {$y - $partition_height - $channel}]
 }
 
-# memories against the east edge at mid-height, pins towards the logic
-set middle [expr {$margin_y + $core_height / 2}]
-lassign $sram_insts upper upper_orientation lower lower_orientation
-set x [expr {$margin_x + $core_width - $sram_width}]
-place_macro -macro_name [$upper getName] -location [list $x [expr {$middle + $sram_gap / 2}]] -orientation $upper_orientation
-set lower_height [expr {[[$lower getMaster] getWidth] / double($dbu)}]
-place_macro -macro_name [$lower getName] -location [list $x [expr {$middle - $sram_gap / 2 - $lower_height}]] -orientation $lower_orientation
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
-foreach inst [list $upper $lower] {
-  set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {[$box xMin] / double($dbu) - $macro_halo}] [expr {[$box yMin] / double($dbu) - $macro_halo}] \
-    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+
+# The channels between partitions hold no logic, so that top cells stay in
+# the column and the west strip instead of spreading 1.6 mm to the west.
+set previous ""
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  if {$previous ne ""} {
+    create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$previous yMin] / double($dbu)}]]
+  }
+  set previous $box
 }
 
 # west pins facing their partitions' pins

@@ -22,7 +22,9 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # memories
 # Turned by a quarter, their Metal4 supply pins run east to west, so
 # upright TopMetal1 straps cross them.
-define_pdn_grid -name memories -macro -cells $macros -grid_over_boundary
+# The core straps stop a halo short of the memories, since their ends
+# otherwise come diagonally too close to the memories' own straps.
+define_pdn_grid -name memories -macro -cells $macros -grid_over_boundary -halo $sram_grid_halo
 add_pdn_stripe -grid memories -layer TopMetal1 -width $sram_strap_width -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 4}]
 add_pdn_connect -grid memories -layers {Metal4 TopMetal1}
 add_pdn_connect -grid memories -layers {TopMetal1 TopMetal2}

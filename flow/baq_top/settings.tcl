@@ -11,6 +11,8 @@ set utilization 0.50
 set macro_halo 10.0
 set partition_halo 1.0
 set sram_gap 120.0
+set logic_band 200.0
+set output_band 20.0
 set srams {
   {u_term_avg\..*u_macro$} R270
   {u_wave_table\..*u_macro$} R270
@@ -35,6 +37,7 @@ set upper_strap_width 4.0
 set upper_strap_pitch 75.6
 set sram_strap_width 2.0
 set sram_strap_pitch 15.0
+set sram_grid_halo 2.0
 
 # placement
 set place_density 0.60
@@ -54,6 +57,30 @@ set scan_passes {
   u_part2 {scan_in[4] scan_out[4] scan_in[5] scan_out[5]}
   u_part3 {scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
 }
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 100.0
+set cts_max_skew 0.15
+
+# timing repair
+set setup_margin 0.10
+set hold_margin 0.05
+set sram_hold_margin 0.10
+set sdc_hold_uncertainty 0.05
+
+# routing capacity kept back for detailed routing
+set layer_adjustments {
+  Metal2 0.65
+  Metal3 0.50
+  Metal4 0.15
+  Metal5 0.15
+  TopMetal1 0.15
+}
+set antenna_margin 30
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # reports
 set report_paths 30

@@ -1,0 +1,17 @@
+set timing_corners {slow fast}
+set timing_modes {func shift}
+source flow/setup.tcl
+read_db $build/6_place.odb
+source flow/read_timing.tcl
+
+# IHP limits every pin to a fanout of 8, clock pins too, so no leaf cluster
+# may hold more sinks than that.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+record_stage 7_cts
+write_db $build/7_cts.odb
