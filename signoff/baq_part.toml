@@ -42,3 +42,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# the top's synchronized reset is released again by the partition's own
+# two-stage synchronizer, so the partition is timed on its own
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assert, release through u_reset_sync"

@@ -37,3 +37,69 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave serves NONSEQ and SEQ transfers alike, so only htrans[1] is decoded"
+
+# handshakes between clk and hclk: the four-phase request and acknowledge,
+# and the status flags, each through a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.u_request.req", "u_ahb_slave.u_response.ack", "u_config_copy.copy_current", "u_config_copy.u_request.req", "u_config_copy.u_response.ack", "u_term_avg.sweep_done"]
+reason = "request, acknowledge and status levels, held until the other side has seen them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_main_reset_sync.stage1", "u_main_reset_sync.stage2"]
+modes = ["func"]
+reason = "main reset, asynchronous assert, release through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.stage1", "u_fabric_reset_sync.stage2"]
+modes = ["func"]
+reason = "fabric reset, asynchronous assert, release through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_slave.fabric_ready", "u_ahb_slave.main_ready"]
+modes = ["func"]
+reason = "each domain's out-of-reset flag, seen through a synchronizer in the other domain"
+
+# data words held stable while their request is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_copy.snapshot"]
+to = ["u_config_copy.u_response.data"]
+reason = "configuration snapshot, captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_addr", "u_ahb_slave.request_target", "u_ahb_slave.request_wdata", "u_ahb_slave.request_write"]
+to = ["u_ahb_slave.u_response.data"]
+reason = "AHB access to the clk domain, captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.response_data"]
+to = ["u_ahb_slave.main_rdata"]
+reason = "read data of the clk domain, captured when the synchronized acknowledge rises"
+
+# scan ports outside shift
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "the scan path is selected only by scan_en, which is low outside shift"
+
+[[crossing]]
+scheme = "static"
+from = ["u_part*.scan_out", "u_record_pipe0.edge_iq[5]"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan outputs carry no function outside shift"
