@@ -86,9 +86,10 @@ its header breaks any of these rules: ``1 <= N <= 22``, ``540 <= L <= 775``,
 and the last pilot block ends inside the burst
 (``64 + (N-1) * S + 8 <= L``).
 
-Each carrier holds at most two slots that have not yet given their record.
+Each carrier holds at most two slots whose acquisition has not started.
 A slot start that arrives while its carrier holds two is discarded and
-counted as dropped.
+counted as dropped. Traffic that keeps the slot spacing never meets this
+limit.
 
 Acquisition
 -----------

@@ -756,9 +756,24 @@ package baq_model_pkg;
       real    slope;
       real    sum_error;
       real    sum_noise;
+      real    block_error;
       int     blocks;
       real    previous;
+      bit     exact;
       blocks = w.blocks;
+
+      // At bin 0 the table gives 127 and 0, so a component within 63 comes out of the derotation unchanged
+      // and only the CORDIC and the phase rounding are left.
+      exact = bin == 0;
+      for (int j = 0; j < blocks; j++) begin
+        for (int k = 0; k < 8; k++) begin
+          real xi;
+          real xq;
+          sample_at(g, n0 + 2 * (64 + j * w.spacing + k), xi, xq);
+          if (abs_real(xi) > 63.0 || abs_real(xq) > 63.0) exact = 0;
+        end
+      end
+
       s1 = 0.0;
       s2 = 0.0;
       sum_error = 0.0;
@@ -804,7 +819,8 @@ package baq_model_pkg;
         end
         previous = phase;
         weight = blocks > 1 ? abs_real(6.0 * real'(2 * j - (blocks - 1)) / real'(blocks * (blocks * blocks - 1))) : 0.0;
-        sum_error += weight * (2.0 + clamp_asin(8.0 * $sqrt(2.0) * DEROTATE_ERROR / magnitude) * 4096.0 / (2.0 * PI));
+        block_error = exact ? 0.0 : clamp_asin(8.0 * $sqrt(2.0) * DEROTATE_ERROR / magnitude) * 4096.0 / (2.0 * PI);
+        sum_error += weight * (2.0 + block_error);
         sum_noise += weight * clamp_asin(16.0 * (real'(noise) + 0.5) / magnitude) * 4096.0 / (2.0 * PI);
         s1 += unwrapped[j];
         s2 += real'(j) * unwrapped[j];

@@ -782,7 +782,7 @@ module baq_tb;
   endtask
 
   // a reset in a chosen cycle of a write that crosses to the clk domain
-  task automatic reset_in_transfer(int kind, int offset);
+  task automatic reset_in_transfer(int kind, int offset, real delay_ns);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] data;
@@ -798,7 +798,7 @@ module baq_tb;
       begin
         @(posedge hclk);
         repeat (offset) @(posedge hclk);
-        #(1.0 + 2.5 * real'(offset % 7));
+        #(delay_ns);
         if (kind != 1) main_reset_assert();
         if (kind != 0) fabric_reset_assert();
         #(RESET_MIN_NS);
@@ -888,7 +888,15 @@ module baq_tb;
     $display("[%0d] a write to the clk domain takes %0d wait states", cycle, transfer);
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset <= transfer + 1; offset++) begin
-        reset_in_transfer(kind, offset);
+        reset_in_transfer(kind, offset, 1.0 + 2.5 * real'(offset % 7));
+      end
+    end
+
+    // The request crosses to the clk domain in the first hclk cycles of a transfer. The fabric reset is swept
+    // across them again in 2 ns steps, because the phase of the two clocks decides which clk edge sees it.
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int step = 0; step < 10; step++) begin
+        reset_in_transfer(1, offset, 0.5 + 2.0 * real'(step));
       end
     end
 
@@ -1121,21 +1129,32 @@ module baq_tb;
     term_check(60);
     term_check(61);
 
-    // a third slot start while two wait for their records is dropped
+    // A third slot start while two wait for their records is dropped, on every carrier. The single slot after
+    // the first round makes the second one start in the other entry of each carrier's slot queue.
     begin
-      baq_slot crowd[3];
-      longint  s0;
-      s0 = carriers[15].next_free() + 20;
-      crowd[0] = make_slot(15, 193, 0, 40, 1.0);
-      crowd[1] = make_slot(15, 193, 0, 0, 1.0, 0);
-      crowd[2] = make_slot(15, 193, 0, 0, 1.0, 0);
-      carriers[15].add(crowd[0], s0);
-      carriers[15].place_at(crowd[1], s0 + 12);
-      carriers[15].place_at(crowd[2], s0 + 24);
-      wait_idle(20000);
-      if (crowd[1].status != 1 || crowd[2].status != 2 || crowd[1].tau_measured != 28) begin
-        fail($sformatf("crowded slots: status %0d %0d, second tau %0d", crowd[1].status, crowd[2].status,
-                       crowd[1].tau_measured));
+      baq_slot crowd[2][CARRIERS][3];
+      for (int round = 0; round < 2; round++) begin
+        for (int g = 0; g < CARRIERS; g++) begin
+          longint s0;
+          s0 = carriers[g].next_free() + 20;
+          crowd[round][g][0] = make_slot(g, 224 + g, 0, 40, 1.0);
+          crowd[round][g][1] = make_slot(g, 224 + g, 0, 0, 1.0, 0);
+          crowd[round][g][2] = make_slot(g, 224 + g, 0, 0, 1.0, 0);
+          carriers[g].add(crowd[round][g][0], s0);
+          carriers[g].place_at(crowd[round][g][1], s0 + 12);
+          carriers[g].place_at(crowd[round][g][2], s0 + 24);
+          if (round == 0) begin
+            carriers[g].add(make_slot(g, 224 + g, 0, rng.range(0, 63), 1.0), carriers[g].next_free() + 12);
+          end
+        end
+        wait_idle(30000);
+      end
+      foreach (crowd[round, g]) begin
+        if (crowd[round][g][1].status != 1 || crowd[round][g][2].status != 2 ||
+            crowd[round][g][1].tau_measured != 28) begin
+          fail($sformatf("crowded slots of carrier %0d, round %0d: status %0d %0d, second tau %0d", g, round,
+                         crowd[round][g][1].status, crowd[round][g][2].status, crowd[round][g][1].tau_measured));
+        end
       end
     end
 
@@ -1165,6 +1184,33 @@ module baq_tb;
       term_check(180 + g);
     end
     $display("FIGURE ahb_max_wait %0d", ahb_max_wait);
+  endtask
+
+  // Noise-free bursts found at bin 0 leave only the CORDIC in the error of the refined frequency. Bursts of twenty
+  // blocks a third of a bin away from bin 0 check the slope factor, and weak bursts of two blocks each block phase.
+  task automatic run_refined();
+    int waves[3];
+    real amplitudes[3];
+    waves = '{10, 2, 2};
+    amplitudes = '{44.0, 10.0, 10.0};
+    bring_up(200.0);
+    wave_load(2);
+    wave_load(10);
+    reg_write(ADDR_THRESHOLD, THRESHOLD_LOW);
+    foreach (carriers[g]) carriers[g].noise = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int g = 0; g < CARRIERS; g++) begin
+        real offset_bins;
+        offset_bins = round == 0 ? (g % 2 == 0 ? 1.0 : -1.0) * (0.3 + 0.1 * rng.uniform()) : random_bins(0.4);
+        carriers[g].add(make_slot(g, 240 + g, waves[round], rng.range(0, 63), offset_bins, 1, amplitudes[round]),
+                        carriers[g].next_free() + 20);
+      end
+    end
+    wait_idle(40000);
+    counters_check();
+    for (int g = 0; g < CARRIERS; g++) begin
+      term_check(240 + g);
+    end
   endtask
 
   // test selection
@@ -1220,7 +1266,8 @@ module baq_tb;
       "reset_min":    begin watchdog_ns = 6.0e5; run_reset_min(); end
       "terminal":     begin watchdog_ns = 8.0e5; run_terminal(); end
       "ring_release": begin watchdog_ns = 6.0e5; run_ring_release(); end
-      "waveform":     begin watchdog_ns = 6.0e5; run_waveform(); end
+      "waveform":     begin watchdog_ns = 9.0e5; run_waveform(); end
+      "refined":      begin watchdog_ns = 6.0e5; run_refined(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
