@@ -183,3 +183,27 @@ ci:
 .PHONY: probe ci
 
 include tests/checks.mk
+
+# every level to GDS, then sign-off and the project's own checks
+layouts: gds-baq_part abstract-baq_part gds-baq_top picture-baq_part picture-baq_top
+
+signoff: layouts
+	@bash scripts/signoff.sh
+
+# hand-off views, from the layouts and the sign-off runs' extraction
+HANDOFF = build/handoff
+handoff: layouts
+	@mkdir -p $(HANDOFF)
+	@for level in baq_part baq_top; do \
+	  test -d build/signoff/$$level/parasitics || { echo "handoff: run make signoff first for $$level"; exit 1; }; \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
+	  for spef in build/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
+	  for mode in func shift; do \
+	    printf 'set SIGNOFF_MODE %s\nsource constraints/%s.sdc\n' $$mode $$level > $(HANDOFF)/$${level}_$$mode.sdc; \
+	  done; \
+	done
+	@cp build/baq_part/views/baq_part.lef build/baq_part/views/baq_part_*.lib $(HANDOFF)/
+	@ls $(HANDOFF)
+
+.PHONY: layouts signoff handoff

@@ -107,8 +107,11 @@ the terminal recovers only through missed bursts and the miss limit.
 Derotation. Each sample ``x[n]`` of the window, at offset ``m = n - s0``, is
 multiplied by ``exp(-j * 2 * pi * b0 * m / 128)``. The phase ``b0 * m`` is
 kept modulo 128 and looked up in a 128-entry table of 8-bit two's complement
-cosine and sine values (127 at zero phase). The product is rounded and
-shifted right by 7, so the derotated sample keeps 9 bits.
+values: entry ``i`` holds ``round(127 * cos(2 * pi * i / 128))`` and
+``round(127 * sin(2 * pi * i / 128))``, rounded to the nearest integer.
+With ``c`` and ``s`` from the table, the derotated sample is
+``yi = (xi * c + xq * s + 64) >>> 7`` and ``yq = (xq * c - xi * s + 64) >>> 7``
+(arithmetic shifts), so it keeps 9 bits.
 
 Correlation. For each hypothesis, the preamble is split into 8 segments of 8
 symbols. Segment sum ``C[tau][s] = sum over k = 8s to 8s+7 of
@@ -124,7 +127,7 @@ Combination. For each hypothesis and each relative bin ``r`` = -4 to 3,
 The twiddle factors are 1, -1, ``j``, ``-j`` and ``(+-1 +- j) * 0.7071``,
 the last rounded to 181/256, with each component of a product with such
 a twiddle rounded half away from zero. The energy is ``E = I^2 + Q^2`` of
-``X`` after both components are shifted right by 2. With 8-bit samples
+``X`` after both components are shifted right arithmetically by 2. With 8-bit samples
 each component of ``X`` stays below 2^15, so ``E`` stays below 2^25. The
 peak is the largest ``E`` over all 512 points. Ties go to the smaller
 ``tau``, then to the smaller ``r``.
