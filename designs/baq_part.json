@@ -62,7 +62,8 @@
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
       "+test=terminal",
       "+test=ring_release",
-      "+test=waveform"
+      "+test=waveform",
+      "+test=threshold"
     ],
     "instance": "dut.u_part0"
   },

@@ -75,7 +75,8 @@
       "+test=terminal",
       "+test=ring_release",
       "+test=waveform",
-      "+test=refined"
+      "+test=refined",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,6 +3,7 @@ package baq_model_pkg;
   localparam int  CARRIERS        = 16;
   localparam int  TERMINALS       = 256;
   localparam int  HISTORY         = 16384;
+  localparam int  WINDOW          = 191;
   localparam real PI              = 3.141592653589793;
   localparam real SAMPLE_CYCLES   = 5.75;
 
@@ -100,6 +101,10 @@ package baq_model_pkg;
 
   function automatic int seed_bin(term_state_t s);
     return s.valid ? round_bin(s.freq) : 0;
+  endfunction
+
+  function automatic int round_half_away(real x);
+    return x < 0.0 ? -$rtoi(0.5 - x) : $rtoi(x + 0.5);
   endfunction
 
   function automatic real abs_real(real x);
@@ -210,6 +215,9 @@ package baq_model_pkg;
     // set for a burst placed on purpose more than 3.5 bins from its seed
     bit          jump;
 
+    // set when its decision was checked against the exact model
+    bit          exact;
+
     function new(int carrier, int terminal, int waveform, baq_waveform wave, int tau, real freq,
                  real amplitude, int noise, bit has_burst);
       this.carrier   = carrier;
@@ -225,6 +233,7 @@ package baq_model_pkg;
       seen           = 0;
       seed_used      = 0;
       jump           = 0;
+      exact          = 0;
       seed_count     = 0;
     endfunction
 
@@ -444,12 +453,21 @@ package baq_model_pkg;
 
     real         table_cos[128];
     real         table_sin[128];
+    int          rotation_cos[128];
+    int          rotation_sin[128];
+
+    // slots decided by the exact model, with their seed bins, by partition
+    longint      exact_slots;
+    int          exact_seeds[4][$];
 
     function new();
       for (int i = 0; i < 128; i++) begin
         table_cos[i] = $cos(2.0 * PI * real'(i) / 128.0);
         table_sin[i] = $sin(2.0 * PI * real'(i) / 128.0);
+        rotation_cos[i] = round_half_away(127.0 * table_cos[i]);
+        rotation_sin[i] = round_half_away(127.0 * table_sin[i]);
       end
+      exact_slots = 0;
       for (int i = 0; i < 256; i++) begin
         wave_words[i] = 'x;
       end
@@ -735,6 +753,107 @@ package baq_model_pkg;
       end
     endfunction
 
+    function void acquire_exact(int g, longint s0, int b0, baq_waveform w,
+                                output longint peak, output int peak_tau, output int peak_r);
+      logic [15:0] window[WINDOW];
+      for (int m = 0; m < WINDOW; m++) begin
+        window[m] = history[g][(s0 + m) % HISTORY];
+      end
+      acquire_window(window, b0, w, peak, peak_tau, peak_r);
+    endfunction
+
+    // the acquisition arithmetic bit for bit: peak energy, timing and relative bin
+    function void acquire_window(logic [15:0] window[WINDOW], int b0, baq_waveform w,
+                                 output longint peak, output int peak_tau, output int peak_r);
+      peak = -1;
+      peak_tau = 0;
+      peak_r = 0;
+      for (int tau = 0; tau < 64; tau++) begin
+        int cr[8];
+        int ci[8];
+        for (int s = 0; s < 8; s++) begin
+          cr[s] = 0;
+          ci[s] = 0;
+        end
+
+        // derotation and segment sums
+        for (int k = 0; k < 64; k++) begin
+          logic [15:0] iq;
+          int          m;
+          int          index;
+          int          xi;
+          int          xq;
+          int          yi;
+          int          yq;
+          m = tau + 2 * k;
+          index = ((b0 * m) % 128 + 128) % 128;
+          iq = window[m];
+          xi = int'($signed(iq[15:8]));
+          xq = int'($signed(iq[7:0]));
+          yi = (xi * rotation_cos[index] + xq * rotation_sin[index] + 64) >>> 7;
+          yq = (xq * rotation_cos[index] - xi * rotation_sin[index] + 64) >>> 7;
+          if (w.preamble[k][0]) begin
+            cr[k / 8] -= yi;
+            ci[k / 8] -= yq;
+          end else begin
+            cr[k / 8] += yi;
+            ci[k / 8] += yq;
+          end
+          if (w.preamble[k][1]) begin
+            cr[k / 8] -= yq;
+            ci[k / 8] += yi;
+          end else begin
+            cr[k / 8] += yq;
+            ci[k / 8] -= yi;
+          end
+        end
+
+        // combination, shift and energy
+        for (int r = -4; r < 4; r++) begin
+          int     xr;
+          int     xi;
+          longint e;
+          xr = 0;
+          xi = 0;
+          for (int s = 0; s < 8; s++) begin
+            int pr;
+            int pi_part;
+            twiddle(cr[s], ci[s], ((r * s) % 8 + 8) % 8, pr, pi_part);
+            xr += pr;
+            xi += pi_part;
+          end
+          xr = xr >>> 2;
+          xi = xi >>> 2;
+          e = longint'(xr) * xr + longint'(xi) * xi;
+          if (e > peak) begin
+            peak = e;
+            peak_tau = tau;
+            peak_r = r;
+          end
+        end
+      end
+    endfunction
+
+    // product with exp(-j * 2 * pi * index / 8), the diagonal ones at 181/256
+    function void twiddle(int cr, int ci, int index, output int pr, output int pi_part);
+      case (index)
+        0: begin pr = cr; pi_part = ci; end
+        2: begin pr = ci; pi_part = -cr; end
+        4: begin pr = -cr; pi_part = -ci; end
+        6: begin pr = -ci; pi_part = cr; end
+        1: begin pr = scale_181(cr + ci); pi_part = scale_181(ci - cr); end
+        3: begin pr = scale_181(ci - cr); pi_part = scale_181(-cr - ci); end
+        5: begin pr = scale_181(-cr - ci); pi_part = scale_181(cr - ci); end
+        default: begin pr = scale_181(cr - ci); pi_part = scale_181(cr + ci); end
+      endcase
+    endfunction
+
+    function int scale_181(int value);
+      int magnitude;
+      magnitude = ((value < 0 ? -value : value) * 181 + 128) >>> 8;
+      return value < 0 ? -magnitude : magnitude;
+    endfunction
+
     // the shift before squaring drops up to 3 of each component
     function real acquire_margin();
       return 64.0 * $sqrt(2.0) * DEROTATE_ERROR + 16.0 + 3.0 * $sqrt(2.0);
@@ -851,6 +970,15 @@ package baq_model_pkg;
       if (last < first) last = first;
     endfunction
 
+    // a seed that the slot certainly used: one bin over all candidates, of a terminal still predicted
+    function void exact_seed(baq_slot s, int first, int last, output bit certain, output int b0);
+      certain = term_known(s.terminal);
+      b0 = seed_bin(term_state[s.terminal][first]);
+      for (int k = first + 1; k <= last; k++) begin
+        if (seed_bin(term_state[s.terminal][k]) != b0) certain = 0;
+      end
+    endfunction
+
     function term_state_t term_update(term_state_t s, bit detect, int freq, int tau, int quality,
                                       int shift, int limit);
       term_state_t n;
@@ -898,6 +1026,8 @@ package baq_model_pkg;
       bit          must_detect;
       string       why;
       longint      decided;
+      bit          exact;
+      int          exact_b0;
       now = cycle;
       descriptors++;
       g          = int'(d[63:60]);
@@ -971,7 +1101,46 @@ package baq_model_pkg;
       must_detect = 1;
       why = "";
       s.seed_count = 0;
-      begin
+      exact_seed(s, first, last, exact, exact_b0);
+      if (exact) begin
+        longint peak;
+        int     peak_tau;
+        int     peak_r;
+        bit     can;
+        bit     must;
+        int     energy_top;
+        string  thresholds;
+        acquire_exact(g, s.s0, exact_b0, s.wave, peak, peak_tau, peak_r);
+        energy_top = int'((peak >> 9) & 65535);
+        can = 0;
+        must = 1;
+        thresholds = "";
+        foreach (found[i]) begin
+          if (energy_top >= found[i].threshold) can = 1;
+          else must = 0;
+          thresholds = {thresholds, $sformatf(" %0d", found[i].threshold)};
+        end
+        matched = 1;
+        quality_ok = 1;
+        s.seed_count = 1;
+        s.seed_used = exact_b0;
+        s.exact = 1;
+        model_quality = real'(peak) / QUALITY_STEP;
+        exact_slots++;
+        exact_seeds[g / 4].push_back(exact_b0);
+        why = $sformatf(" [exact seed %0d: tau %0d bin %0d E %0d E[24:9] %0d quality %0d, threshold%s]", exact_b0,
+                        peak_tau, exact_b0 + peak_r, peak, energy_top, int'(peak >> 17) & 255, thresholds);
+        if (s.has_burst && !s.jump && abs_real(s.freq * 64.0 - real'(exact_b0)) > 3.5) begin
+          fail($sformatf("bench: carrier %0d terminal %0d burst at %0.2f bins is searched around bin %0d",
+                         g, s.terminal, s.freq * 64.0, exact_b0));
+        end
+        if (detect ? !can : must) begin
+          fail($sformatf("carrier %0d slot %0d detect %0d, exact model%s", g, s.seq, detect, why));
+        end else if (detect && (tau != peak_tau || bin != exact_b0 + peak_r || quality != (int'(peak >> 17) & 255))) begin
+          fail($sformatf("carrier %0d slot %0d tau %0d bin %0d quality %0d, exact model%s", g, s.seq, tau, bin,
+                         quality, why));
+        end
+      end else begin
         int  tried[$];
         for (int k = first; k <= last; k++) begin
           int  b0;

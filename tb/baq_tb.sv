@@ -16,6 +16,7 @@ module baq_tb;
   localparam real AMPLITUDE_ABOVE = 20.0;
   localparam real AMPLITUDE_LOCK  = 20.0;
   localparam int  DENSE_SAMPLES  = 56;
+  localparam int  THRESHOLD_PROBE = 2048;
 
   real         clk_half;
   logic        clk;
@@ -600,9 +601,12 @@ module baq_tb;
     // longest to shortest on every carrier at once, with the tightest timing offsets
     base = sample_now() + 40;
     first_cycle = cycle;
+    // every partition gets seeds of 1 to 3 bins on both sides once its terminals are valid
     for (int g = 0; g < CARRIERS; g++) begin
       real offset_bins;
-      offset_bins = random_bins(3.0);
+      real magnitudes[3];
+      magnitudes = '{0.9, 1.8, 2.7};
+      offset_bins = (g % 2 == 0 ? 1.0 : -1.0) * magnitudes[(g + g / 4) % 3] + random_bins(0.2);
       taus = '{63, 0, rng.range(0, 63), 63, 0};
       for (int k = 0; k < 5; k++) begin
         carriers[g].add(make_slot(g, 32 + g, pattern[k], taus[k], offset_bins), base);
@@ -612,6 +616,17 @@ module baq_tb;
     counters_check();
     for (int g = 0; g < CARRIERS; g++) begin
       term_check(32 + g);
+    end
+    for (int p = 0; p < 4; p++) begin
+      bit positive;
+      bit negative;
+      positive = 0;
+      negative = 0;
+      foreach (model.exact_seeds[p][i]) begin
+        if (model.exact_seeds[p][i] > 0) positive = 1;
+        if (model.exact_seeds[p][i] < 0) negative = 1;
+      end
+      if (!positive || !negative) fail($sformatf("bench: u_part%0d decided no slot exactly at a nonzero seed of each sign", p));
     end
     $display("FIGURE cycles %0d", cycle - first_cycle);
     workload_figures = 1;
@@ -1213,6 +1228,99 @@ module baq_tb;
     end
   endtask
 
+  // peak level E[24:9] of a noise-free slot built from the carrier's random state `start`
+  function automatic int window_level(int g, baq_slot s, int b0, real amplitude, int unsigned start);
+    logic [15:0] window[WINDOW];
+    longint      peak;
+    int          peak_tau;
+    int          peak_r;
+    s.amplitude = amplitude;
+    carriers[g].rng.state = start;
+    s.build(carriers[g].rng);
+    for (int m = 0; m < WINDOW; m++) begin
+      window[m] = m < s.tau ? 16'h0 : s.burst[m - s.tau];
+    end
+    model.acquire_window(window, b0, s.wave, peak, peak_tau, peak_r);
+    return int'((peak >> 9) & 65535);
+  endfunction
+
+  // The amplitude is bisected for each random state to the step where the level reaches the threshold, and the
+  // slot takes the amplitude just above or just below it. The carrier's state is left where it was, so that the
+  // slot is built again with the same samples when it is planned.
+  function automatic baq_slot tuned_slot(int g, int terminal, int w, int b0, bit above);
+    baq_slot     s;
+    int unsigned start;
+    s = make_slot(g, terminal, w, rng.range(0, 63), real'(b0) + random_bins(0.3));
+    start = carriers[g].rng.state;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      real low;
+      real high;
+      real chosen;
+      low = 4.0;
+      high = 64.0;
+      for (int step = 0; step < 16; step++) begin
+        real middle;
+        middle = (low + high) / 2.0;
+        if (window_level(g, s, b0, middle, start) >= THRESHOLD_PROBE) high = middle;
+        else low = middle;
+      end
+      chosen = above ? high : low;
+      if (window_level(g, s, b0, chosen, start) == (above ? THRESHOLD_PROBE : THRESHOLD_PROBE - 1)) begin
+        carriers[g].rng.state = start;
+        return s;
+      end
+      carriers[g].rng.state = start;
+      void'(carriers[g].rng.next());
+      start = carriers[g].rng.state;
+    end
+    fail($sformatf("bench: no slot of carrier %0d reaches the level next to the threshold", g));
+    return s;
+  endfunction
+
+  // Noise-free slots whose peak level E[24:9] is the threshold or one below it, at seeds of 1 to 4 bins on both
+  // sides. Each decision turns on one unit of E[9], so that an error of one LSB in the derotation or the
+  // combination shows in the detect bit far more often than in the quality.
+  task automatic run_threshold();
+    baq_slot probe[3][CARRIERS];
+    int      target[3][CARRIERS];
+    int      seed[3][CARRIERS];
+    bring_up(200.0);
+    wave_load(0);
+    wave_load(1);
+    reg_write(ADDR_THRESHOLD, THRESHOLD_PROBE);
+    foreach (carriers[g]) carriers[g].noise = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int g = 0; g < CARRIERS; g++) begin
+        seed[round][g] = (g % 2 == 0 ? 1 : -1) * (1 + (g / 2 + round) % 4);
+        term_write(96 + 16 * round + g, '{valid: 1, misses: 0, freq: seed[round][g] * 4096, timing: 0, quality: 0,
+                                          count: 1});
+      end
+    end
+    wait_cycles(2 * COPY_CYCLES);
+
+    for (int round = 0; round < 3; round++) begin
+      for (int g = 0; g < CARRIERS; g++) begin
+        target[round][g] = THRESHOLD_PROBE - (g + round) % 2;
+        probe[round][g] = tuned_slot(g, 96 + 16 * round + g, round % 2, seed[round][g],
+                                     target[round][g] == THRESHOLD_PROBE);
+        carriers[g].add(probe[round][g], carriers[g].next_free() + 20);
+      end
+    end
+    wait_idle(60000);
+
+    foreach (probe[round, g]) begin
+      baq_slot s;
+      s = probe[round][g];
+      if (s.status != 1 || !s.exact) begin
+        fail($sformatf("bench: carrier %0d round %0d slot was not decided by the exact model", g, round));
+      end else if (s.detect != (target[round][g] >= THRESHOLD_PROBE)) begin
+        fail($sformatf("carrier %0d round %0d seed %0d level %0d: detect %0d", g, round, seed[round][g],
+                       target[round][g], s.detect));
+      end
+    end
+    counters_check();
+  endtask
+
   // test selection
   initial begin
     model = new();
@@ -1223,9 +1331,18 @@ module baq_tb;
     ahb_max_wait = 0;
     workload_figures = 0;
     watchdog_ns = 2.0e6;
+    // The simulator clears a register only on an edge of its reset, and a
+    // synchronized reset may start low from a random state. Both resets fall
+    // after time 0 with test_mode high, which passes them straight through
+    // every reset synchronizer, so that every register sees the edge.
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    #0.5;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    scan_en = 1'b0;
+    #0.5;
     test_mode = 1'b0;
     scan_in = '0;
     hwdata = '0;
@@ -1268,6 +1385,7 @@ module baq_tb;
       "ring_release": begin watchdog_ns = 6.0e5; run_ring_release(); end
       "waveform":     begin watchdog_ns = 9.0e5; run_waveform(); end
       "refined":      begin watchdog_ns = 6.0e5; run_refined(); end
+      "threshold":    begin watchdog_ns = 6.0e5; run_threshold(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1275,6 +1393,12 @@ module baq_tb;
     if (workload_figures) begin
       expect_figure_zero("lost_samples", model.lost_samples);
       expect_figure_zero("missed_bursts", model.missed_bursts);
+    end
+    for (int p = 0; p < 4; p++) begin
+      string seeds;
+      seeds = "";
+      foreach (model.exact_seeds[p][i]) seeds = {seeds, $sformatf(" %0d", model.exact_seeds[p][i])};
+      $display("exact decisions of u_part%0d at seed bins%s", p, seeds);
     end
     $display("%s: %0d cycles, %0d bursts, %0d descriptors, %0d samples streamed, %0d errors", test_name, cycle,
              model.bursts, model.descriptors, model.samples_streamed, model.errors);
