@@ -44,14 +44,14 @@ signoff_step() {
   fi
 }
 
-signoff_step lock-design-bench-part signoff/baq_part.toml --only lock,design,bench,mutants
-signoff_step lock-design-bench-top signoff/baq_top.toml --only lock,design,bench,mutants
+signoff_step lock-design-bench-part signoff/baq_part.toml --only lock,design,bench,coverage,mutants
+signoff_step lock-design-bench-top signoff/baq_top.toml --only lock,design,bench,coverage,mutants
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan
 step equivalence-part make equivalence-baq_part
 signoff_step early-part signoff/baq_part.toml --early build/baq_part/place.def
-step flow-top-synth make synth-top
+step flow-top-synth make synth-top abstract-baq_part
 signoff_step early-top signoff/baq_top.toml --early build/baq_top/synth.v
 
 echo

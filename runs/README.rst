@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. The
+records beside this file give the failing paths or report lines, the cause
+and the fix. Slack is in ns at the slow corner for setup and at the fast
+corner for hold, both modes. Overflow is in tracks over the adjusted
+capacity of global routing. DRC counts router markers, or the decks' markers
+where the row says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-lanes
+     - c032e4e
+     - baq_part
+     - synthesis at 4, 8 and 12 lanes
+     - -0.80 (estimate)
+     - -2.33
+     - -
+     - -
+     - -
+     - 429,239 cells (4 lanes)
+     - synth-lanes.rst
+   * - place-1
+     - d7ffc87
+     - baq_part
+     - placement
+     - +1.008
+     - 0
+     - -
+     - -
+     - -
+     - 531,487
+     - backend-first.rst
+   * - place-1
+     - d7ffc87
+     - baq_top
+     - placement
+     - +1.283
+     - 0
+     - -
+     - -
+     - -
+     - 401,830
+     - backend-first.rst
+   * - route-1
+     - d74d1f2
+     - baq_part
+     - routed, sign-off timing and layout
+     - +0.917
+     - 0
+     - +0.044
+     - 716
+     - 0
+     - 561,818
+     - backend-first.rst
+   * - route-1
+     - d74d1f2
+     - baq_top
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 19,003
+     - -
+     - -
+     - backend-first.rst
+   * - route-2
+     - d74d1f2
+     - baq_top
+     - routed, sign-off timing and layout
+     - +1.447
+     - 0
+     - -2.175
+     - 3,520
+     - 0
+     - 432,424
+     - backend-first.rst
+   * - route-3
+     - d74d1f2
+     - baq_top
+     - routed, sign-off timing, layout and decks
+     - +1.515
+     - 0
+     - +0.007
+     - 3,520
+     - 0 (decks clean)
+     - 443,666
+     - backend-first.rst
