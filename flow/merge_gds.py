@@ -41,5 +41,8 @@ if empty:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(build + "/final.gds")
+# without a date, so that an unchanged layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(build + "/final.gds", save_options)
 print("wrote %s/final.gds with %d cells" % (build, result.cells()))

@@ -27,7 +27,7 @@ proc record_stage {stage {extra {}}} {
 
   # slack at each corner, where constraints are read
   foreach scene [expr {[llength [all_clocks]] ? [sta::scenes] : {}}] {
-    set name [$scene name]
+    set name [expr {[$scene name] eq "default" ? $::corner : [$scene name]}]
     foreach {check side} {setup max hold min} {
       dict set figures ${check}_wns_${name}_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]
       dict set figures ${check}_tns_${name}_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]

@@ -28,6 +28,13 @@ foreach mode $timing_modes {
   }
   read_sdc constraints/$design.sdc
 
+  # A slew limit tighter than the kit's 2.5 ns, in the flow alone, has long
+  # nets buffered strongly enough that the far partitions keep to their
+  # outside budget, which their slack alone does not demand.
+  if {[info exists flow_max_slew]} {
+    set_max_transition $flow_max_slew [current_design]
+  }
+
   # Hold into the memories is padded further than at the registers, because
   # their input checks move most once the wires are extracted. The extra
   # uncertainty on their clock pins lives in the repair sessions alone.

@@ -59,6 +59,7 @@ set setup_margin 0.10
 set hold_margin 0.05
 set sram_hold_margin 0.10
 set sdc_hold_uncertainty 0.05
+set routed_hold_margin 0.05
 
 # routing capacity kept back for detailed routing, which crowded lower
 # layers slow down most
@@ -75,4 +76,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # reports
 set report_paths 30
-set picture_resolution 1.5
+set picture_resolution 2.5

@@ -40,6 +40,7 @@ set sram_strap_pitch 15.0
 set sram_grid_halo 2.0
 
 # placement
+set flow_max_slew 0.60
 set place_density 0.60
 
 # scan
@@ -68,6 +69,7 @@ set setup_margin 0.10
 set hold_margin 0.05
 set sram_hold_margin 0.10
 set sdc_hold_uncertainty 0.05
+set routed_hold_margin 0.06
 
 # routing capacity kept back for detailed routing
 set layer_adjustments {
