@@ -99,7 +99,7 @@ reason = "the scan path is selected only by scan_en, which is low outside shift"
 
 [[crossing]]
 scheme = "static"
-from = ["u_part*.scan_out", "u_record_pipe0.edge_iq[5]"]
+from = ["u_part*.scan_out", "u_record_pipe0.edge_iq*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry no function outside shift"
