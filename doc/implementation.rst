@@ -99,11 +99,16 @@ tall and ``1.6 H`` wide at 53%::
      - 1,576.6
      - 105.0
      - 53%
-   * - first synthesis
-     - not yet measured
-     -
-     -
-     -
+   * - 509,211, as built (place-1)
+     - 1,020.60
+     - 1,613.28
+     - 116.28
+     - 53.5%
+
+The row as built is the cell area after the scan swap, which the floorplan
+script sizes from. It lies above the 480,000 um2 where the two-row
+arrangement would start to meet 1.6:1 at 53%, but the column still meets
+both (1.58:1), so the column was kept.
 
 Below about 306,000 um2 of cells the formula gives channels under 50 um.
 There the channels are held at 50 um, so the partition meets 1.6:1 at a
@@ -185,10 +190,10 @@ north pins stand above the column only, where the top has rows.
      - 985.3
      - 4,051
      - 1,957
-   * - first synthesis
-     - not yet measured
-     -
-     -
+   * - 509,211, as built (route-3)
+     - 1,020.60
+     - 4,169.34
+     - 1,984.80
 
 The die height of about 3,950 um in the architecture (Floorplan) corresponds
 to a partition 960 um tall. The cell area of 336,000 to 390,000 um2 expected
@@ -246,9 +251,10 @@ registers.
 
 The ``clk`` tree of the top starts at the east port at mid-height and ends
 at the four partition clock pins and the top's own registers. Each partition
-pin is balanced with the top registers at that partition's boundary, and the
-partition's own insertion delay lies inside its share of the boundary
-budget. The ``hclk`` tree serves only the north end of the east column.
+pin is balanced against the top registers at that partition's boundary,
+with the partition's insertion delay taken from its timing views, so that
+the clocks of the registers on both sides of a boundary path arrive
+together. The ``hclk`` tree serves only the north end of the east column.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``baq_clock_gate``. Their
 test enable is ``scan_en`` or ``test_mode``, so every gated clock runs
@@ -549,7 +555,7 @@ descriptor or the equality between instances is lost.
    * - instance
      - cycles
    * - ``u_part0`` to ``u_part3``
-     - not yet measured
+     - 9 each (probe run, bursts ending in all four grant phases)
 
 Correlator cycles
 -----------------

@@ -5,8 +5,7 @@ Elmira-BAQ is delivered as one hard block, ``baq_top``, with its four
 partitions inside. It takes the channelizer's samples on its west edge,
 gives aligned sample streams and burst descriptors to the demodulators on
 its east edge, and is configured over AHB-Lite on its north edge. The die is
-about 1,900 um wide and 3,700 to 3,950 um tall, depending on the partition
-area (the implementation, Top floorplan). The ports are listed in the
+1,984.80 um wide and 4,169.34 um tall (the implementation, Top floorplan). The ports are listed in the
 interface (Top ports).
 
 Clocks and resets

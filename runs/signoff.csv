@@ -1,0 +1,18 @@
+name,figure,value
+baq_part,bench_ahb_max_wait,13
+baq_part,bench_cycles,43826
+baq_part,bench_lost_samples,0
+baq_part,bench_missed_bursts,0
+baq_part,cell_area_um2,569065
+baq_part,core_area_um2,1.60619e+06
+baq_part,die_area_um2,1.64602e+06
+baq_part,excepted_endpoints,6
+baq_part,exceptions,7
+baq_part,hold_slack_ns,0.074243
+baq_part,max_delays_ns,8.7
+baq_part,period_ns,8.7
+baq_part,power_mw,26.8885
+baq_part,setup_slack_ns,0.873923
+baq_part,synth_cells,22059
+baq_part,timed_endpoints,28304
+baq_part,wire_length_um,1.61079e+06
