@@ -28,6 +28,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "baq_part"
+report = "build/signoff/baq_part/report.json"
 lef = "build/baq_part/views/baq_part.lef"
 gds = "build/baq_part/final.gds"
 lib = { slow = "build/baq_part/views/baq_part_slow.lib", typical = "build/baq_part/views/baq_part_typ.lib", fast = "build/baq_part/views/baq_part_fast.lib" }
