@@ -99,3 +99,47 @@ where the row says so.
      - 0 (decks clean)
      - 443,666
      - backend-first.rst
+   * - signoff-1
+     - see the README
+     - baq_part
+     - full sign-off, SIGNOFF OPEN (mutants open)
+     - +0.874
+     - 0
+     - +0.074
+     - 716
+     - 0 (decks clean)
+     - 569,065
+     - signoff-1.rst
+   * - signoff-1
+     - see the README
+     - baq_top
+     - full sign-off, SIGNOFF OPEN (mutants and levels open)
+     - +1.500
+     - 0
+     - +0.078
+     - 3,520
+     - 0 (decks clean)
+     - 468,574
+     - signoff-1.rst
+   * - flat-1
+     - see the README
+     - both
+     - flat timing on the sign-off parasitics
+     - +0.872
+     - 0
+     - +0.074
+     - -
+     - -
+     - -
+     - flat-1.rst
+   * - mutants
+     - a2e5287
+     - both
+     - mutant draws
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
