@@ -100,7 +100,7 @@ where the row says so.
      - 443,666
      - backend-first.rst
    * - signoff-1
-     - see the README
+     - 92aa0e6
      - baq_part
      - full sign-off, SIGNOFF OPEN (mutants open)
      - +0.874
@@ -111,7 +111,7 @@ where the row says so.
      - 569,065
      - signoff-1.rst
    * - signoff-1
-     - see the README
+     - 92aa0e6
      - baq_top
      - full sign-off, SIGNOFF OPEN (mutants and levels open)
      - +1.500
@@ -122,7 +122,7 @@ where the row says so.
      - 468,574
      - signoff-1.rst
    * - flat-1
-     - see the README
+     - 92aa0e6
      - both
      - flat timing on the sign-off parasitics
      - +0.872
