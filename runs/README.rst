@@ -143,3 +143,14 @@ where the row says so.
      - -
      - -
      - mutants.rst
+   * - signoff-2
+     - e1d13cf
+     - both
+     - make signoff from a clean checkout, SIGNOFF OPEN at both levels
+     - +0.874 / +1.500
+     - 0
+     - +0.074 / +0.078
+     - -
+     - 0 (decks clean)
+     - -
+     - signoff-1.rst

@@ -91,3 +91,24 @@ The later run:
      - 0.07% (0.8 mV)
    * - cells of all levels
      - 96,920
+
+Clean checkout
+--------------
+
+``make signoff`` then ran in a fresh clone of commit e1d13cf with an empty
+build folder (signoff-2). It rebuilt both levels to GDS, with DEF and GDS
+byte-identical to those of signoff-1, and ran both sign-offs and the
+project's own checks:
+
+::
+
+  SIGNOFF OPEN baq_part (not signed off): 29 passed; open: mutants
+  SIGNOFF OPEN baq_top (not signed off): 29 passed; open: mutants, levels
+  SCAN PASS: 2 chains
+  SCAN PASS: 10 chains
+  XPROP PASS: 1747 edges checked
+  FLAT TIMING PASS
+  PROBE PASS
+
+The ``record`` check, which had only written the figures in signoff-1,
+passed here, so the figures are within 2% of ``runs/signoff.csv``.
