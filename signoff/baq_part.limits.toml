@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.26]
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+# outline at the RTL freeze: 53% starting utilization, near 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 1652000

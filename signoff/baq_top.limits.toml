@@ -74,3 +74,8 @@ max = 0
 [[goal]]
 figure = "bench_missed_bursts"
 max = 0
+
+# outline at the RTL freeze: four partitions, 30 um channels, west strip and east column
+[[goal]]
+figure = "die_area_um2"
+max = 8300000
