@@ -130,6 +130,27 @@ Top ports
 
 Scan outputs are driven low by the RTL and connected by scan insertion.
 
+Every output has a defined value in every cycle. Between transfers the data
+outputs hold the values in the table below, and ``eP_first`` and ``eP_last``
+are low while ``eP_valid`` is low.
+
+.. list-table:: Outputs between transfers
+   :header-rows: 1
+
+   * - output
+     - value
+   * - ``eP_iq``, ``eP_carrier``
+     - the last sample streamed on the port and its carrier, 0 from a main
+       reset until the first sample
+   * - ``desc_data``
+     - the last descriptor, 0 from a main reset until the first descriptor
+   * - ``hrdata``
+     - the read data in the cycle that ends an OKAY read (``hreadyout``
+       high); in the cycle that ends an OKAY write of ``WAVE``, ``TERM_LO``
+       or ``TERM_HI``, the word of the latest AHB read of the same memory
+       since the main reset, or 0 if there was none; 0 in every other
+       cycle, wait states and ERROR responses included
+
 Partition ports
 ---------------
 
@@ -273,8 +294,8 @@ is in reset.
      - ``OVERRUNS``
      - RO
      - 0
-     - overruns: a ring write reached the oldest word that a stream still
-       needed (one count for each such event)
+     - overrun events, ring writes that reached a word that a stream still
+       had to read (specification, Streams)
    * - 0x400 + 4i
      - ``WAVE[i]``
      - RW
@@ -312,9 +333,9 @@ Shared resources
    * - terminal-state SRAM
      - reset sweep, queue (updates and seeds in order), AHB
      - the sweep first; then the queue; an AHB access takes the port when
-       the queue is empty, and waits at most 40 cycles before it is taken
-       ahead of the queue; an AHB write and an update of one terminal are
-       each atomic, in the order in which they take the port
+       the queue is empty, or ahead of the queue once it has waited 40
+       cycles; an AHB write and an update of one terminal are each atomic,
+       in the order in which they take the port
    * - waveform table
      - partition fetches, AHB
      - AHB first; fetches in rotation over the partitions; a fetch that
@@ -325,3 +346,16 @@ Shared resources
    * - descriptor bus
      - all 16 carriers
      - one descriptor a cycle at most, in the order of the records
+
+With traffic inside the specified rates an AHB access to the terminal state
+never waits 40 cycles, so it always follows every update and seed that is
+queued before it or while it waits. An update holds the port for two cycles,
+its read and its write three cycles later, and a seed for one. Within 40
+cycles at most one update of each carrier can be queued, because a carrier's
+descriptors with an update are at least one burst apart, and at most one
+seed of each partition, because a seed precedes an acquisition of about
+1,000 cycles. The longest busy spell of the queue is then 16 x 2 + 4 = 36
+cycles, which the heaviest legal load reaches: all 16 carriers end their
+bursts in one round of grants, with a seed from each partition. The limit
+is reached only while the sweep after a main reset holds the port, and an
+access that waited through the sweep takes the port first when it ends.

@@ -91,6 +91,18 @@ A slot start that arrives while its carrier holds two is discarded and
 counted as dropped. Traffic that keeps the slot spacing never meets this
 limit.
 
+Acquisition order. A partition has one acquisition engine, which takes one
+slot at a time, from the fetch of its waveform header to the decision (to
+the header check for an invalid waveform). A slot is ready once the 190
+samples ``s0`` to ``s0 + 189`` are in the ring and the carrier's previous
+slot has launched its last record. Whenever the engine is free and a slot is
+ready, it takes the oldest ready slot of one carrier, the first carrier with
+a ready slot in the cyclic order that starts at the carrier after the one
+taken last (at carrier 0 after a reset). A ready slot therefore waits for at
+most three acquisitions of other carriers. The order is seen at the ports
+where descriptors do not wait for the burst's end, as for a slot whose
+waveform is invalid.
+
 Acquisition
 -----------
 
@@ -323,6 +335,20 @@ sharing the port each carrier drains at 28.75 Msample/s or more, against a
 fill of 20 Msample/s, so the bound is 4 x (longest) <= 5.75 x (shortest)
 (the design review, R2). The supported lengths are 540 to 775 symbols
 (1,080 to 1,550 samples).
+
+Overruns. A ring write overruns when it reaches a word that a stream of
+its carrier still has to read. That is the word that a set-up stream reads
+next, from the burst's setup to the read of its last word, or the first word
+of a burst that is set up and waits for the carrier's previous stream. Each
+such write is one overrun event, one cycle of ``evt_overrun`` and one count
+in ``OVERRUNS``. The write goes ahead and the stream is not cut short. It
+carries what the ring holds when each word is read, so an overwritten word
+gives the newer samples, and it keeps its length and its ``eP_first`` and
+``eP_last``. Acquisition and pilot extraction read the ring in the same way,
+so a descriptor is made from the burst's own samples as long as they read
+each sample before it is overwritten. A burst is set up at its decision, and
+only a detected burst is set up. Traffic that keeps the slot spacing and the supported burst
+lengths never overruns.
 
 Terminal state
 --------------
