@@ -475,3 +475,66 @@ dropped. The handshake returns to idle before the first transfer after
 In ``test_mode`` every reset synchronizer passes its reset input straight
 through, so a shifted 0 in a synchronizer never clears the chains (the
 design review, R6).
+
+Planned size
+------------
+
+At ``LANES`` = 4 the planned size is about 22,100 cells for a partition and
+13,400 for the top's own logic, or 101,800 cells in all. These figures
+replace the first estimates of 16,000 and 12,000 cells, which the first
+synthesis exceeded with 22,059 and 13,382 cells. The estimate was corrected
+and the design was kept as it is.
+
+The ``cells`` figure of the locked limits (32,000 for the partition and
+24,000 for the top) is not this estimate but the basis of the size check in
+sign-off, which passes while the synthesized cells are at most 1.5 times that
+figure.
+
+The partition's cells by unit are taken from the per-module cell report of a
+synthesis of the frozen RTL in which every module is kept as a level of its
+own and logic is optimized across the borders. It gives 22,211 cells, 152
+(0.7%) more than the flat synthesis, and the same 5,477 flip-flops.
+
+.. list-table:: Partition cells by unit at ``LANES`` = 4
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+   * - ``correlator``, with its two derotators (3,162 cells)
+     - 5,900
+     - 751
+   * - ``bin_combiner``
+     - 5,432
+     - 1,781
+   * - ``pilot_extractor``, with its derotator (1,429) and CORDIC (764)
+     - 4,114
+     - 673
+   * - ``streamer``
+     - 2,343
+     - 843
+   * - four ``ring_ctrl`` with their ring wrappers
+     - 2,115
+     - 600
+   * - ``part_ctrl``
+     - 1,343
+     - 531
+   * - ``ingress``
+     - 453
+     - 296
+   * - ``baq_part`` itself and its reset synchronizer
+     - 511
+     - 2
+   * - total
+     - 22,211
+     - 5,477
+
+The first estimate was a single figure, not divided by unit. The excess of
+about 6,100 cells over it lies in two parts of the acquisition work. The
+three derotators, which multiply every sample of the search window and of
+the pilot blocks by the rotation table's values, take 4,591 cells. The bin
+combiner's flip-flops take 1,781, of which 1,024 are the eight complex bin
+accumulators of each lane. Together they come to 6,372 cells, and the other
+units come to 15,839, within the first estimate. At the top, the
+regression's 16 carrier contexts (992 flip-flops) and the terminal queue of
+20 entries (840 flip-flops) make up most of the 1,382 cells over 12,000.
