@@ -3,7 +3,7 @@
 module baq_probe_tb;
   import baq_model_pkg::*;
 
-  localparam int LATENCY_LIMIT = 10;
+  localparam int LATENCY = 9;
 
   real         clk_half;
   logic        clk;
@@ -105,14 +105,21 @@ module baq_probe_tb;
   );
 
   // last pilot phase, correlator start and decision of every instance
-  wire last_phase [4];
-  wire correlator_start [4];
-  wire combiner_done [4];
+  wire       last_phase [4];
+  wire [1:0] last_carrier [4];
+  wire       correlator_start [4];
+  wire       combiner_done [4];
+  wire [1:0] grant_phase;
 
+  assign grant_phase = dut.grant_count;
   assign last_phase[0] = dut.u_part0.u_pilot_extractor.phase_valid && dut.u_part0.u_pilot_extractor.phase_last;
   assign last_phase[1] = dut.u_part1.u_pilot_extractor.phase_valid && dut.u_part1.u_pilot_extractor.phase_last;
   assign last_phase[2] = dut.u_part2.u_pilot_extractor.phase_valid && dut.u_part2.u_pilot_extractor.phase_last;
   assign last_phase[3] = dut.u_part3.u_pilot_extractor.phase_valid && dut.u_part3.u_pilot_extractor.phase_last;
+  assign last_carrier[0] = dut.u_part0.u_pilot_extractor.record_carrier;
+  assign last_carrier[1] = dut.u_part1.u_pilot_extractor.record_carrier;
+  assign last_carrier[2] = dut.u_part2.u_pilot_extractor.record_carrier;
+  assign last_carrier[3] = dut.u_part3.u_pilot_extractor.record_carrier;
   assign correlator_start[0] = dut.u_part0.u_correlator.start;
   assign correlator_start[1] = dut.u_part1.u_correlator.start;
   assign correlator_start[2] = dut.u_part2.u_correlator.start;
@@ -129,15 +136,23 @@ module baq_probe_tb;
   bit            started;
   int            errors;
 
-  longint        phase_cycles [4][$];
+  // per global carrier: index of each probe burst's last sample, samples seen
+  // at the port, grant phase of each burst's end and cycle of its last pilot phase
+  longint        last_sample [CARRIERS][$];
+  longint        port_count  [CARRIERS];
+  int            end_phase   [CARRIERS][$];
+  longint        phase_cycle [CARRIERS][$];
+  int            phase_grant [CARRIERS][$];
+
+  // per instance and grant phase of the burst's end
+  int            latency_low   [4][4];
+  int            latency_high  [4][4];
+  int            latency_count [4][4];
+  bit            register_phase [4][4];
   longint        start_cycles [4][$];
-  int            latency_low  [4];
-  int            latency_high [4];
-  int            latency_count [4];
-  int            correlator_worst;
+  int            correlator_worst [4];
   int            correlator_limit;
   int            lanes;
-  bit            end_phases [4][4];
 
   function automatic void fail(string message);
     errors++;
@@ -168,8 +183,23 @@ module baq_probe_tb;
     if (started) begin
       cycle = cycle + 1;
 
+      // end of each probe burst at the west port
       for (int p = 0; p < 4; p++) begin
-        if (last_phase[p] === 1'b1) phase_cycles[p].push_back(cycle);
+        int g;
+        if (w_valid[p] !== 1'b1) continue;
+        g = 4 * p + int'(w_carrier[p]);
+        if (last_sample[g].size() > 0 && port_count[g] == last_sample[g][0]) begin
+          void'(last_sample[g].pop_front());
+          end_phase[g].push_back(int'(grant_phase));
+        end
+        port_count[g]++;
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        if (last_phase[p] === 1'b1) begin
+          phase_cycle[4 * p + int'(last_carrier[p])].push_back(cycle);
+          phase_grant[4 * p + int'(last_carrier[p])].push_back(int'(grant_phase));
+        end
         if (correlator_start[p] === 1'b1) start_cycles[p].push_back(cycle);
         if (combiner_done[p] === 1'b1) begin
           if (start_cycles[p].size() == 0) begin
@@ -177,24 +207,30 @@ module baq_probe_tb;
           end else begin
             longint length;
             length = cycle - start_cycles[p].pop_front();
-            $display("CORRELATOR u_part%0d %0d cycles", p, length);
-            if (length > correlator_worst) correlator_worst = int'(length);
+            if (length > correlator_worst[p]) correlator_worst[p] = int'(length);
           end
         end
       end
 
-      if (desc_valid === 1'b1 && desc_data[51]) begin
+      if (desc_valid === 1'b1) begin
+        int g;
         int p;
-        p = int'(desc_data[63:62]);
-        if (phase_cycles[p].size() == 0) begin
-          fail($sformatf("u_part%0d descriptor without a last pilot phase", p));
+        g = int'(desc_data[63:60]);
+        p = g / 4;
+        if (!desc_data[51]) begin
+          fail($sformatf("carrier %0d: burst not detected", g));
+        end else if (phase_cycle[g].size() == 0 || end_phase[g].size() == 0) begin
+          fail($sformatf("carrier %0d: descriptor without a burst end and last pilot phase", g));
         end else begin
           int latency;
-          latency = int'(cycle - phase_cycles[p].pop_front());
-          $display("descriptor of carrier %0d: latency %0d cycles", desc_data[63:60], latency);
-          if (latency_count[p] == 0 || latency < latency_low[p]) latency_low[p] = latency;
-          if (latency_count[p] == 0 || latency > latency_high[p]) latency_high[p] = latency;
-          latency_count[p]++;
+          int k;
+          latency = int'(cycle - phase_cycle[g].pop_front());
+          k = end_phase[g].pop_front();
+          register_phase[p][phase_grant[g].pop_front()] = 1;
+          $display("descriptor of carrier %0d: burst end in grant phase %0d, latency %0d cycles", g, k, latency);
+          if (latency_count[p][k] == 0 || latency < latency_low[p][k]) latency_low[p][k] = latency;
+          if (latency_count[p][k] == 0 || latency > latency_high[p][k]) latency_high[p][k] = latency;
+          latency_count[p][k]++;
         end
       end
 
@@ -251,7 +287,7 @@ module baq_probe_tb;
     end
   endfunction
 
-  // one burst on every carrier, carrier c ending in grant phase c
+  // one burst on every carrier, each carrier of a partition ending in another grant phase
   task automatic round(int waveform, int terminal_base);
     longint base;
     base = carriers[0].count + 40;
@@ -274,9 +310,9 @@ module baq_probe_tb;
         predict(p, c, s0 + 2 * wave.length - 1, 64, arrival);
         tau = 0;
         while (tau < 63 && arrival[tau] % 4 != c) tau++;
-        end_phases[p][arrival[tau] % 4] = 1;
         s = new(g, terminal_base + g, waveform, wave, tau, real'(c - 2) / 64.0, 88.0, 2, 1);
         carriers[g].add(s, s0);
+        last_sample[g].push_back(s.s0 + tau + 2 * wave.length - 1);
       end
     end
     while (carriers[0].busy() || carriers[15].busy() || carriers[3].busy() || carriers[12].busy()) @(posedge clk);
@@ -287,7 +323,6 @@ module baq_probe_tb;
     started = 0;
     cycle = 0;
     errors = 0;
-    correlator_worst = 0;
 
     // job budget of the lane count in use
     lanes = dut.u_part0.LANES;
@@ -315,13 +350,15 @@ module baq_probe_tb;
       w_carrier[p] = '0;
       w_terminal[p] = '0;
       w_waveform[p] = '0;
-      latency_count[p] = 0;
+      correlator_worst[p] = 0;
       for (int k = 0; k < 4; k++) begin
-        end_phases[p][k] = 0;
+        latency_count[p][k] = 0;
+        register_phase[p][k] = 0;
       end
     end
     for (int g = 0; g < CARRIERS; g++) begin
       carriers[g] = new(g, 32'h51ed_270b * (g + 3));
+      port_count[g] = 0;
     end
     $readmemh("tests/cases/baq_waveforms.hex", wave_file);
     started = 1;
@@ -341,21 +378,41 @@ module baq_probe_tb;
     round(0, 0);
     round(3, 16);
 
-    for (int p = 0; p < 4; p++) begin
-      if (latency_count[p] == 0) begin
-        fail($sformatf("u_part%0d gave no descriptor", p));
-        continue;
-      end
-      $display("LATENCY u_part%0d %0d", p, latency_high[p]);
-      if (latency_low[p] != latency_high[p]) fail($sformatf("u_part%0d latency varies from %0d to %0d", p, latency_low[p], latency_high[p]));
-      if (latency_high[p] > LATENCY_LIMIT) fail($sformatf("u_part%0d latency %0d cycles", p, latency_high[p]));
-      if (latency_high[p] != latency_high[0]) fail("instances differ in latency");
-      for (int k = 0; k < 4; k++) begin
-        if (!end_phases[p][k]) fail($sformatf("u_part%0d had no burst ending in grant phase %0d", p, k));
+    for (int g = 0; g < CARRIERS; g++) begin
+      if (last_sample[g].size() > 0 || end_phase[g].size() > 0 || phase_cycle[g].size() > 0) begin
+        fail($sformatf("carrier %0d: burst without a descriptor", g));
       end
     end
-    $display("CORRELATOR worst %0d cycles, limit %0d at %0d lanes", correlator_worst, correlator_limit, lanes);
-    if (correlator_worst > correlator_limit) fail($sformatf("correlator took %0d cycles", correlator_worst));
+
+    // latency by instance and grant phase of the burst's end
+    $display("LATENCY instance   phase 0  phase 1  phase 2  phase 3   phase at the last pilot");
+    for (int p = 0; p < 4; p++) begin
+      string line;
+      string registered;
+      line = $sformatf("LATENCY u_part%0d ", p);
+      registered = "";
+      for (int k = 0; k < 4; k++) begin
+        if (latency_count[p][k] == 0) begin
+          line = {line, "        -"};
+          fail($sformatf("u_part%0d had no burst ending in grant phase %0d", p, k));
+        end else if (latency_low[p][k] == latency_high[p][k]) begin
+          line = {line, $sformatf("%9s", $sformatf("%0d (%0d)", latency_high[p][k], latency_count[p][k]))};
+        end else begin
+          line = {line, $sformatf("%9s", $sformatf("%0d-%0d (%0d)", latency_low[p][k], latency_high[p][k], latency_count[p][k]))};
+        end
+        if (latency_count[p][k] > 0 && (latency_low[p][k] != LATENCY || latency_high[p][k] != LATENCY)) begin
+          fail($sformatf("u_part%0d, grant phase %0d: latency %0d to %0d cycles, %0d expected", p, k, latency_low[p][k], latency_high[p][k], LATENCY));
+        end
+        if (register_phase[p][k]) registered = {registered, $sformatf(" %0d", k)};
+      end
+      $display("%s  %s", line, registered);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      $display("CORRELATOR u_part%0d worst %0d cycles, limit %0d at %0d lanes", p, correlator_worst[p], correlator_limit, lanes);
+      if (correlator_worst[p] == 0) fail($sformatf("u_part%0d: no correlator job measured", p));
+      if (correlator_worst[p] > correlator_limit) fail($sformatf("u_part%0d: correlator took %0d cycles", p, correlator_worst[p]));
+    end
     if (errors == 0) begin
       $display("PROBE PASS");
       $finish;
