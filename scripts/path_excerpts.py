@@ -1,0 +1,228 @@
+#!/usr/bin/env python3
+"""Writes runs/paths.rst from the timing reports of both levels' sign-off runs."""
+
+import argparse
+import os
+import re
+import sys
+import textwrap
+
+LEVELS = ("baq_part", "baq_top")
+MODES = ("func", "shift")
+CHECKS = (("setup", "slow_1p08V_125C"), ("hold", "fast_1p32V_m40C"))
+STAGE_COUNT = 3
+
+POINT = re.compile(
+    r"^\s*(?:(\d+)\s+([\d.]+)\s+)?([\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])\s+(\S+)(?:\s+\((\S+)\))?\s*$")
+ADJUST = re.compile(r"^\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(.+?)\s*$")
+OTHER = re.compile(r"^(\s*|-+|Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description|\s+\(.*\)|\s+-?[\d.]+\s+data (arrival|required) time)$")
+SLACK = re.compile(r"^\s+(-?[\d.]+)\s+slack \((MET|VIOLATED)\)")
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_paths(path):
+    if not os.path.isfile(path):
+        raise ReportError(f"missing report {path}")
+    paths = []
+    current = None
+    for line in open(path):
+        if line.startswith("Startpoint:"):
+            current = {"start": line.split()[1], "lines": [], "file": path}
+            paths.append(current)
+        elif current is None:
+            continue
+        elif line.startswith("Endpoint:"):
+            current["end"] = line.split()[1]
+        elif line.startswith("Path Group:"):
+            current["group"] = line.split(":", 1)[1].strip()
+        elif line.startswith("Path Type:"):
+            current["type"] = line.split(":", 1)[1].strip()
+        else:
+            match = SLACK.match(line)
+            if match:
+                current["slack"] = float(match.group(1))
+            else:
+                current["lines"].append(line.rstrip("\n"))
+    if not paths:
+        raise ReportError(f"no path in {path}")
+    for entry in paths:
+        for key in ("end", "group", "type", "slack"):
+            if key not in entry:
+                raise ReportError(f"path from {entry['start']} in {path} has no {key}")
+        parse_path(entry)
+    return paths
+
+
+def parse_path(entry):
+    # arrival part, up to "data arrival time", then the required part
+    lines = entry["lines"]
+    try:
+        split = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
+    except StopIteration:
+        raise ReportError(f"path to {entry['end']} in {entry['file']} has no arrival time")
+    for line in lines:
+        if not (POINT.match(line) or ADJUST.match(line) or OTHER.match(line)):
+            raise ReportError(f"unread line in the path to {entry['end']} in {entry['file']}: {line.strip()}")
+    arrival = [POINT.match(line) for line in lines[:split]]
+    arrival = [m for m in arrival if m]
+    start = entry["start"]
+    begin = next((i for i, m in enumerate(arrival)
+                  if m.group(7) == start or m.group(7).startswith(start + "/")), None)
+    if begin is None:
+        raise ReportError(f"start point {start} not found in its path in {entry['file']}")
+    entry["launch"] = float(arrival[begin].group(5)) if "/" in arrival[begin].group(7) else 0.0
+    entry["stages"] = [
+        {"pin": m.group(7), "cell": m.group(8) or "", "delay": float(m.group(4)),
+         "fanout": int(m.group(1)) if m.group(1) else 0}
+        for m in arrival[begin + 1:]]
+    entry["arrival"] = float(arrival[-1].group(5))
+
+    entry["end_cell"] = arrival[-1].group(8) or ""
+
+    # the capture clock is the last clock pin of the required part
+    required = lines[split + 1:]
+    entry["capture"] = None
+    entry["library"] = 0.0
+    entry["external"] = 0.0
+    for line in required:
+        point = POINT.match(line)
+        if point:
+            if "/" in point.group(7):
+                entry["capture"] = float(point.group(5))
+            continue
+        adjust = ADJUST.match(line)
+        if not adjust:
+            continue
+        label = adjust.group(3)
+        if label.startswith("library"):
+            entry["library"] = float(adjust.group(1))
+        elif label.startswith("output external delay"):
+            entry["external"] = float(adjust.group(1))
+        elif label.startswith("clock uncertainty"):
+            entry["uncertainty"] = float(adjust.group(1))
+
+
+def worst(paths):
+    return min(paths, key=lambda entry: entry["slack"])
+
+
+def is_buffer(stage):
+    return re.match(r"sg13g2_(buf|inv|dlygate)", stage["cell"]) is not None
+
+
+def is_port(name):
+    return "/" not in name and "." not in name and "$" not in name
+
+
+def next_step(mode, check, entry):
+    stages = entry["stages"]
+    data = sum(stage["delay"] for stage in stages)
+    buffers = sum(stage["delay"] for stage in stages if is_buffer(stage))
+    largest = max(stages, key=lambda stage: stage["delay"]) if stages else None
+    if check == "setup" and entry["slack"] > 10.0:
+        return (f"Nothing is planned for this path, which has {entry['slack']:.1f} ns to spare at "
+                f"the period of {mode}.")
+    if check == "hold":
+        if entry["end_cell"].startswith("RM_"):
+            return ("The end is a memory input, whose hold time and later clock take up most of the "
+                    "path's delay, so the next step is a hold margin of its own for the memory "
+                    "inputs in the repair on the extracted routes.")
+        if is_port(entry["start"]) or is_port(entry["end"]):
+            return ("The path runs through a port with a zero minimum delay, so the next step is a "
+                    "larger hold margin at the port buffer in the last repair stage.")
+        return ("The path is a short hop between registers, so the next step is to raise the hold "
+                "margin of the repair on the extracted routes, which adds delay only where a path "
+                "falls below it.")
+    if entry["group"] == "asynchronous":
+        return ("Most of the delay is a chain of repair buffers on the synchronized reset, so the "
+                "next step is to build that net as a buffer tree from its synchronizer before "
+                "placement repair, instead of leaving it to slew repair.")
+    if largest and largest["cell"].startswith("RM_"):
+        return ("The memory's access time is most of the path, so the next step is to place the "
+                "read-data registers against the macro's pin edge and size the gates between them.")
+    if data > 0 and buffers > 0.5 * data:
+        return ("Most of the delay is repeaters along a long wire, so the next step is to route "
+                "the net on the upper layers with fewer, larger repeaters, or to place its ends "
+                "closer together.")
+    if is_port(entry["start"]) or is_port(entry["end"]):
+        return ("The path is set by the port's external delay, so the next step is to place its "
+                "register against the pin and take the port buffer out of the path.")
+    return ("The path is logic between two registers, so the next step is to resize its largest "
+            "stages and, where that is not enough, to restructure the logic in synthesis.")
+
+
+def describe(check, entry):
+    rows = []
+    stages = sorted(entry["stages"], key=lambda stage: -stage["delay"])[:STAGE_COUNT]
+    for stage in stages:
+        cell = f" ({stage['cell']})" if stage["cell"] else ""
+        rows.append((f"``{stage['pin']}``{cell}", f"{stage['delay']:.3f}"))
+    if not is_port(entry["start"]):
+        rows.append(("launch clock at the start point", f"{entry['launch']:.3f}"))
+    if entry["capture"] is not None:
+        rows.append(("capture clock", f"{entry['capture']:.3f}"))
+    if entry["library"]:
+        name = "library setup or recovery time" if check == "setup" else "library hold or removal time"
+        rows.append((name, f"{entry['library']:.3f}"))
+    if entry["external"]:
+        rows.append(("output external delay", f"{entry['external']:.3f}"))
+    return rows
+
+
+def wrap(text):
+    return textwrap.fill(text, width=78, break_long_words=False, break_on_hyphens=False)
+
+
+def table(title, rows):
+    out = [f".. list-table:: {title}", "   :header-rows: 1", "",
+           "   * - stage or term", "     - ns"]
+    for name, value in rows:
+        out += [f"   * - {name}", f"     - {value}"]
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description="worst paths of the sign-off timing reports")
+    parser.add_argument("--run", required=True, help="the run, as the file names it")
+    parser.add_argument("--part", default="build/signoff/baq_part")
+    parser.add_argument("--top", default="build/signoff/baq_top")
+    parser.add_argument("-o", "--output", default="runs/paths.rst")
+    args = parser.parse_args()
+    folders = {"baq_part": args.part, "baq_top": args.top}
+
+    out = ["Worst paths of each level and mode", "=" * 34, "",
+           wrap(f"This file is generated by ``scripts/path_excerpts.py`` from the sign-off "
+                f"timing reports of {args.run}. Setup is taken at the slow corner and hold at "
+                "the fast corner, each over every path group. The stages are the three that add "
+                "most to the arrival time, each with the wire to its pin. Clock arrivals count "
+                "from the clock port, and the capture clock of a setup path includes the "
+                "period of the mode.")]
+    try:
+        for level in LEVELS:
+            heading = f"``{level}``"
+            out += ["", heading, "-" * len(heading)]
+            for mode in MODES:
+                for check, corner in CHECKS:
+                    report = os.path.join(folders[level], "timing", mode, corner, f"{check}.rpt")
+                    entry = worst(read_paths(report))
+                    title = f"{mode}, {check} at {corner.split('_')[0]}"
+                    out += ["", title, "~" * len(title), "",
+                            wrap(f"From ``{entry['start']}`` to ``{entry['end']}`` "
+                                 f"(group {entry['group']}), slack {entry['slack']:.3f} ns."), ""]
+                    out += table(f"{level}, {mode}, worst {check} path", describe(check, entry))
+                    out += ["", wrap(next_step(mode, check, entry))]
+    except ReportError as error:
+        print(f"path_excerpts: {error}", file=sys.stderr)
+        return 1
+
+    with open(args.output, "w") as stream:
+        stream.write("\n".join(out) + "\n")
+    print(f"path_excerpts: wrote {args.output}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
