@@ -138,29 +138,80 @@ events 6) are on the east edge, on the horizontal layers Metal3 and Metal5.
 Top floorplan
 -------------
 
-The top stacks ``u_part0`` (north) to ``u_part3`` (south), all R0, with
-30 um channels between them and 10 um from the north and south die edges.
-The channels hold no logic and carry the top grid. A strip of top rows
-20 um wide runs along the west edge, between the die edge and the
-partitions. It holds the buffer of every west port and the antenna cell of
-every partition input, and each west pin faces its partition's pin. East of
-the partitions, 10 um away, a column 350 um wide holds the top logic. Top
-nets never cross a partition::
+The top stacks ``u_part0`` (north) to ``u_part3`` (south), all R0, with a
+channel of 26.46 um between neighbours. The channel is the 30 um limit
+rounded down to whole rows of 3.78 um. The channels hold no logic and carry
+the top grid. A strip of top rows 20.16 um wide runs along the west edge,
+between the core edge and the partitions. It holds the buffer of every west
+port and the antenna cell of every partition input, and each west pin faces
+its partition's pin. The column of top logic begins at the partitions' east
+edge and is 348.96 um wide. Top nets never cross a partition. The core keeps
+one row (3.78 um) from the north and south die edges and three sites
+(1.44 um) from the east and west edges::
 
-    die height = 4 H + 3 x 30 um + 2 x 10 um
-    die width  = 20 um + W + 10 um + 350 um
+    die height = 4 H + 3 x 26.46 um + 2 x 3.78 um
+    die width  = 1.44 um + 20.16 um + W + 348.96 um + 1.44 um
 
-The width of the east column is set at mid-height. Both top SRAMs are
-rotated so that their pins face west to the logic, which makes them 118.78
-um wide, or 128.78 um with the halo. They are stacked at the east side of
-the column with a 40 um gap at mid-height, through which the descriptor bus
-reaches its output registers and pins. The regression, averaging, waveform
-table control, descriptor merge and counters are estimated at 8,000 of the
-top's 12,000 cells, or about 180,000 um2. At 55% in a band 200 um wide they
-take about 1,640 um of height around mid-height, next to the SRAMs, which
-stand 1,053 um tall with the gap. A band of 20 um along the east edge holds
-the east output registers and the pins. The column is thus 128.78 + 200 + 20
-um, rounded to 350 um.
+Both top SRAMs are rotated so that their pins face west to the logic, which
+makes them 118.78 um wide, or 128.78 um with the halo. They are stacked
+against the east edge of the column with a 120 um gap at mid-height, from
+1,608 to 2,741 um, and the descriptor bus reaches its output registers and
+pins through the gap. The regression, the terminal averaging, the waveform
+table control and the descriptor merge are placed beside the SRAMs, and a
+band of 20 um along the east edge holds the east output registers and the
+pins.
+
+Column width
+~~~~~~~~~~~~
+
+Cell area alone would allow a narrow column. The top's cells after the scan
+swap take 364,674 um2, which at 50% utilization, together with the SRAMs and
+their halos (135,620 um2), fill a column 208 um wide over the full core
+height. The width is set instead by the wires that pass beside the SRAMs.
+
+Most of the boundary nets of every partition run to the logic beside the
+SRAMs: 58 record nets, 42 of the waveform fetch and 21 of the seeds, or 121
+a partition. The nets of ``u_part0`` and ``u_part1`` enter that region from
+the north and those of ``u_part2`` and ``u_part3`` from the south, so each
+end of the SRAM stack is crossed by 242 of them, beside the wiring of the
+logic placed there. The vertical layers give about 2.9 tracks for every um
+of width with the capacity that global routing keeps back for detailed
+routing (Metal2 0.73 at 35% of a 0.48 um pitch, Metal4 1.77 at 85%,
+TopMetal1 0.37 at 85% of 2.28 um).
+
+.. list-table:: Logic band beside the SRAMs
+   :header-rows: 1
+
+   * - band
+     - vertical tracks
+     - partition nets at each end
+     - global route
+   * - 100 um (column of 229 um)
+     - about 290
+     - 242
+     - 19,003 tracks over the adjusted capacity, tightest area 200%
+   * - 100 um, partition abstract blocked over its outline
+     - about 290
+     - 242
+     - 28,544 tracks over, 466% above the upper SRAM
+   * - 200 um (column of 348.96 um)
+     - about 575
+     - 242
+     - 3,520 tracks over, tightest area 105%, every edge within its full
+       capacity
+
+A band of 100 um leaves about 45 tracks at each end for the logic's own
+wiring, and global routing overflowed (run route-1, in the record of the
+first back end). A band of 200 um keeps the partition nets under half of the
+tracks. The column is therefore 118.78 + 10 + 200 + 20 = 348.78 um, which
+the floorplan rounds up to 348.96 um on the 0.48 um site grid. In the
+signed-off layout (signoff-1) global routing ends with 2,927 tracks over the
+adjusted capacity, all of them with free tracks left, and the tightest area
+at 104%.
+
+The top's own cells take 468,574 um2 after routing, 31.7% of all top rows,
+the west strip and the blocked channels included, and 36.2% of the rows of
+the column.
 
 The transport registers of each partition are placed at the west side of the
 column, in a transport band facing that partition's east pins. The AHB slave
@@ -176,28 +227,29 @@ north pins stand above the column only, where the top has rows.
      - die width (um)
    * - 330,000
      - 891.1
-     - 3,674
-     - 1,806
+     - 3,651
+     - 1,798
    * - 390,000
      - 929.9
-     - 3,830
-     - 1,868
+     - 3,807
+     - 1,860
    * - 438,000
-     - 960.0
-     - 3,950
-     - 1,916
+     - 959.9
+     - 3,927
+     - 1,908
    * - 480,000
      - 985.3
-     - 4,051
-     - 1,957
-   * - 509,211, as built (route-3)
+     - 4,028
+     - 1,949
+   * - 508,863, as built (signoff-1)
      - 1,020.60
      - 4,169.34
      - 1,984.80
 
-The die height of about 3,950 um in the architecture (Floorplan) corresponds
-to a partition 960 um tall. The cell area of 336,000 to 390,000 um2 expected
-in the design review, R8, gives a die 3,690 to 3,830 um tall.
+The built partition is 1,612.80 um wide. The die height of about 3,950 um
+in the architecture (Floorplan) corresponds to a partition about 966 um
+tall. The cell area of 336,000 to 390,000 um2 expected in the design review,
+R8, gives a die 3,667 to 3,807 um tall.
 
 Clocks and modes
 ----------------
