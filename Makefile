@@ -51,13 +51,20 @@ define layout
 	  || { tail -n 30 build/$(1)/$(2).log; exit 1; }
 endef
 
+# extraction rules of each corner, derived from the kit's corner rules
+RCX = build/rcx
+$(foreach corner,$(CORNERS),$(RCX)/sg13g2_$(corner).rules): $(RCX)/sg13g2_%.rules: $(call stamp,flow/corner_rules.tcl)
+	@mkdir -p $(@D)
+	@tclsh flow/corner_rules.tcl $* $@ > $(RCX)/sg13g2_$*.log 2>&1 || { cat $(RCX)/sg13g2_$*.log; exit 1; }
+	@cat $(RCX)/sg13g2_$*.log
+
 # timing view of a level: $(1) level, $(2) corner
 define timing_view
-build/$(1)/views/$(1)_$(2).lib: $$(call stamp,build/$(1)/$$(VIEW_DB) flow/timing_model.tcl $$($(1)_SETTINGS))
+build/$(1)/views/$(1)_$(2).lib: $$(call stamp,build/$(1)/$$(VIEW_DB) flow/timing_model.tcl $$(RCX)/sg13g2_$(2).rules $$($(1)_SETTINGS))
 	@mkdir -p $$(@D)
 	@echo "$(1): $(2) timing view"
-	@CORNER=$(2) DESIGN=$(1) BUILD_DIR=build/$(1) $$(LAYOUT) flow/timing_model.tcl > build/$(1)/timing_model_$(2).log 2>&1 \
-	  || { tail -n 30 build/$(1)/timing_model_$(2).log; exit 1; }
+	@CORNER=$(2) DESIGN=$(1) BUILD_DIR=build/$(1) EXTRACTION_RULES=$$(RCX)/sg13g2_$(2).rules $$(LAYOUT) flow/timing_model.tcl \
+	  > build/$(1)/timing_model_$(2).log 2>&1 || { tail -n 30 build/$(1)/timing_model_$(2).log; exit 1; }
 endef
 
 define level

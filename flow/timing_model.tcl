@@ -6,7 +6,26 @@ read_db $build/$::env(VIEW_DB)
 set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 source flow/read_timing.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# The platform's wire values give every via 2 ohms for the estimates of the
+# earlier stages. Sign-off takes the technology LEF's values (20 ohms a cut
+# up to Via4), and so does this extraction.
+set handle [open $tech_lef]
+regsub -all {#[^\n]*} [read $handle] {} lef
+close $handle
+foreach layer [[ord::get_db_tech] getLayers] {
+  set name [$layer getName]
+  if {[$layer getType] eq "CUT" && [regexp "\nLAYER $name\\s+(.*?)\nEND $name\\s" $lef -> body]
+      && [regexp {\sRESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+    puts "via $name: $ohms ohms"
+  }
+}
+
+# extraction of this corner, with capacitance scaled from the kit's own
+# minimum and maximum rules
+extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
 write_spef $build/views/${design}_$corner.spef
 read_spef $build/views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
+
