@@ -70,7 +70,7 @@ endef
 define level
 $(1)_SETTINGS = $$(FLOW_SETUP) flow/$(1)/settings.tcl constraints/$(1).sdc
 $(1)_BLOCK_GDS = $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/final.gds)
-$(1)_BLOCK_VIEWS = $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/views/$$(block).lef build/$$(block)/views/$$(block)_slow.lib)
+$(1)_BLOCK_VIEWS = $$(foreach block,$$($(1)_BLOCKS),build/$$(block)/views/$$(block).lef build/$$(block)/views/$$(block)_budget.lib)
 
 build/$(1)/synth.v: $$(call stamp,tools/synth.tcl constraints/$(1).sdc $$($(1)_RTL) $$($(1)_BLOCK_VIEWS))
 	@mkdir -p $$(@D)
@@ -133,6 +133,7 @@ build/$(1)/views/$(1).lef: $$(call stamp,build/$(1)/$$(VIEW_DB) flow/abstract_le
 	$$(call layout,$(1),abstract_lef)
 
 $$(foreach corner,$$(CORNERS),$$(eval $$(call timing_view,$(1),$$(corner))))
+build/$(1)/views/$(1)_budget.lib: build/$(1)/views/$(1)_slow.lib ;
 
 synth-$(1): build/$(1)/synth.v
 floorplan-$(1): build/$(1)/1_floorplan.odb

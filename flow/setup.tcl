@@ -20,8 +20,10 @@ foreach view $timing_corners {
   foreach macro $macros {
     lappend libs $kit/sg13g2_sram/lib/${macro}_[dict get $sram_corner_names $view].lib
   }
+  # a hardened block at the slow corner by its budget view
   foreach block $blocks {
-    lappend libs [file dirname $build]/$block/views/${block}_$view.lib
+    set block_view [expr {$view eq "slow" ? "budget" : $view}]
+    lappend libs [file dirname $build]/$block/views/${block}_$block_view.lib
   }
   dict set corner_libs $view $libs
   foreach lib $libs {

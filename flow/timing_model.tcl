@@ -29,3 +29,10 @@ write_spef $build/views/${design}_$corner.spef
 read_spef $build/views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $build/views/${design}_$corner.lib
 
+# The top's own flow times the partition against its share of each
+# boundary path at the slow corner, because slack at the top alone lets a
+# long wire to a far instance take time that the budget set gives the
+# partition. Sign-off and flat timing read the real views.
+if {$corner eq "slow" && [info exists inside_budget]} {
+  source flow/budget_view.tcl
+}

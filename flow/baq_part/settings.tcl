@@ -54,6 +54,9 @@ set cts_cluster_size 8
 set cts_buffer_distance 100.0
 set cts_max_skew 0.15
 
+# partition share of a boundary path in the budget set
+set inside_budget 3.0
+
 # timing repair
 set setup_margin 0.10
 set hold_margin 0.05
