@@ -1,46 +1,155 @@
-Elmira-BAQ integration notes
-============================
+Elmira-BAQ integration
+======================
 
-Elmira-BAQ is delivered as one hard block, ``baq_top``, with its four
-partitions inside. It takes the channelizer's samples on its west edge,
-gives aligned sample streams and burst descriptors to the demodulators on
-its east edge, and is configured over AHB-Lite on its north edge. The die is
-1,984.80 um wide and 4,169.34 um tall (the implementation, Top floorplan). The ports are listed in the
-interface (Top ports).
+Elmira-BAQ is delivered as one hard block, ``baq_top``, 1,984.80 um wide and
+4,169.34 um tall, with its four partitions (``u_part0`` in the north to
+``u_part3`` in the south) and both top SRAMs inside. It takes the
+channelizer's samples on its west edge, gives aligned sample streams and
+burst descriptors to the demodulators on its east edge, and is configured
+over AHB-Lite on its north edge. The ports and their functions are listed in
+the interface (Top ports) and the registers in the interface (Register map).
 
-Clocks and resets
------------------
+The figures below come from the layouts of signoff-1, which the clean build
+of signoff-2 (commit e1d13cf) reproduced byte for byte. Both levels end
+SIGNOFF OPEN in that run on their mutant scores, and the top also on the
+partition's open run, so the block is not signed off.
 
-.. list-table:: Clocks and resets to provide
+Pins
+----
+
+Every signal pin is a 0.72 by 0.20 um shape at the die edge. The table is
+counted from the top's final DEF by ``scripts/pin_summary.py``.
+
+.. list-table:: ``baq_top`` signal pins
+   :header-rows: 1
+
+   * - side
+     - layer
+     - pins
+     - ports
+   * - west
+     - Metal3
+     - 128
+     - ``w0_*`` to ``w3_*``, each facing its partition
+   * - east
+     - Metal3
+     - 151
+     - ``e0_*`` to ``e3_*`` beside their partitions, and ``clk``, ``rst_n``,
+       ``desc_valid`` and ``desc_data`` between the SRAMs at mid-height
+       (2,043 to 2,126 um from the south edge)
+   * - north
+     - Metal2
+     - 110
+     - AHB (``hclk``, ``hresetn`` and the bus), ``scan_en``, ``test_mode``,
+       ``scan_in[9:0]`` and ``scan_out[9:0]``, above the east column
+
+``VDD`` and ``VSS`` are 57 horizontal TopMetal2 straps each, 4.0 um wide, in
+pairs every 75.6 um from 20.68 um to 4,144.88 um above the south edge. They
+run from 1.44 um inside the west edge to 1.44 um inside the east edge,
+except four straps in the channels between partitions (``VDD`` at 2,082
+and 3,134 um, ``VSS`` at 1,034 and 2,090 um), which end 1,647 to 1,685 um
+from the west edge.
+
+Power and ground
+----------------
+
+The chip's grid must join every ``VDD`` and ``VSS`` strap, at both ends
+where a strap reaches both edges and at the west end for the four short
+ones. The block's own grid runs from these straps down through TopMetal1
+straps to the partitions' TopMetal1 pins and the cell rails. The block takes
+its 3% static drop limit for itself, 2.0% inside the partitions and 1.0% in
+the top grid, so the chip must hold its own drop to the straps apart from
+that.
+
+.. list-table:: Supply figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static drop, partition (its own run, fed at its TopMetal1 pins)
+     - 0.09%, 1.0 mV
+   * - static drop, top (every strap held at the supply)
+     - 0.07%, 0.8 mV, an estimate, because the partitions enter as
+       abstracts
+   * - power in the sustained workload
+     - 117.4 mW, an estimate, because the partitions are counted by their
+       own runs' power
+   * - power of one partition in the same workload (its own run)
+     - 26.9 mW
+
+Keep-outs
+---------
+
+The block uses every layer from Metal1 to TopMetal2 over its whole outline,
+so chip-level cells and wires stay outside it. Its signals use Metal2 to
+TopMetal1. Inside the block, placement is blocked in the three channels of
+26.46 um between partitions, rows stop 1 um short of each partition, and
+the two SRAMs keep a halo of 10 um. The partition's LEF blocks Metal1 to
+TopMetal1 over its whole outline and leaves only its pins open.
+
+Clocks
+------
+
+.. list-table:: Clocks
    :header-rows: 1
 
    * - port
      - functional use
-     - shift
+     - ``shift``
+     - insertion delay to the registers, slow / typical / fast
+     - skew, slow
    * - ``clk``
-     - 115 MHz
+     - 115 MHz (8.70 ns)
      - the tester's 25 MHz scan clock
+     - 3.22 / 2.04 / 1.40 ns
+     - 0.31 ns
    * - ``hclk``
      - 50 MHz, asynchronous to ``clk``
      - the tester's 25 MHz scan clock
+     - 0.80 / 0.51 / 0.35 ns
+     - 0.02 ns
+
+The ``clk`` tree starts at the east pin at mid-height and ends at the top's
+registers and the four partition ``clk`` pins. Inside a partition the tree
+adds 2.15 ns at the slow corner (2.03 to 2.34 ns over its 5,477 registers),
+1.36 ns at typical and 0.93 ns at fast, from the partition's own run. The top
+brings ``clk`` to each partition pin about 1.0 ns after the port at the slow
+corner, so that the registers on both sides of a boundary are clocked
+together. The ``hclk`` tree serves only the north end of the east column.
+Setup uncertainty is 0.26 ns on ``clk`` and 0.60 ns on ``hclk``, and hold
+uncertainty 0.05 ns on both.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - port
+     - active
+     - minimum length
+     - ``shift``
    * - ``rst_n``
-     - active low, at least 160 ns
+     - low
+     - 160 ns (8 ``hclk`` cycles)
      - held high
    * - ``hresetn``
-     - active low, at least 160 ns
+     - low
+     - 160 ns (8 ``hclk`` cycles)
      - held high
 
-Both resets may assert and release at any time and in any order, since the
-block synchronizes them itself. Both clocks should run while either reset is
-asserted. The effect of each reset alone is given in the specification
-(Resets). A main reset alone keeps the AHB registers but clears the waveform
-valid flags, so software must write word 0 of every waveform again after
-it.
+Both resets assert asynchronously and are released through synchronizers
+inside the block, so they may rise at any time and in any order. Both clocks
+must run while either reset is asserted. What each reset does alone is given
+in the specification (Resets). A main reset alone keeps the AHB registers
+but clears the waveform valid flags, so software must write word 0 of every
+waveform again after it.
 
 Start-up
 --------
 
-1. Release both resets.
+1. Release both resets and leave two idle ``hclk`` cycles before the first
+   transfer.
 2. Wait until ``STATUS`` shows the configuration copy current (bit 1) and
    the terminal sweep done (bit 2).
 3. Write each waveform, with word 0 last. The write of word 0 makes the
@@ -49,34 +158,18 @@ Start-up
 4. Write ``THRESHOLD`` and ``AVERAGING``. ``CONTROL`` enables slot starts
    from reset.
 
-Registers
----------
-
-The registers are listed in the interface (Register map). Only
-word transfers are supported. The registers from 0x000 to 0x0FF answer
-without wait states. The counters, the waveform table and the terminal
-state are in the ``clk`` domain and add wait states. While the main reset
-is asserted they answer with ERROR. After a main reset a terminal-state
-access also waits for the sweep of 256 ``clk`` cycles.
-
-Samples
--------
+Samples, descriptors and streams
+--------------------------------
 
 Each west port ``wP_*`` carries the four carriers of partition ``P`` at one
-sample a cycle at most, without back-pressure. Every carrier runs at up to
-10 Msymbol/s with two samples a symbol. A slot start comes with the sample
-that is its slot reference, and the slot starts of one carrier must be at
-least ``2L + 64`` samples apart for a burst of ``L`` symbols. Bursts are 540
-to 775 symbols long.
+sample a cycle at most, without back-pressure. The slot starts of one
+carrier must be at least ``2L + 64`` samples apart for a burst of ``L``
+symbols, and bursts are 540 to 775 symbols long.
 
-Descriptors and streams
------------------------
-
-Every accepted slot start gives one descriptor on ``desc_valid`` and
-``desc_data``, and a detected burst also gives one stream on the east port
-of its partition. Neither has back-pressure, so the demodulators must take
-one descriptor and one sample on each of the four stream ports in every
-cycle.
+Every accepted slot start gives one descriptor, and a detected burst also
+gives one stream on the east port of its partition. Neither has
+back-pressure, so the demodulators must take one descriptor and one sample
+on each of the four stream ports in every cycle.
 
 .. list-table:: Rules for the consumer
    :header-rows: 1
@@ -91,8 +184,7 @@ cycle.
      - ``desc_data[63:62]`` selects ``eP_*``, and ``desc_data[61:60]``
        equals ``eP_carrier``
    * - stream offset
-     - ``eP_first`` is high in the same cycle as the burst's ``desc_valid``,
-       for every instance and every burst
+     - ``eP_first`` is high in the same cycle as the burst's ``desc_valid``
    * - stream content
      - samples ``n0`` to ``n0 + 2L - 1`` of the burst, ``eP_last`` on the
        last
@@ -102,23 +194,14 @@ cycle.
    * - end of stream
      - a carrier's stream ends before that carrier's next descriptor
    * - no stream
-     - a descriptor with detect clear, for a missed slot or an invalid
-       waveform, has no stream
+     - a descriptor with detect clear has no stream
 
 The descriptor leaves the block 9 cycles after the last pilot phase of its
-burst is measured, the same for every instance.
+burst is registered, for every instance and every grant phase in which the
+burst ends (the run record Descriptor latency by instance and grant phase).
 
-Test
-----
-
-``test_mode`` and ``scan_en`` are held low in functional use. For shift
-both are high, both resets are held inactive and both clock ports carry the
-scan clock. The block has ten chains on ``scan_in[9:0]`` and
-``scan_out[9:0]``. Chains 2P and 2P+1 run through ``u_partP``, chain 8
-holds the top's ``clk`` registers and chain 9 its ``hclk`` registers.
-
-Port timing and power
----------------------
+Port timing
+-----------
 
 .. list-table:: Port timing the block is closed to
    :header-rows: 1
@@ -138,33 +221,254 @@ Port timing and power
 
 Every port is modelled as driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 
-``VDD`` and ``VSS`` are TopMetal2 straps, 10 um wide, in pairs every 75.6 um
-across the die, and they should be fed from both the east and the west
-ends. The planning figure is 90 mW at 1.20 V, an estimate until the power of
-the sustained workload is measured. The block uses every metal layer up to
-TopMetal2, so chip-level routing goes around it.
+Scan
+----
+
+``test_mode`` and ``scan_en`` are low in functional use. For shift both are
+high, both resets are held inactive and both clock ports carry the scan
+clock. The chains never mix clock domains and have no lockup latches. The
+lengths were traced in the final netlists and shifted through in
+simulation by ``make scan-shift-baq_top`` in signoff-2.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - registers
+     - route
+   * - 0, 2, 4, 6
+     - 2,739 each
+     - chain 0 of ``u_part0`` to ``u_part3``
+   * - 1, 3, 5, 7
+     - 2,738 each
+     - chain 1 of ``u_part0`` to ``u_part3``
+   * - 8
+     - 4,212
+     - the top's ``clk`` registers
+   * - 9
+     - 158
+     - the top's ``hclk`` registers
+
+Partition budget set
+--------------------
+
+The partition is timed alone against one budget set that every instance
+must meet. Every boundary port is registered inside the partition. Of the
+8.70 ns period, a boundary path may take 3.0 ns inside the partition and
+5.70 ns outside it. The partition's constraints therefore put 5.70 ns of
+input or output delay on every port, with a minimum of 0. The partition's setup uncertainty of
+0.26 ns comes out of its 3.0 ns, and the top's from its 5.70 ns, which leaves
+the top 5.44 ns of path. Hold uses 0.05 ns of uncertainty on both sides.
+Every input is driven by ``sg13g2_buf_4`` and every output loaded with
+20 fF. In ``shift`` the period is 40 ns and the same delays apply.
+
+.. list-table:: Port groups of ``baq_part``
+   :header-rows: 1
+
+   * - group
+     - ports
+     - direction
+     - outside, maximum
+   * - samples
+     - ``w_iq``, ``w_carrier``, ``w_valid``, ``w_slot_start``,
+       ``w_terminal``, ``w_waveform`` (32)
+     - in
+     - 5.70 ns
+   * - stream
+     - ``e_iq``, ``e_carrier``, ``e_valid``, ``e_first``, ``e_last`` (21)
+     - out
+     - 5.70 ns
+   * - records
+     - ``rec_valid``, ``rec_last``, ``rec_data`` (57)
+     - out
+     - 5.70 ns
+   * - grant
+     - ``rec_grant``
+     - in
+     - 5.70 ns
+   * - requests
+     - ``seed_req``, ``seed_carrier``, ``seed_terminal``, ``wave_req``,
+       ``wave_addr`` (20)
+     - out
+     - 5.70 ns
+   * - answers
+     - ``seed_valid``, ``seed_tag``, ``seed_data``, ``wave_valid``,
+       ``wave_data`` (43)
+     - in
+     - 5.70 ns
+   * - configuration
+     - ``cfg_enable``, ``cfg_threshold`` (17)
+     - in
+     - 5.70 ns
+   * - events
+     - ``evt_*`` (6)
+     - out
+     - 5.70 ns
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in`` (4), ``scan_out`` (2)
+     - in, out
+     - 5.70 ns
+   * - reset
+     - ``rst_n``
+     - in
+     - 8.70 ns from the port, no hold check, released by the partition's
+       own synchronizer
+
+The partition's pins are all on Metal3, 32 on the west edge (the samples)
+and 173 on the east edge. Its supply pins are 21 vertical TopMetal1 straps
+of each net, 2.2 um wide and 75.6 um apart, which the top's TopMetal2 straps
+join wherever they cross.
+
+In context, flat timing reads the final netlists and the sign-off
+parasitics of both levels, each partition instance with its own, and times
+the whole die. The slack of an instance is that of the worst path that
+starts or ends at one of its pins.
+
+.. in-context slack, generated
+
+The table below is written by ``scripts/context_slack.py`` from the flat
+timing of flat-1 (the sign-off parasitics of signoff-1, repeated in
+signoff-2). Slack is in ns. Inside and outside are the partition's and the
+top's shares of the worst boundary path at the slow corner, against 3.00 ns
+and 5.44 ns (36.40 ns outside in ``shift``).
+
+.. list-table:: In-context slack of each instance
+   :header-rows: 1
+
+   * - instance
+     - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+     - inside, slow
+     - outside, slow
+   * - ``u_part0``
+     - ``func``
+     - 2.614
+     - 0.412
+     - 3.684
+     - 0.137
+     - 1.874
+     - 4.510
+   * - ``u_part0``
+     - ``shift``
+     - 26.562
+     - 0.412
+     - 28.738
+     - 0.106
+     - 1.874
+     - 11.860
+   * - ``u_part1``
+     - ``func``
+     - 2.626
+     - 0.396
+     - 3.694
+     - 0.126
+     - 1.865
+     - 4.675
+   * - ``u_part1``
+     - ``shift``
+     - 25.920
+     - 0.396
+     - 28.526
+     - 0.126
+     - 1.865
+     - 12.331
+   * - ``u_part2``
+     - ``func``
+     - 2.589
+     - 0.436
+     - 3.668
+     - 0.153
+     - 1.904
+     - 4.531
+   * - ``u_part2``
+     - ``shift``
+     - 26.009
+     - 0.436
+     - 28.512
+     - 0.153
+     - 1.904
+     - 12.202
+   * - ``u_part3``
+     - ``func``
+     - 2.611
+     - 0.413
+     - 3.681
+     - 0.139
+     - 1.908
+     - 4.512
+   * - ``u_part3``
+     - ``shift``
+     - 25.788
+     - 0.413
+     - 28.382
+     - 0.139
+     - 1.908
+     - 12.595
+
+.. end of in-context slack
+
+What the chip must add
+----------------------
+
+- Metal fill and a density check. The block holds filler cells in its rows
+  but no metal fill, and sign-off did not check density. The chip must fill
+  every layer over the block to the kit's density rules and check the
+  result with the block in place.
+- A chip-level antenna check. Sign-off checked the antennas of each level
+  with the partition as an abstract at the top. A stricter copy of the kit's
+  antenna deck, run once on the top's GDS of the first back end, found no
+  violation across the partition edges, but the chip's wires to
+  the block's pins end on gates inside the block, so the chip's own check
+  must take the block's GDS.
+- Power feed to every supply strap, as given under Power and ground.
+- Routing around the block on every layer, as given under Keep-outs.
 
 Views
 -----
 
-.. list-table:: Delivered views
+The hand-off set is built from the layouts and the extraction of the
+sign-off runs.
+
+.. list-table:: Hand-off set
    :header-rows: 1
 
    * - view
      - content
    * - GDS
-     - the assembled block, partitions merged
+     - ``baq_top`` assembled, with the partitions and SRAMs merged
+   * - netlists
+     - final gate-level Verilog of ``baq_top`` and of ``baq_part``
    * - LEF
-     - outline, pins and obstructions
+     - the partition's outline, pins and obstructions
    * - Liberty
-     - timing model of the routed block at the slow (1.08 V, 125 C) and
-       fast corners
-   * - netlist
-     - gate-level Verilog of the top and the partition
+     - the partition at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
+       and fast (1.32 V, -40 C) corners, each from its own corner's
+       extraction
    * - SPEF
-     - extracted parasitics of both levels, for each corner
+     - each level at each of the three corners
    * - SDC
-     - constraints of the modes ``func`` and ``shift``
+     - each level in ``func`` and in ``shift``
+   * - manifest
+     - every file of the set
 
-The views are built from the routed databases by the Makefile. None has
-been built yet.
+The views are rebuilt from a clean checkout with three targets, in this
+order.
+
+.. list-table:: Rebuilding the views
+   :header-rows: 1
+
+   * - target
+     - builds
+   * - ``make layouts``
+     - both levels from the RTL to DEF and GDS, the partition's LEF and
+       Liberty first, and the layout pictures
+   * - ``make signoff``
+     - the layouts, then sign-off of the partition and the top, which
+       extracts the SPEF of every corner, and the project's own checks
+       (scan shift, four-state reset, flat timing and the latency probe)
+   * - ``make handoff``
+     - the hand-off set, copied from the layouts and the sign-off runs into
+       ``build/handoff``
