@@ -154,3 +154,15 @@ where the row says so.
      - 0 (decks clean)
      - -
      - signoff-1.rst
+   * - views-corners
+     - b4b95f1
+     - baq_top
+     - partition views by corner, top laid out again, sign-off slack and flat
+       timing
+     - +0.736 (flat +0.734)
+     - 0
+     - +0.094 (flat +0.074)
+     - 2,848
+     - 0
+     - 475,814
+     - views-corners.rst
