@@ -12,8 +12,10 @@ Partition floorplan
 -------------------
 
 Every ring is an ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macro of 784.48 by
-191.34 um. All of its pins, the Metal4 supply pins included, lie along one
-long edge. The rings are stacked along the west edge of the core as two
+191.34 um. Its signal pins lie along one long edge. Its Metal4 supply pins
+run across the macro from that edge, ``VSS!`` over the full height,
+``VDD!`` over the 38.8 um next to the pin edge and ``VDDARRAY!`` over the
+array. The rings are stacked along the west edge of the core as two
 mirrored pairs. Ring 0 (R0) faces down into channel 1 and ring 1 (MX) faces
 up into the same channel. Ring 2 (R0) and ring 3 (MX) face channel 2 in the
 same way. Ring 1 and ring 2 stand back to back across the power gap, where
@@ -32,87 +34,96 @@ the channels, and the west pins enter at the two channel mouths.
    * - halo on each pin face and on the column's east face
      - 10 um
    * - power gap between ring 1 and ring 2
-     - 10 um, without rows
+     - 7.56 um (two row heights), without rows
    * - channel, from pin face to pin face
      - at least 50 um
    * - area taken by the column, halos and gap
-     - 794.48 x 815.36 um = 647,787 um2
+     - 794.48 x 812.92 um = 645,849 um2
 
 The channel minimum comes from the nets that leave it eastward. Each channel
 carries the read data of its two rings to the engines (128 nets) and about
 40 request and control nets. Metal3 and Metal5 run horizontally at a
 0.42 um pitch, so 50 um of channel gives about 238 tracks, of which these
-nets take about 70%. Global routing of the first floorplan checks this
-figure.
+nets take about 70%. The built partition has channels of 116.28 um, so the
+minimum does not bind there.
 
 Outline
 ~~~~~~~
 
-Utilization is the standard-cell area ``A`` over the core less the macros,
-their halos and the power gap. The partition's outline is its core, since
-its supply pins are TopMetal1 straps and it has no ring. For a core ``H``
-tall and ``1.6 H`` wide at 53%::
+Utilization is the standard-cell area ``A`` over the core less the ring
+column. The core is sized for 53% at an aspect ratio of 1.6, with its height
+rounded up to whole rows (3.78 um) and its width to whole sites (0.48 um).
+The die adds two rows (7.56 um) above and below the core and 16 sites
+(7.68 um) at each side. The partition has no supply ring, since its supply
+pins are its TopMetal1 straps::
 
-    1.6 H^2 = A / 0.53 + 647,787 um2
-    channel = (H - 765.36 um - 10 um) / 2
+    core area   = A / 0.53 + 645,849 um2
+    core height = sqrt(core area / 1.6), at least 872.92 um, in whole rows
+    core width  = core area / core height, in whole sites
+    channel     = (core height - 765.36 um - 7.56 um) / 2
+    die         = (core width + 15.36 um) x (core height + 15.12 um)
+
+The least core height of 872.92 um gives both channels their 50 um.
 
 .. list-table:: Partition outline against cell area
    :header-rows: 1
 
    * - cell area (um2)
-     - height (um)
-     - width (um)
+     - core, width x height (um)
      - channel (um)
-     - utilization
+     - die, width x height (um)
+     - aspect ratio
    * - 300,000
-     - 875.4
-     - 1,400.6
-     - 50.0
-     - 51.9%
+     - 1,388.16 x 873.18
+     - 50.13
+     - 1,403.52 x 888.30
+     - 1.58
    * - 330,000
-     - 891.1
-     - 1,425.7
-     - 57.9
-     - 53%
+     - 1,422.24 x 892.08
+     - 59.58
+     - 1,437.60 x 907.20
+     - 1.58
    * - 360,000
-     - 910.7
-     - 1,457.1
-     - 67.7
-     - 53%
+     - 1,454.88 x 910.98
+     - 69.03
+     - 1,470.24 x 926.10
+     - 1.59
    * - 390,000
-     - 929.9
-     - 1,487.9
-     - 77.3
-     - 53%
+     - 1,486.08 x 929.88
+     - 78.48
+     - 1,501.44 x 945.00
+     - 1.59
    * - 420,000
-     - 948.8
-     - 1,518.0
-     - 86.7
-     - 53%
+     - 1,516.32 x 948.78
+     - 87.93
+     - 1,531.68 x 963.90
+     - 1.59
    * - 450,000
-     - 967.2
-     - 1,547.6
-     - 95.9
-     - 53%
+     - 1,545.12 x 967.68
+     - 97.38
+     - 1,560.48 x 982.80
+     - 1.59
    * - 480,000
-     - 985.3
-     - 1,576.6
-     - 105.0
-     - 53%
-   * - 509,211, as built (place-1)
-     - 1,020.60
-     - 1,613.28
+     - 1,572.96 x 986.58
+     - 106.83
+     - 1,588.32 x 1,001.70
+     - 1.59
+   * - 508,863, as built (signoff-1)
+     - 1,597.44 x 1,005.48
      - 116.28
-     - 53.5%
+     - 1,612.80 x 1,020.60
+     - 1.58
 
-The row as built is the cell area after the scan swap, which the floorplan
-script sizes from. It lies above the 480,000 um2 where the two-row
-arrangement would start to meet 1.6:1 at 53%, but the column still meets
-both (1.58:1), so the column was kept.
+The row as built is the cell area after the scan swap, from which the
+floorplan script sizes the outline. The sign-off report gives the same die
+(1,646,023.68 um2) and core (1,606,194 um2). The rows that remain give 53.5%
+rather than 53%, because rows are cut in whole rows and sites around the
+halos.
 
-Below about 306,000 um2 of cells the formula gives channels under 50 um.
-There the channels are held at 50 um, so the partition meets 1.6:1 at a
-utilization under 53%, as in the first row.
+Below about 304,000 um2 of cells the formula gives channels under 50 um.
+There the core height is held at 872.92 um and the width follows from the
+area, so the utilization stays at 53% and the aspect ratio falls with the
+cell area.
 
 Ring column or two rows
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,19 +132,22 @@ The alternative places the rings in two rows of two along the north and
 south edges, side by side without a gap, with their pins facing the logic
 between the rows. A row is 1,568.96 um wide, so the core is at least that
 wide and, at 1.6:1, at least 980.6 um tall. The two rows with their halos
-take 2 x 1,568.96 x 201.34 um = 631,795 um2, which leaves room for
+take 2 x 1,568.96 x 201.34 um = 631,789 um2, which leaves room for about
 480,600 um2 of cells at 53%. With fewer cells the two rows cannot meet both
-1.6:1 and 53%, while the column meets both from 306,000 um2 up. The column
-is therefore used up to about 480,000 um2 of cells and the two rows above
-that.
+1.6:1 and 53%, while the column meets both from 304,000 um2 up. Above
+480,000 um2 either arrangement fits, and the column is kept because it still
+meets both at the built cell area.
 
 Pins
 ~~~~
 
-The partition has 205 signal pins. The 32 sample inputs enter at the two
-channel mouths on the west edge. The other 173 (clock, reset and test 8,
-stream 21, records 58, seeds 21, waveform fetch 42, configuration 17 and
-events 6) are on the east edge, on the horizontal layers Metal3 and Metal5.
+The partition has 205 signal pins, all on Metal3. The 32 sample inputs
+enter at the two channel mouths on the west edge. The other 173 (clock,
+reset and test 8, stream 21, records 58, seeds 21, waveform fetch 42,
+configuration 17 and events 6) are on the east edge at a pitch of 2.94 um,
+in three groups. The stream and records are centred at three quarters of
+the height, the clock, reset and test pins at half, and the seeds, waveform
+fetch, configuration and events at a quarter.
 
 Top floorplan
 -------------
@@ -147,19 +161,21 @@ port and the antenna cell of every partition input, and each west pin faces
 its partition's pin. The column of top logic begins at the partitions' east
 edge and is 348.96 um wide. Top nets never cross a partition. The core keeps
 one row (3.78 um) from the north and south die edges and three sites
-(1.44 um) from the east and west edges::
+(1.44 um) from the east and west edges. With ``H`` and ``W`` the height and
+width of the partition's outline (1,020.60 and 1,612.80 um as built)::
 
     die height = 4 H + 3 x 26.46 um + 2 x 3.78 um
     die width  = 1.44 um + 20.16 um + W + 348.96 um + 1.44 um
 
 Both top SRAMs are rotated so that their pins face west to the logic, which
 makes them 118.78 um wide, or 128.78 um with the halo. They are stacked
-against the east edge of the column with a 120 um gap at mid-height, from
-1,608 to 2,741 um, and the descriptor bus reaches its output registers and
-pins through the gap. The regression, the terminal averaging, the waveform
-table control and the descriptor merge are placed beside the SRAMs, and a
-band of 20 um along the east edge holds the east output registers and the
-pins.
+against the east edge of the core with a 120 um gap at mid-height, from
+1,608 to 2,741 um above the south edge, and the descriptor bus reaches its
+pins through the gap. The remaining 220.18 um of the column, west of the
+SRAMs and their halo, holds the top logic. In the signed-off layout the
+regression lies 643 to 2,026 um above the south edge, the terminal
+averaging beside and above the upper SRAM, and the descriptor output
+registers near the gap.
 
 Column width
 ~~~~~~~~~~~~
@@ -203,53 +219,56 @@ TopMetal1 0.37 at 85% of 2.28 um).
 A band of 100 um leaves about 45 tracks at each end for the logic's own
 wiring, and global routing overflowed (run route-1, in the record of the
 first back end). A band of 200 um keeps the partition nets under half of the
-tracks. The column is therefore 118.78 + 10 + 200 + 20 = 348.78 um, which
-the floorplan rounds up to 348.96 um on the 0.48 um site grid. In the
-signed-off layout (signoff-1) global routing ends with 2,927 tracks over the
-adjusted capacity, all of them with free tracks left, and the tightest area
-at 104%.
+tracks. With 20 um more for the east output registers, the column is
+118.78 + 10 + 200 + 20 = 348.78 um, which the floorplan rounds up to
+348.96 um on the 0.48 um site grid. In the signed-off layout (signoff-1)
+global routing ends with 2,927 tracks over the adjusted capacity, all of
+them with free tracks left, and the tightest area at 104%.
 
 The top's own cells take 468,574 um2 after routing, 31.7% of all top rows,
 the west strip and the blocked channels included, and 36.2% of the rows of
 the column.
 
-The transport registers of each partition are placed at the west side of the
-column, in a transport band facing that partition's east pins. The AHB slave
-and its synchronizers are placed at the north end of the column, and the
-north pins stand above the column only, where the top has rows.
+The stream transport registers of each partition are placed at the west
+side of the column, facing that partition's east pins. No placement region
+holds the record transport registers, and the placer draws them towards the
+regression, mostly between 1,100 and 2,400 um above the south edge. The
+AHB slave and its synchronizers are placed at about 3,300 to 3,500 um, in
+the north part of the column, and the north pins stand above the column
+only, where the top has rows.
 
 .. list-table:: Top die against partition cell area
    :header-rows: 1
 
    * - partition cell area (um2)
-     - partition height (um)
+     - partition outline, height (um)
      - die height (um)
      - die width (um)
    * - 330,000
-     - 891.1
-     - 3,651
-     - 1,798
+     - 907.20
+     - 3,716
+     - 1,810
    * - 390,000
-     - 929.9
-     - 3,807
-     - 1,860
+     - 945.00
+     - 3,867
+     - 1,873
    * - 438,000
-     - 959.9
-     - 3,927
-     - 1,908
+     - 975.24
+     - 3,988
+     - 1,921
    * - 480,000
-     - 985.3
-     - 4,028
-     - 1,949
+     - 1,001.70
+     - 4,094
+     - 1,960
    * - 508,863, as built (signoff-1)
      - 1,020.60
      - 4,169.34
      - 1,984.80
 
-The built partition is 1,612.80 um wide. The die height of about 3,950 um
-in the architecture (Floorplan) corresponds to a partition about 966 um
-tall. The cell area of 336,000 to 390,000 um2 expected in the design review,
-R8, gives a die 3,667 to 3,807 um tall.
+The die height of about 3,950 um in the architecture (Floorplan)
+corresponds to a partition outline about 966 um tall. The cell area of
+336,000 to 390,000 um2 expected in the design review, R8, gives a die 3,731
+to 3,867 um tall.
 
 Clocks and modes
 ----------------
@@ -388,26 +407,38 @@ Power grid
      - use
    * - partition
      - Metal1
-     - cell rails, 0.44 um, every 3.78 um row
+     - cell rails, 0.44 um wide, on every row edge (rows of 3.78 um)
    * - partition
      - Metal5
-     - two straps a net, 4 um wide, across the supply pin region of every
-       ring, joined to its Metal4 supply pins
+     - 13 horizontal straps a net over every ring, 2.0 um wide and 15 um
+       apart for each net, joined to the ring's Metal4 supply pins below
+       and to the TopMetal1 straps above
    * - partition
      - TopMetal1
-     - vertical VDD and VSS straps, 5 um wide, pairs every 75.6 um, which
-       are also the supply pins
+     - 21 vertical straps a net, 2.2 um wide, 75.6 um apart for each net
+       and 37.8 um from the other net. They are also the supply pins.
+   * - top
+     - Metal1
+     - cell rails, 0.44 um wide, on every row edge
    * - top
      - TopMetal1
-     - vertical straps in the west strip and the east column
+     - vertical straps, 2.2 um wide and 75.6 um apart for each net, over
+       the east column, one pair in the west strip and short pieces across
+       the channels
+   * - top
+     - TopMetal1
+     - over each SRAM, 8 straps a net, 2.0 um wide and 15 um apart for
+       each net, joined to its Metal4 supply pins
    * - top
      - TopMetal2
-     - horizontal VDD and VSS straps, 10 um wide, pairs every 75.6 um
-       across the die, joined to every partition TopMetal1 strap they cross
+     - 57 horizontal straps a net, 4.0 um wide and 75.6 um apart for each
+       net, across the die. They are joined to every partition TopMetal1
+       strap they cross and are the top's supply pins.
 
-Partition signals stay on Metal1 to Metal5 and top signals on Metal1 to
-TopMetal1. Over a ring only Metal5 and above are free, since the macro
-blocks Metal1 to Metal4.
+Four of the TopMetal2 straps lie in the channels between partitions and end
+at the west side of the column. Partition signals are routed on Metal2 to
+Metal5 and top signals on Metal2 to TopMetal1. Over a ring only Metal5 and
+above are free, since the macro blocks Metal1 to Metal4.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -415,8 +446,7 @@ Power estimate
 The figures below are estimates at the typical corner (1.20 V, 25 C) for
 all four carriers at 10 Msymbol/s with the shortest bursts back to back.
 The SRAM energies are the macros' typical Liberty figures. The cell counts,
-activities and capacitances are assumed and will be replaced by the power
-of the sustained workload.
+activities and capacitances are assumed.
 
 .. list-table:: Estimated power of one partition
    :header-rows: 1
@@ -445,6 +475,32 @@ of the sustained workload.
 The grid is planned for 20 mW a partition, or 16.7 mA at 1.20 V, and 10 mW
 for the top's own cells, which gives 90 mW and 75 mA for the die.
 
+.. list-table:: Power in the sustained workload, typical corner (signoff-1)
+   :header-rows: 1
+
+   * - part
+     - partition
+     - top
+   * - registers
+     - 14.7 mW
+     - 5.0 mW
+   * - clock network
+     - 6.8 mW
+     - 4.0 mW
+   * - other logic
+     - 4.3 mW
+     - 0.8 mW
+   * - SRAMs
+     - 1.1 mW
+     - under 0.01 mW
+   * - total
+     - 26.9 mW (22.4 mA)
+     - 9.8 mW of its own, 117.4 mW (97.8 mA) with the four partitions
+
+The partition draws more than the table and the planned 20 mW, mostly in
+its registers and clock network (21.5 mW against the 3.5 mW assumed). The
+drops below are derived from the measured power.
+
 IR drop
 ~~~~~~~
 
@@ -453,25 +509,31 @@ The 3% static drop is shared as 2.0% (24 mV) inside the partition and 1.0%
 partition is checked fed at its TopMetal1 pins and the top at its
 TopMetal2 straps.
 
-In the partition, the logic draws about 12.5 mA of the planned 16.7 mA,
-spread over about 730,000 um2 of rows, or 17 nA/um2 on average. With a local
-density three times that, a Metal1 rail segment between two TopMetal1 straps
-75.6 um apart carries 15 uA and drops 0.04 mV at its centre. The via stack
-from the rail to TopMetal1, with at least four cuts a layer, adds up to 0.3
-mV. A ring accessed in every cycle draws at most 7.7 mA, collected along the
-784 um pin edge by two Metal5 straps a net. Between two TopMetal1 straps
-each carries 0.37 mA over 1.95 ohm, which drops 0.09 mV. The partition's
-drop therefore stays under about 0.5 mV, far inside its 24 mV.
+In the partition, the logic draws 21.5 mA of the 22.4 mA, spread over
+950,786 um2 of rows, or 23 nA/um2 on average. With a local density three
+times that, a Metal1 rail segment between two TopMetal1 straps of its net,
+75.6 um apart, carries 19 uA over 23 ohm and drops 0.06 mV at its centre.
+The via stack from the rail to TopMetal1, with at least four cuts a layer,
+adds up to 0.3 mV. A ring accessed in every cycle draws at most 7.7 mA. Its
+Metal4 supply pins feed the 13 Metal5 straps of each net, which meet a
+TopMetal1 strap of that net every 75.6 um. A strap segment then carries
+57 uA over 3.9 ohm, which drops 0.03 mV. This estimate gives about 0.4 mV,
+and the sign-off check measures 1.0 mV (0.09%), both far inside 24 mV.
 
 In the top, a TopMetal2 strap collects the current of a band 75.6 um tall
-across the die, 1.5 mA at the average density of the die. Fed at both ends,
-its 10 um width over 1,870 um gives 2.7 ohm and a drop of 0.5 mV at the
-centre. Fed from one end only it would drop 2.0 mV, still inside 12 mV.
+across the die, 1.8 mA of the 97.8 mA. Fed at both ends, its 4.0 um width
+over 1,982 um gives 7.2 ohm and a drop of 1.6 mV at the centre. Fed from
+one end only it would drop 6.4 mV, still inside 12 mV. The sign-off check
+holds every TopMetal2 strap at the supply, so it leaves out this drop, and
+measures 0.8 mV (0.07%) below the straps.
 
 The drop is thus not what sets the grid. The TopMetal1 pitch is chosen so
 that every ring and every 75.6 um of rows has straps of both nets over it.
-The TopMetal2 pairs, 20 um in every 75.6 um, also meet the 25% minimum
-density of that layer.
+The TopMetal2 straps cover 8 um in every 75.6 um (10.6%) and the
+partition's TopMetal1 straps 4.4 um (5.8%), both below the 25% minimum
+density of these layers. The flow adds no metal fill and sign-off does not
+check density, so the chip must fill these layers (Elmira-BAQ integration,
+What the chip must add).
 
 Timing budgets
 --------------
@@ -503,7 +565,7 @@ the hold of the joined path is checked flat.
      - partition pin to the transport register
      - 5.44 ns
    * - ``rec_grant``
-     - grant register in the transport band to the partition pin
+     - grant register of that partition to the partition pin
      - 5.44 ns
    * - seeds, waveform fetch
      - request pins to the top registers, answers from the top registers
@@ -537,16 +599,16 @@ the hold of the joined path is checked flat.
      - 39.40 - 9.0 = 30.40 ns
 
 The west inputs have the smallest share. Their 1.54 ns covers the port
-buffer in the west strip and about 30 um of wire to the facing partition
+buffer in the west strip and about 22 um of wire to the facing partition
 pin, which leaves no room for a repeater.
 
 Descriptor latency and stream alignment
 ---------------------------------------
 
 The descriptor pipeline (the specification, Regression and descriptors)
-has the same registers for every instance. Only the wire between the second
-and third of them differs in length. Distances are given for a partition
-930 um tall.
+has the same registers for every instance. Only the wires between the
+partition and the regression differ in length. Placement is given for the
+signed-off layout.
 
 .. list-table:: Descriptor and stream registers
    :header-rows: 1
@@ -566,16 +628,15 @@ and third of them differs in length. Distances are given for a partition
    * - 2
      - transport register
      -
-     - west side of the east column, facing the partition
+     - east column, between the partition's pins and the regression
    * - 3
      - transport register at the regression
      -
-     - mid-height, about 1.6 mm from ``u_part0`` and ``u_part3`` and 0.6 mm
-       from ``u_part1`` and ``u_part2``
+     - beside the regression, in the south half of the column
    * - 4 to 8
      - unwrap, sums, slope product, assembly
      -
-     - mid-height cluster
+     - regression, 643 to 2,026 um above the south edge
    * - 7
      -
      - ``e_*`` output register, first sample
@@ -587,14 +648,16 @@ and third of them differs in length. Distances are given for a partition
    * - 9
      - ``desc_valid`` output register
      - ``eP_*`` output register, ``eP_first``
-     - east edge, mid-height for ``desc_*``, beside the partition for
-       ``eP_*``
+     - east column, near the SRAM gap for ``desc_*``, beside the partition
+       for ``eP_*``
 
-The longest register-to-register path of the top is the record transport
-from ``u_part0`` or ``u_part3`` to the regression. It has the whole 8.44 ns
-for about 1.6 mm on Metal5 and TopMetal1 with repeaters. ``rec_grant`` leaves
-a register in each partition's transport band, so the grant too reaches
-every instance through the same number of registers.
+The longest wire of the record path runs from the record pins of
+``u_part0``, about 3,900 um above the south edge, to its transport
+registers at about 2,100 to 2,400 um. These 1.7 mm lie within the top's
+5.44 ns share of the boundary budget, of which flat timing (flat-1) finds at
+most 4.51 ns used at ``u_part0``. ``rec_grant`` leaves a register of its
+own for each partition, so the grant too reaches every instance through the
+same number of registers.
 
 The planned latency is 9 cycles against the limit of 10. The spare cycle may
 be used only by adding a register to the record path and the stream path of
@@ -674,7 +737,24 @@ nothing over 8.
 Status of the figures
 ---------------------
 
-No synthesis, placement or simulation has been run for this document. The
-cell areas, power and wire lengths are estimates, and the SRAM energies come
-from the typical-corner Liberty of the macros. The rows marked as not yet
-measured are filled in from the run records.
+The floorplan, pin and grid figures are read from the layouts of
+signoff-1, built by the flow of commit 44860f7 on the RTL frozen at 6f749f4
+and checked with the sign-off configuration of commit 92aa0e6.
+``make signoff`` rebuilt the same layouts from a clean checkout of commit
+e1d13cf (signoff-2). Timing, power and drop come from the sign-off reports
+of signoff-1, the in-context slack from flat-1, the descriptor latency from
+the probe run, and the top's global routing from route-1 and signoff-1. The
+table of runs lists each of them with its record.
+
+The following figures are estimates or were not checked:
+
+- the power table, with the SRAM energies from the macros' typical Liberty
+  and assumed cell counts and activities,
+- the top's measured power and drop, which count every partition at the
+  power of its own run,
+- the derived drops, and the drop along the TopMetal2 straps, which the
+  sign-off check does not see,
+- metal density, which sign-off did not check and which the layouts do not
+  meet without fill,
+- the outline and die rows other than the built one, which follow from the
+  formulas alone.

@@ -9,8 +9,10 @@ configuration, and found no fault in the RTL. From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and CI
 runs coverage with the bench.
 
-The figures below are those of the layouts signed off in the full runs
-(signoff-1), from the flow at the commit named in the README.
+The figures below are those of the layouts of the full sign-off runs
+(signoff-1), built by the flow of commit 44860f7, and of the sign-off
+reports of those runs. ``make signoff`` rebuilt the same layouts from a
+clean checkout of commit e1d13cf (signoff-2).
 
 .. list-table:: Both levels at the freeze
    :header-rows: 1
@@ -25,13 +27,13 @@ The figures below are those of the layouts signed off in the full runs
      - 28,523
      - 24,348 of its own
    * - standard-cell area (um2)
-     - 565,617
-     - 443,666 of its own
+     - 569,065
+     - 468,574 of its own
    * - macro area (um2)
      - 600,410 (four 512x64)
      - 6,704,433 (four partitions and two SRAMs)
    * - die (um)
-     - 1,613.28 x 1,020.60
+     - 1,612.80 x 1,020.60
      - 1,984.80 x 4,169.34
    * - core area (um2)
      - 1,606,194
@@ -40,8 +42,8 @@ The figures below are those of the layouts signed off in the full runs
      - 53.5% at the floorplan, 59.9% routed
      - 31.7% of all top rows, routed
    * - utilization, cells and macros over the core (sign-off)
-     - 72.6%
-     - 86.7%
+     - 72.8%
+     - 87.0%
 
 Coverage of lines and branches passed at both levels with the bench of the
 freeze.
