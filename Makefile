@@ -198,20 +198,9 @@ layouts: gds-baq_part abstract-baq_part gds-baq_top picture-baq_part picture-baq
 signoff: layouts
 	@bash scripts/signoff.sh
 
-# hand-off views, from the layouts and the sign-off runs' extraction
-HANDOFF = build/handoff
+# Hand-off views, from the layouts and the full sign-off runs of both levels,
+# with a manifest. It stops where a sign-off run read another layout.
 handoff: layouts
-	@mkdir -p $(HANDOFF)
-	@for level in baq_part baq_top; do \
-	  test -d build/signoff/$$level/parasitics || { echo "handoff: run make signoff first for $$level"; exit 1; }; \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level.v; \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); done; \
-	  for mode in func shift; do \
-	    printf 'set SIGNOFF_MODE %s\nsource constraints/%s.sdc\n' $$mode $$level > $(HANDOFF)/$${level}_$$mode.sdc; \
-	  done; \
-	done
-	@cp build/baq_part/views/baq_part.lef build/baq_part/views/baq_part_*.lib $(HANDOFF)/
-	@ls $(HANDOFF)
+	@python3 scripts/handoff.py build/handoff baq_top $(SIGNOFF_RUN_baq_top) baq_part $(SIGNOFF_RUN_baq_part) "$(baq_part_MACROS)"
 
 .PHONY: layouts signoff handoff
