@@ -50,3 +50,20 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assert, release through u_reset_sync"
+
+# one register of the final netlist shifts no scan data
+[[fault]]
+name = "scan_enable_tied"
+build = "make -f tests/faults/faults.mk scan-enable-tied"
+command = "make --no-print-directory scan-shift-baq_part"
+says = "SCAN FAIL"
+needs = ["build/baq_part/final.v"]
+
+# The stamp of the placed database is given to make as old, so that the
+# check reads the damaged database as it is and no stage is remade.
+[[fault]]
+name = "ring_flipped"
+build = "make -f tests/faults/faults.mk ring-flipped"
+command = "make --no-print-directory THREADS=4 -o build/stamps/build/baq_part/6_place.odb.md5 check-floorplan-baq_part"
+says = "FAIL  g_ring[1].u_ring_ctrl.u_ring.u_macro MX, placed R0"
+needs = ["build/baq_part/6_place.odb"]

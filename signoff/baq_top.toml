@@ -104,3 +104,41 @@ from = ["u_part*.scan_out", "u_record_pipe0.edge_iq*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry no function outside shift"
+
+# a chain of the top's final netlist is cut
+[[fault]]
+name = "scan_data_tied"
+build = "make -f tests/faults/faults.mk scan-data-tied"
+command = "make --no-print-directory scan-shift-baq_top"
+says = "TRACE FAIL"
+needs = ["build/baq_top/final.v", "build/baq_part/final.v"]
+
+[[fault]]
+name = "partition_reset"
+patch = "tests/faults/partition_reset.patch"
+command = "make --no-print-directory xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "descriptor_latency"
+patch = "tests/faults/descriptor_latency.patch"
+command = "make --no-print-directory probe"
+says = "ERROR u_part0 latency 11 cycles"
+
+# The sign-off runs' netlists and parasitics do not reach the copy that a
+# fault is planted in, so flat timing is tried there on each layout's own.
+[[fault]]
+name = "capacitance_doubled"
+build = "make -f tests/faults/faults.mk capacitance-doubled"
+command = "make --no-print-directory -f tests/faults/faults.mk flat-timing-flow"
+says = "FAIL func slow: setup wns"
+needs = ["build/baq_part/final.v", "build/baq_top/final.v", "build/baq_part/route.spef", "build/baq_top/route.spef"]
+
+# The stamp of the placed database is given to make as old, so that the
+# check reads the damaged database as it is and no stage is remade.
+[[fault]]
+name = "partition_moved"
+build = "make -f tests/faults/faults.mk partition-moved"
+command = "make --no-print-directory THREADS=4 -o build/stamps/build/baq_top/6_place.odb.md5 check-floorplan-baq_top"
+says = "FAIL  channel above u_part2"
+needs = ["build/baq_top/6_place.odb"]

@@ -1,0 +1,41 @@
+# Damage to built files, made in the copy of the project that a fault is
+# planted in. Every path is relative, so that only the copy's own build is
+# changed.
+include tools/tools.mk
+
+# scan chains of the final netlists
+scan-enable-tied:
+	tclsh tests/faults/tie_pin.tcl build/baq_part/final.v u_part_ctrl.evt_miss SCE
+
+scan-data-tied:
+	tclsh tests/faults/tie_pin.tcl build/baq_top/final.v 'u_ahb_slave.state[1]' SCD
+
+# parasitics of the partition's layout
+capacitance-doubled:
+	tclsh tests/faults/scale_spef.tcl build/baq_part/route.spef 2
+
+# placed databases
+ring-flipped:
+	$(LAYOUT) tests/faults/flip_ring.tcl
+
+partition-moved:
+	$(LAYOUT) tests/faults/move_partition.tcl
+
+# Flat timing on the netlist and extraction of each layout, laid out as a
+# sign-off run lays out its own. A copy of the project carries only the
+# reports of the sign-off runs, and the top's run is still being written
+# while its faults are tried. One extraction serves both corners.
+FLOW_RUNS = build/checks/flow_runs
+FLOW_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+
+flat-timing-flow:
+	@for level in baq_part baq_top; do \
+	  mkdir -p $(FLOW_RUNS)/$$level/layout $(FLOW_RUNS)/$$level/parasitics; \
+	  ln -sfr build/$$level/final.v $(FLOW_RUNS)/$$level/layout/final.v; \
+	  for corner in $(FLOW_CORNERS); do \
+	    ln -sfr build/$$level/route.spef $(FLOW_RUNS)/$$level/parasitics/$$corner.spef; \
+	  done; \
+	done
+	@$(MAKE) --no-print-directory flat-timing SIGNOFF_RUN_baq_part=$(FLOW_RUNS)/baq_part SIGNOFF_RUN_baq_top=$(FLOW_RUNS)/baq_top
+
+.PHONY: scan-enable-tied scan-data-tied capacitance-doubled ring-flipped partition-moved flat-timing-flow
