@@ -123,7 +123,7 @@ says = "XPROP FAIL"
 name = "descriptor_latency"
 patch = "tests/faults/descriptor_latency.patch"
 command = "make --no-print-directory probe"
-says = "ERROR u_part0 latency 11 cycles"
+says = "ERROR u_part0, grant phase 0: latency 11 to 11 cycles, 9 expected"
 
 # The sign-off runs' netlists and parasitics do not reach the copy that a
 # fault is planted in, so flat timing is tried there on each layout's own.
