@@ -192,6 +192,37 @@ ci:
 
 include tests/checks.mk
 
+# Antennas of nets that cross a partition's edge, which the partition's
+# abstract hides from sign-off, by a stricter copy of the kit's deck on the
+# top's GDS. The copy is derived at run time.
+# The deck can go on for a while after the time limit's first signal, so a
+# kill follows a minute later. It reads a relative report path from the
+# layout's folder, so paths are absolute. It ends with status 0 even where it
+# could not write the report, which the judge then fails.
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_GDS ?= build/baq_top/final.gds
+ANTENNA_TOP ?= baq_top
+ANTENNA_OUT ?= $(CHECKS)/antenna
+ANTENNA_THREADS ?= 4
+ANTENNA_TIME_LIMIT ?= 5400
+
+antenna-boundary:
+	@rm -rf $(ANTENNA_OUT)
+	@mkdir -p $(ANTENNA_OUT)
+	@$(call require_files,$(ANTENNA_GDS) $(ANTENNA_DECK),antenna-boundary)
+	@python3 tests/antenna/strict_deck.py $(ANTENNA_DECK) $(ANTENNA_OUT)/strict.drc
+	@echo "antenna-boundary: $(ANTENNA_GDS), $(ANTENNA_THREADS) threads, at most $(ANTENNA_TIME_LIMIT) s"
+	@start=$$(date +%s); \
+	  timeout --kill-after=60 $(ANTENNA_TIME_LIMIT) klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	    -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    > $(ANTENNA_OUT)/deck.log 2>&1 \
+	    || { status=$$?; tail -n 20 $(ANTENNA_OUT)/deck.log; echo "antenna-boundary: deck stopped with status $$status"; exit 1; }; \
+	  echo "antenna-boundary: deck took $$(( $$(date +%s) - start )) s"
+	@python3 tests/antenna/judge.py $(ANTENNA_OUT)/antenna.lyrdb > $(ANTENNA_OUT)/summary.txt; \
+	  status=$$?; cat $(ANTENNA_OUT)/summary.txt; exit $$status
+
+.PHONY: antenna-boundary
+
 # every level to GDS, then sign-off and the project's own checks
 layouts: gds-baq_part abstract-baq_part gds-baq_top picture-baq_part picture-baq_top
 

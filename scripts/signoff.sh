@@ -39,6 +39,7 @@ step scan-shift-baq_top make --no-print-directory scan-shift-baq_top
 step xprop make --no-print-directory xprop
 step flat-timing make --no-print-directory flat-timing
 step probe make --no-print-directory probe
+step antenna-boundary make --no-print-directory antenna-boundary
 
 echo
 grep -h '^SIGNOFF' build/signoff/baq_part.log build/signoff/baq_top.log 2>/dev/null
