@@ -166,3 +166,14 @@ where the row says so.
      - 0
      - 475,814
      - views-corners.rst
+   * - antenna-boundary
+     - d4104d5
+     - baq_top
+     - stricter antenna deck on the GDS of views-corners, passed in 664 s
+     - -
+     - -
+     - -
+     - -
+     - 0 (antenna markers)
+     - -
+     - antenna-boundary.rst
