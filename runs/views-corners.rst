@@ -61,8 +61,8 @@ failed at the budget of the farthest instance:
   FAIL func slow: the top takes 5.523 ns at u_part3/rst_n, budget 5.440
 
 The path is the main reset from ``u_main_reset_sync.stage2`` through the
-test mux ``_09585_`` and 30 buffers of drive 1 and 2 (``load_slew*`` and
-``rebuffer*``) to ``u_part3/rst_n``. The buffers alone took 4.5 ns. The
+test mux ``_09585_`` and 26 buffers, most of drive 1 and 2 (``load_slew*``
+and ``rebuffer*``), to ``u_part3/rst_n``. The buffers alone took 4.5 ns. The
 path still had 1.8 ns of slack, because the partition's view lets the reset
 arrive 1.1 ns after the edge at its clock pin (its synchronizer is clocked
 about 2.1 ns later), so no repair shortened it. The top's flow never saw
