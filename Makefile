@@ -8,7 +8,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 # database that a level's abstract and timing views are written from; the
-# placed one (6_place.odb) lets the top start before the partition is routed
+# views need the routed and filled one, since extraction reads its wires
 export VIEW_DB ?= 11_fill.odb
 
 all: timing-baq_part abstract-baq_part equivalence-baq_part timing-baq_top check-floorplan-baq_part check-floorplan-baq_top

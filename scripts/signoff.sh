@@ -27,7 +27,8 @@ step() {
 # a level passes only with SIGNOFF PASS; OPEN lists its misses in signoff/pending
 level() {
   local name=$1
-  signoff run "signoff/$name.toml" --out "build/signoff/$name"
+  # SIGNOFF_FLAGS adds options such as --record or --release
+  signoff run "signoff/$name.toml" --out "build/signoff/$name" ${SIGNOFF_FLAGS:-}
   local status=$?
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "build/signoff/$name/../$name.log"
 }
@@ -38,6 +39,8 @@ step scan-shift-baq_part make --no-print-directory scan-shift-baq_part
 step scan-shift-baq_top make --no-print-directory scan-shift-baq_top
 step xprop make --no-print-directory xprop
 step flat-timing make --no-print-directory flat-timing
+step check-floorplan-baq_part make --no-print-directory check-floorplan-baq_part
+step check-floorplan-baq_top make --no-print-directory check-floorplan-baq_top
 step probe make --no-print-directory probe
 step antenna-boundary make --no-print-directory antenna-boundary
 
