@@ -325,7 +325,9 @@ at the four partition clock pins and the top's own registers. Each partition
 pin is balanced against the top registers at that partition's boundary,
 with the partition's insertion delay taken from its timing views, so that
 the clocks of the registers on both sides of a boundary path arrive
-together. The ``hclk`` tree serves only the north end of the east column.
+together. At the slow corner this is the budget view, which keeps the real
+view's clock tree arcs. The ``hclk`` tree serves only the north end of the
+east column.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``baq_clock_gate``. Their
 test enable is ``scan_en`` or ``test_mode``, so every gated clock runs
@@ -602,6 +604,48 @@ The west inputs have the smallest share. Their 1.54 ns covers the port
 buffer in the west strip and about 22 um of wire to the facing partition
 pin, which leaves no room for a repeater.
 
+Budget view
+~~~~~~~~~~~
+
+The partition's real timing views give what its registers need at each pin,
+which is often less than the budget set gives it. Against them the top's own
+timing can accept a path to a partition pin that takes more than 5.44 ns.
+The reset of the farthest instance was such a path. The real view accepts
+``rst_n`` 1.1 ns after the edge at the partition's clock pin, because the
+partition's synchronizer is clocked about 2.1 ns later. The main reset then
+reached ``u_part3/rst_n`` through 26 small buffers in 5.523 ns with 1.8 ns
+of slack left, so no repair shortened it, and only flat timing found the
+miss (the run record Partition views from each corner's extraction).
+
+The top's own flow therefore reads a budget view of the partition at the
+slow corner. The partition's slow timing session writes it beside the real
+view. It measures the mean clock arrival at the partition's registers from
+its clock pin, as flat timing counts it (2.131 ns in the current layout),
+and raises every table entry below a floor in two kinds of arc.
+
+.. list-table:: Floors of the budget view
+   :header-rows: 1
+
+   * - arc
+     - floor
+     - value
+   * - setup at every input
+     - 3.0 ns less the mean arrival
+     - 0.869 ns
+   * - late delay from ``clk`` to every output
+     - the mean arrival plus 3.0 ns
+     - 5.131 ns
+
+Hold and the early delays keep the real view's values. With these floors a
+path of the top to or from a partition pin shows negative slack as soon as
+it takes more than 5.44 ns, so the repair in synthesis and in every layout
+stage holds each pin to the top's share. The typical and fast corners of the
+top's flow, sign-off and flat timing read the real views.
+
+With the budget view the top was laid out again (views-corners). Its
+sign-off setup slack at the slow corner is 0.736 ns, and flat timing passes
+with the top taking at most 4.785 ns at any partition pin.
+
 Descriptor latency and stream alignment
 ---------------------------------------
 
@@ -744,6 +788,8 @@ and checked with the sign-off configuration of commit 92aa0e6.
 e1d13cf (signoff-2). Timing, power and drop come from the sign-off reports
 of signoff-1, the in-context slack from flat-1, the descriptor latency from
 the probe run, and the top's global routing from route-1 and signoff-1. The
+budget view and the top's timing against it come from views-corners, in
+which only the timing part of sign-off ran on the top laid out again. The
 table of runs lists each of them with its record.
 
 The following figures are estimates or were not checked:
