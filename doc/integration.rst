@@ -417,20 +417,26 @@ What the chip must add
   but no metal fill, and sign-off did not check density. The chip must fill
   every layer over the block to the kit's density rules and check the
   result with the block in place.
-- A chip-level antenna check. Sign-off checked the antennas of each level
-  with the partition as an abstract at the top. A stricter copy of the kit's
-  antenna deck, run once on the top's GDS of the first back end, found no
-  violation across the partition edges, but the chip's wires to
-  the block's pins end on gates inside the block, so the chip's own check
-  must take the block's GDS.
+- A chip-level antenna check that reads the block's GDS. Sign-off checks
+  the antennas of the top with each partition as its abstract, so ``make
+  antenna-boundary`` checks the assembled GDS of ``baq_top`` again, with
+  the partitions' layouts in place. It runs a stricter copy of the kit's
+  antenna deck, which counts the metal of a layer only while the net,
+  joined up to that layer, reaches no diode, and holds every net to the
+  limit for unprotected gates. A metal ratio of up to 220 may stand at a
+  partition's edge. The check passed with no marker on the top laid out at
+  commit b4b95f1 (the run record Boundary antennas of the top). It sees
+  only the block's own metal on the nets of the block's ports. The chip's
+  wires to these pins end on gates inside the block, so the chip must run
+  its own antenna check with the block's GDS rather than its LEF.
 - Power feed to every supply strap, as given under Power and ground.
 - Routing around the block on every layer, as given under Keep-outs.
 
 Views
 -----
 
-The hand-off set is built from the layouts and the extraction of the
-sign-off runs.
+The hand-off set is built from the layouts and from the extraction of the
+full sign-off runs of both levels.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -445,14 +451,69 @@ sign-off runs.
      - the partition's outline, pins and obstructions
    * - Liberty
      - the partition at the slow (1.08 V, 125 C), typical (1.20 V, 25 C)
-       and fast (1.32 V, -40 C) corners, each from its own corner's
-       extraction
+       and fast (1.32 V, -40 C) corners
    * - SPEF
      - each level at each of the three corners
    * - SDC
      - each level in ``func`` and in ``shift``
    * - manifest
-     - every file of the set
+     - ``manifest.csv``, one row for every file of the set
+
+The partition's Liberty views are written by the layout tool from the
+routed and filled partition, one corner in each session. The constraints of
+that session name no driving cell, so every arc of a view belongs to its
+corner alone. Each corner has its own extraction, as in sign-off, which
+times the slow corner with maximum and the fast corner with minimum
+capacitance. The extraction rules of a corner are the flow's nominal rules
+with every capacitance entry scaled by the ratio of the kit's maximum
+(slow) or minimum (fast) rules to its nominal ones, x1.113 and x0.888 on
+average. Typical keeps the nominal rules. Resistance stays nominal at every
+corner, as sign-off extracts it, and vias take the technology LEF's
+resistance (20 ohms a cut from Via1 to Via4). Against sign-off's extraction
+of the same partition, the views' parasitics read 3.3% to 4.0% more
+capacitance and 0.4% less resistance (the run record Partition views from
+each corner's extraction).
+
+The top's own flow reads a budget view of the partition at the slow corner
+(Elmira-BAQ implementation, Timing budgets). It is not part of the set, and
+sign-off and flat timing read the real views.
+
+.. list-table:: Columns of the manifest
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``file``
+     - name of the file in ``build/handoff``
+   * - ``view``
+     - GDS, netlist, LEF, Liberty, SPEF or SDC
+   * - ``made by``
+     - the flow stage that wrote the file, or for SPEF the sign-off run with
+       its verdict and corner
+   * - ``source``
+     - the path the file was copied from
+   * - ``commit``
+     - the commit of the checkout, marked ``dirty`` where files were changed
+   * - ``sha256``
+     - checksum of the copy
+   * - ``estimate``
+     - ``yes`` with the reason where a Liberty view holds an SRAM that has
+       no Liberty of that corner in the kit, otherwise ``no``
+
+``make handoff`` writes nothing and fails in any of these cases:
+
+* a view, layout or constraint file is missing
+* the report of a sign-off run cannot be read
+* the top's sign-off run did not read the top's DEF and GDS, the
+  partition's LEF and its three Liberty views, or read them with another
+  checksum
+* the partition's sign-off run did not read the partition's DEF, or read it
+  with another checksum
+
+A layout or view rebuilt after its sign-off run therefore needs ``make
+signoff`` again before the hand-off. The full sign-off runs on record
+(signoff-2) read the views of one nominal extraction and the top laid out
+before the budget view, so the set waits for the next ``make signoff``.
 
 The views are rebuilt from a clean checkout with three targets, in this
 order.
@@ -468,7 +529,8 @@ order.
    * - ``make signoff``
      - the layouts, then sign-off of the partition and the top, which
        extracts the SPEF of every corner, and the project's own checks
-       (scan shift, four-state reset, flat timing and the latency probe)
+       (scan shift, four-state reset, flat timing, the floorplan checks of
+       both levels, the latency probe and the boundary antenna check)
    * - ``make handoff``
-     - the hand-off set, copied from the layouts and the sign-off runs into
-       ``build/handoff``
+     - the hand-off set and its manifest, copied from the layouts and the
+       sign-off runs into ``build/handoff``
