@@ -63,7 +63,8 @@
       "+test=terminal",
       "+test=ring_release",
       "+test=waveform",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=arbitration"
     ],
     "instance": "dut.u_part0"
   },

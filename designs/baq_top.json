@@ -76,7 +76,8 @@
       "+test=ring_release",
       "+test=waveform",
       "+test=refined",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=arbitration"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,21 @@ package baq_model_pkg;
   localparam real DEROTATE_ERROR  = 2.0;
   localparam real TABLE_GAIN      = 127.0 / 128.0;
 
+  // acquisition engine, in cycles. A slot is ready a few cycles after the ring word that completes its window, or
+  // after the last record of the carrier's previous slot (its descriptor less eight cycles). A job runs from the
+  // pick to the decision, or to the header check for an invalid waveform, and seeds wait for the sweep.
+  localparam longint NEVER          = 64'h3fff_ffff_ffff_ffff;
+  localparam int  READY_EARLY       = 1;
+  localparam int  READY_LATE        = 8;
+  localparam int  RECORD_EARLY      = -10;
+  localparam int  RECORD_LATE       = -2;
+  localparam int  VALID_JOB_MIN     = 1100;
+  localparam int  VALID_JOB_MAX     = 1300;
+  localparam int  INVALID_JOB_MIN   = 6;
+  localparam int  INVALID_JOB_MAX   = 40;
+  localparam int  SWEEP_CYCLES      = 300;
+  localparam int  ORDER_SETTLE      = 16;
+
   // weights of E[9] (threshold) and E[17] (quality)
   localparam real ENERGY_STEP     = 512.0;
   localparam real QUALITY_STEP    = 131072.0;
@@ -218,6 +233,17 @@ package baq_model_pkg;
     // set when its decision was checked against the exact model
     bit          exact;
 
+    // acquisition order: the carrier's previous accepted slot, the pick as the model places it, and the
+    // invalid slots picked just before and after it whose descriptors show the order
+    baq_slot     prev_slot;
+    bit          taken;
+    longint      take_early;
+    longint      take_late;
+    bit          order_visible;
+    bit          order_checked;
+    baq_slot     order_prev;
+    baq_slot     order_next;
+
     function new(int carrier, int terminal, int waveform, baq_waveform wave, int tau, real freq,
                  real amplitude, int noise, bit has_burst);
       this.carrier   = carrier;
@@ -235,6 +261,12 @@ package baq_model_pkg;
       jump           = 0;
       exact          = 0;
       seed_count     = 0;
+      prev_slot      = null;
+      taken          = 0;
+      order_visible  = 0;
+      order_checked  = 0;
+      order_prev     = null;
+      order_next     = null;
     endfunction
 
     function int samples();
@@ -428,6 +460,28 @@ package baq_model_pkg;
     bit          in_reset;
     longint      accept_from;
 
+    // ring words count from the first sample after the main reset, or from the next one where that sample came
+    // at the edge that the reset's synchronizer leaves open
+    bit          accept_sure;
+    bit          ring_base_set[CARRIERS];
+    longint      ring_base[CARRIERS];
+    bit          ring_base_alt[CARRIERS];
+
+    // acquisition order by partition: slots not yet picked, the carriers that may have been picked last, and when
+    // the engine is free again
+    baq_slot     order_queue[CARRIERS][$];
+    baq_slot     last_accepted[CARRIERS];
+    bit          order_tracking[4];
+    bit [3:0]    order_last[4];
+    longint      engine_free_early[4];
+    longint      engine_free_late[4];
+    baq_slot     engine_slot[4];
+    baq_slot     order_visible_last[4];
+    longint      release_cycle;
+    longint      order_picks;
+    longint      order_pairs;
+    longint      stream_end[CARRIERS];
+
     // streams
     baq_slot     stream_pending[CARRIERS];
     baq_slot     stream_slot[CARRIERS];
@@ -489,6 +543,10 @@ package baq_model_pkg;
       verbose       = $test$plusargs("verbose");
       in_reset      = 1;
       accept_from   = 0;
+      accept_sure   = 1;
+      release_cycle = 0;
+      order_picks   = 0;
+      order_pairs   = 0;
       clear_main_state(0);
     endfunction
 
@@ -518,6 +576,13 @@ package baq_model_pkg;
         slot_sequence[g] = 0;
         stream_pending[g] = null;
         stream_slot[g] = null;
+        ring_base_set[g] = 0;
+        order_queue[g].delete();
+        last_accepted[g] = null;
+        stream_end[g] = -NEVER;
+      end
+      for (int p = 0; p < 4; p++) begin
+        order_tracking[p] = 0;
       end
       for (int w = 0; w < 16; w++) begin
         wave_flag[w] = 0;
@@ -573,9 +638,19 @@ package baq_model_pkg;
     endfunction
 
     // the copy needs a handshake through two synchronizers after the release
-    function void main_reset_release(longint first_edge);
+    function void main_reset_release(longint first_edge, bit close = 0);
       in_reset = 0;
       accept_from = first_edge + 4;
+      accept_sure = !close;
+      release_cycle = first_edge;
+      for (int p = 0; p < 4; p++) begin
+        order_tracking[p] = 1;
+        order_last[p] = 4'b1000;
+        engine_free_early[p] = first_edge;
+        engine_free_late[p] = first_edge;
+        engine_slot[p] = null;
+        order_visible_last[p] = null;
+      end
       cfg_log.push_back(cfg_from_registers(first_edge + 8, first_edge + COPY_CYCLES, 1));
     endfunction
 
@@ -658,6 +733,11 @@ package baq_model_pkg;
       history[g][n % HISTORY] = iq;
       arrival[g][n % HISTORY] = cycle;
       received[g] = n + 1;
+      if (!ring_base_set[g] && reset_high && !in_reset && cycle >= accept_from) begin
+        ring_base_set[g] = 1;
+        ring_base[g] = n;
+        ring_base_alt[g] = cycle == accept_from && !accept_sure;
+      end
       if (start == null) return;
       start.start_cycle = cycle;
       if (!reset_high || in_reset || cycle < accept_from) begin
@@ -696,6 +776,192 @@ package baq_model_pkg;
       count_slots++;
       if (start.has_burst && start.wave_valid) bursts++;
       expect_desc[g].push_back(start);
+      start.prev_slot = last_accepted[g];
+      last_accepted[g] = start;
+      order_queue[g].push_back(start);
+    endfunction
+
+    // cycles in which the ring word holding sample n was written, earliest and latest over the alignments,
+    // -1 while not written
+    function void word_written(int g, longint n, output longint early, output longint late);
+      early = -1;
+      late = -1;
+      if (!ring_base_set[g] || n < ring_base[g] + 1) return;
+      for (int k = 0; k <= int'(ring_base_alt[g]); k++) begin
+        longint base;
+        longint last;
+        base = ring_base[g] + k;
+        last = base + ((n - base) | 3);
+        if (!arrived(g, last)) begin
+          late = -1;
+          return;
+        end
+        if (early < 0 || arrival[g][last % HISTORY] < early) early = arrival[g][last % HISTORY];
+        if (arrival[g][last % HISTORY] > late) late = arrival[g][last % HISTORY];
+      end
+    endfunction
+
+    // when a slot became ready, NEVER where it is not known yet
+    function void slot_ready(baq_slot s, output longint early, output longint late);
+      longint word_early;
+      longint word_late;
+      longint record;
+      word_written(s.carrier, s.s0 + 189, word_early, word_late);
+      early = word_early < 0 ? NEVER : word_early + READY_EARLY;
+      late = word_late < 0 ? NEVER : word_late + READY_LATE;
+      if (s.prev_slot != null) begin
+        record = s.prev_slot.seen ? s.prev_slot.desc_cycle : NEVER;
+        if (record == NEVER) begin
+          late = NEVER;
+          if (early < now + RECORD_EARLY) early = now + RECORD_EARLY;
+        end else begin
+          if (record + RECORD_EARLY > early) early = record + RECORD_EARLY;
+          if (late != NEVER && record + RECORD_LATE > late) late = record + RECORD_LATE;
+        end
+      end
+    endfunction
+
+    function bit partition_quiet(int p);
+      for (int c = 0; c < 4; c++) begin
+        if (expect_desc[4 * p + c].size() != 0) return 0;
+      end
+      return 1;
+    endfunction
+
+    function void order_lose(int p, string why);
+      if (verbose) $display("[%0d] order of u_part%0d no longer predicted: %s", now, p, why);
+      order_tracking[p] = 0;
+      order_visible_last[p] = null;
+    endfunction
+
+    // Picks that the rule decides whatever the exact cycles: the model waits until every slot that may be ready
+    // when the engine is free is known, and follows the partition only while one carrier is the pick.
+    function void order_step(int p);
+      if (in_reset) return;
+      if (!order_tracking[p]) begin
+        if (!partition_quiet(p)) return;
+        order_tracking[p] = 1;
+        order_last[p] = 4'b1111;
+        engine_free_early[p] = now;
+        engine_free_late[p] = now;
+        engine_slot[p] = null;
+        for (int c = 0; c < 4; c++) order_queue[4 * p + c].delete();
+        return;
+      end
+      forever begin
+        baq_slot candidate[4];
+        longint  ready_early[4];
+        longint  ready_late[4];
+        longint  first_early;
+        longint  first_late;
+        longint  pick_early;
+        longint  pick_late;
+        bit [3:0] possible;
+        bit [3:0] certain;
+        int      pick;
+        int      choice;
+        baq_slot x;
+        first_early = NEVER;
+        first_late = NEVER;
+        for (int c = 0; c < 4; c++) begin
+          candidate[c] = order_queue[4 * p + c].size() != 0 ? order_queue[4 * p + c][0] : null;
+          ready_early[c] = NEVER;
+          ready_late[c] = NEVER;
+          if (candidate[c] != null) slot_ready(candidate[c], ready_early[c], ready_late[c]);
+          if (ready_early[c] < first_early) first_early = ready_early[c];
+          if (ready_late[c] < first_late) first_late = ready_late[c];
+        end
+        if (first_late == NEVER) return;
+        pick_early = engine_free_early[p] > first_early ? engine_free_early[p] : first_early;
+        pick_late = engine_free_late[p] > first_late ? engine_free_late[p] : first_late;
+        if (now <= pick_late + ORDER_SETTLE) return;
+        for (int c = 0; c < 4; c++) begin
+          possible[c] = ready_early[c] <= pick_late;
+          certain[c] = ready_late[c] <= pick_early;
+        end
+        pick = -1;
+        for (int last = 0; last < 4; last++) begin
+          int from_possible;
+          int from_certain;
+          if (!order_last[p][last]) continue;
+          from_possible = -1;
+          from_certain = -1;
+          for (int k = 1; k <= 4; k++) begin
+            int c;
+            c = (last + k) % 4;
+            if (from_possible < 0 && possible[c]) from_possible = c;
+            if (from_certain < 0 && certain[c]) from_certain = c;
+          end
+          choice = $countones(possible) == 1 || from_certain == from_possible ? from_possible : -1;
+          if (choice < 0 || (pick >= 0 && choice != pick)) begin
+            order_lose(p, $sformatf("possible %b, certain %b, last %b, engine free %0d to %0d", possible, certain,
+                                    order_last[p], engine_free_early[p], engine_free_late[p]));
+            return;
+          end
+          pick = choice;
+        end
+
+        x = candidate[pick];
+        void'(order_queue[4 * p + pick].pop_front());
+        x.taken = 1;
+        x.take_early = pick_early > ready_early[pick] ? pick_early : ready_early[pick];
+        x.take_late = pick_late;
+        order_picks++;
+        order_last[p] = 4'b0001 << pick;
+        engine_slot[p] = x;
+        engine_free_early[p] = x.take_early + (x.wave_valid ? VALID_JOB_MIN : INVALID_JOB_MIN);
+        engine_free_late[p] = x.take_late + (x.wave_valid ? VALID_JOB_MAX : INVALID_JOB_MAX);
+        if (x.wave_valid && x.take_late < release_cycle + SWEEP_CYCLES) engine_free_late[p] += SWEEP_CYCLES;
+        if (x.seen && x.desc_cycle - 8 < engine_free_late[p]) engine_free_late[p] = x.desc_cycle - 8;
+        if (verbose) begin
+          $display("[%0d] u_part%0d picks carrier %0d seq %0d between %0d and %0d", now, p, pick, x.seq, x.take_early,
+                   x.take_late);
+        end
+
+        // An invalid slot shows its pick by its descriptor, unless a stream of its carrier holds that back or the
+        // pilot engine may be busy with another slot of the partition.
+        if (!x.wave_valid && stream_slot[x.carrier] == null && stream_pending[x.carrier] == null &&
+            stream_end[x.carrier] + 8 < x.take_early && pilot_engine_free(p, x)) begin
+          x.order_visible = 1;
+          x.order_prev = order_visible_last[p];
+          if (x.order_prev != null) x.order_prev.order_next = x;
+          order_visible_last[p] = x;
+          order_check(x);
+        end
+      end
+    endfunction
+
+    // Other slots of the partition that are picked and not yet described use the pilot engine, but a slot without
+    // a burst only for its record, once its last sample is in.
+    function bit pilot_engine_free(int p, baq_slot x);
+      for (int c = 0; c < 4; c++) begin
+        foreach (expect_desc[4 * p + c][i]) begin
+          baq_slot y;
+          longint  record_early;
+          longint  record_late;
+          y = expect_desc[4 * p + c][i];
+          if (y == x || !y.taken || !y.wave_valid) continue;
+          if (y.has_burst) return 0;
+          word_written(y.carrier, y.s0 + 63 + y.samples(), record_early, record_late);
+          if (record_early >= 0 && record_early < x.take_late + INVALID_JOB_MAX + 200) return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // invalid slots picked one after the other give their descriptors in that order
+    function void order_check(baq_slot x);
+      if (x == null || x.order_prev == null || x.order_checked || !x.seen || !x.order_prev.seen) return;
+      x.order_checked = 1;
+      order_pairs++;
+      if (verbose) begin
+        $display("[%0d] acquisition order: carrier %0d seq %0d at %0d after carrier %0d seq %0d at %0d", now, x.carrier,
+                 x.seq, x.desc_cycle, x.order_prev.carrier, x.order_prev.seq, x.order_prev.desc_cycle);
+      end
+      if (x.desc_cycle < x.order_prev.desc_cycle) begin
+        fail($sformatf("u_part%0d took carrier %0d seq %0d before carrier %0d seq %0d, against the acquisition order",
+                       x.carrier / 4, x.carrier % 4, x.seq, x.order_prev.carrier % 4, x.order_prev.seq));
+      end
     endfunction
 
     function bit arrived(int g, longint n);
@@ -1061,6 +1327,9 @@ package baq_model_pkg;
         void'(crowded[g].pop_front());
       end
       s.desc_cycle = cycle;
+      if (engine_slot[g / 4] == s && cycle - 8 < engine_free_late[g / 4]) engine_free_late[g / 4] = cycle - 8;
+      order_check(s);
+      order_check(s.order_next);
       s.detect = detect;
       s.tau_measured = tau;
       s.bin = bin;
@@ -1306,6 +1575,7 @@ package baq_model_pkg;
         fail($sformatf("carrier %0d last flag %0d on sample %0d of %0d", g, last, stream_position[g], s.samples()));
       end
       stream_position[g]++;
+      if (last) stream_end[g] = cycle;
       if (last || stream_position[g] == s.samples()) begin
         if (!last) lost_samples++;
         stream_slot[g] = null;
@@ -1314,6 +1584,10 @@ package baq_model_pkg;
 
     // a descriptor whose first sample did not come in its own cycle
     function void end_cycle(longint cycle);
+      now = cycle;
+      for (int p = 0; p < 4; p++) begin
+        order_step(p);
+      end
       foreach (stream_pending[g]) begin
         if (stream_pending[g] != null && stream_pending[g].desc_cycle < cycle) begin
           now = cycle;

@@ -18,6 +18,11 @@ module baq_tb;
   localparam int  DENSE_SAMPLES  = 56;
   localparam int  THRESHOLD_PROBE = 2048;
 
+  // cycles from an hclk edge to the release of the samples that complete the missed slots and the windows of the
+  // load round, so that four seeds enter the terminal queue just ahead of four updates
+  localparam int  UPDATE_RELEASE  = 20;
+  localparam int  SEED_RELEASE    = 4;
+
   real         clk_half;
   logic        clk;
   logic        hclk;
@@ -137,6 +142,7 @@ module baq_tb;
   int            ahb_max_wait;
   realtime       ahb_end_time;
   realtime       main_reset_time;
+  realtime       main_release_time;
   bit            workload_figures;
   real           home       [TERMINALS];
   bit            home_drawn [TERMINALS];
@@ -149,6 +155,23 @@ module baq_tb;
   int            dense_phase   [CARRIERS];
   bit            dense_armed   [CARRIERS];
   int            dense_left    [4];
+  longint        hold_index    [CARRIERS];
+  longint        hold_until    [CARRIERS];
+
+  // fabric port monitor
+  int            fabric_edges;
+  bit            data_phase;
+  logic [11:0]   phase_address;
+  bit            phase_write;
+  bit            phase_ignored;
+  bit            phase_reset;
+  logic [31:0]   memory_word   [2];
+  bit            memory_known  [2];
+
+  // outputs between transfers
+  logic [15:0]   held_iq       [4];
+  logic [1:0]    held_carrier  [4];
+  logic [63:0]   held_desc;
 
   // driven in one cycle, taken at the next edge
   int            drive_carrier [4];
@@ -183,6 +206,9 @@ module baq_tb;
     $fatal(1, "watchdog");
   end
 
+  // a release within a nanosecond of an edge may miss it
+  always @(posedge rst_n) main_release_time = $realtime;
+
   // west samples, east checks
   always @(posedge clk) begin
     if (started) begin
@@ -190,7 +216,7 @@ module baq_tb;
       model.now = cycle;
 
       if (rst_n && !rst_high_before) begin
-        model.main_reset_release(cycle);
+        model.main_reset_release(cycle, $realtime - main_release_time < 1.0);
         for (int p = 0; p < 4; p++) begin
           if (force_offset[p] > 0) begin
             force_cycle[p] = cycle + force_offset[p] - 1;
@@ -218,22 +244,47 @@ module baq_tb;
       if (desc_valid !== 1'b0) fail("desc_valid during the main reset");
       for (int p = 0; p < 4; p++) begin
         if (e_valid[p] !== 1'b0) fail($sformatf("e%0d_valid during the main reset", p));
+        held_iq[p] = '0;
+        held_carrier[p] = '0;
       end
+      held_desc = '0;
+      check_held();
       return;
     end
     if ($isunknown(desc_valid)) fail("desc_valid unknown");
     for (int p = 0; p < 4; p++) begin
       if ($isunknown({e_valid[p], e_first[p], e_last[p]})) fail($sformatf("stream %0d control unknown", p));
-      if (e_valid[p] !== 1'b1 && (e_first[p] === 1'b1 || e_last[p] === 1'b1)) begin
-        fail($sformatf("e%0d_first or e%0d_last without e%0d_valid", p, p, p));
+    end
+    if (desc_valid === 1'b1) begin
+      model.descriptor(cycle, desc_data);
+      held_desc = desc_data;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (e_valid[p] === 1'b1) begin
+        model.stream_sample(4 * p + e_carrier[p], e_iq[p], e_first[p], e_last[p], cycle);
+        held_iq[p] = e_iq[p];
+        held_carrier[p] = e_carrier[p];
       end
     end
-    if (desc_valid === 1'b1) model.descriptor(cycle, desc_data);
-    for (int p = 0; p < 4; p++) begin
-      if (e_valid[p] === 1'b1) model.stream_sample(4 * p + e_carrier[p], e_iq[p], e_first[p], e_last[p], cycle);
-    end
+    check_held();
     model.end_cycle(cycle);
   endtask
+
+  // between transfers the data outputs keep the last one, or 0 since the main reset
+  function automatic void check_held();
+    if (desc_valid !== 1'b1 && desc_data !== held_desc) begin
+      fail($sformatf("desc_data %h between descriptors, expected %h", desc_data, held_desc));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (e_valid[p] !== 1'b1 && {e_iq[p], e_carrier[p]} !== {held_iq[p], held_carrier[p]}) begin
+        fail($sformatf("e%0d_iq %h carrier %0d between samples, expected %h carrier %0d", p, e_iq[p], e_carrier[p],
+                       held_iq[p], held_carrier[p]));
+      end
+      if (e_valid[p] !== 1'b1 && (e_first[p] !== 1'b0 || e_last[p] !== 1'b0)) begin
+        fail($sformatf("e%0d_first or e%0d_last high between samples", p, p));
+      end
+    end
+  endfunction
 
   task automatic drive_inputs();
     for (int p = 0; p < 4; p++) begin
@@ -247,6 +298,7 @@ module baq_tb;
         if (dense_trigger[g] >= 0 && carriers[g].count >= dense_trigger[g]) begin
           dense_armed[g] = 1;
           dense_trigger[g] = -1;
+      hold_index[g] = -1;
         end
         if (dense_armed[g] && dense_left[p] == 0 && cycle % 4 == dense_phase[g]) begin
           dense_armed[g] = 0;
@@ -260,6 +312,11 @@ module baq_tb;
         carriers[force_slot[p].carrier].place(force_slot[p]);
         force_slot[p] = null;
       end else begin
+        for (int k = 0; k < 4; k++) begin
+          g = 4 * p + k;
+          if (hold_index[g] >= 0 && carriers[g].count >= hold_index[g] && cycle >= hold_until[g]) hold_index[g] = -1;
+          sched[p].active[k] = hold_index[g] < 0 || carriers[g].count < hold_index[g];
+        end
         c = sched[p].pick(cycle);
       end
       drive_carrier[p] = c;
@@ -315,7 +372,67 @@ module baq_tb;
       fail("hreadyout low or ERROR during the fabric reset");
     end
     if (started && hresetn && $isunknown({hreadyout, hresp})) fail("hreadyout or hresp unknown");
+    if (started && $realtime > 2.0 * HCLK_HALF) watch_hrdata();
   end
+
+  // Read data in every hclk cycle. A memory (0 for the waveform table, 1 for the terminal state) answers a write
+  // with the word of its latest read, which becomes unknown when a read of it ends without data.
+  function automatic int memory_of(logic [11:0] address);
+    return address >= ADDR_TERM ? 1 : address >= ADDR_WAVE ? 0 : -1;
+  endfunction
+
+  function automatic void watch_hrdata();
+    int          memory;
+    logic [31:0] expected;
+    bit          known;
+    // an access that the main reset meets may answer with the word from before it
+    if (!rst_n) begin
+      memory_word = '{2{32'h0}};
+      memory_known = '{2{1'b1}};
+      if (data_phase) phase_reset = 1;
+    end
+    if (!hresetn) begin
+      if (data_phase && memory_of(phase_address) >= 0 && !phase_write) memory_known[memory_of(phase_address)] = 0;
+      data_phase = 0;
+      fabric_edges = 0;
+      if (hrdata !== '0) fail($sformatf("hrdata %h during the fabric reset", hrdata));
+      return;
+    end
+    fabric_edges++;
+
+    known = 1;
+    expected = '0;
+    if (data_phase && hreadyout === 1'b1) begin
+      memory = memory_of(phase_address);
+      if (phase_ignored || hresp !== 1'b0) begin
+        if (memory >= 0 && !phase_write && !phase_ignored) memory_known[memory] = 0;
+      end else if (!phase_write) begin
+        known = 0;
+        if (memory >= 0) begin
+          memory_word[memory] = hrdata;
+          memory_known[memory] = !phase_reset;
+        end
+      end else if (phase_reset) begin
+        known = 0;
+      end else if (memory >= 0) begin
+        expected = memory_word[memory];
+        known = memory_known[memory];
+      end
+      data_phase = 0;
+    end
+    if (known && hrdata !== expected) begin
+      fail($sformatf("hrdata %h, expected %h%s", hrdata, expected,
+                     data_phase ? $sformatf(" in a wait state at %h", phase_address) : ""));
+    end
+
+    if (hsel === 1'b1 && hready === 1'b1 && htrans[1] === 1'b1) begin
+      data_phase = 1;
+      phase_address = haddr;
+      phase_write = hwrite;
+      phase_ignored = fabric_edges <= 2;
+      phase_reset = !rst_n;
+    end
+  endfunction
 
   // AHB-Lite master
   task automatic ahb_idle();
@@ -1321,6 +1438,100 @@ module baq_tb;
     counters_check();
   endtask
 
+  // In every partition carrier 1 takes the engine alone, and carriers 0 and 2 have invalid slots ready during its
+  // job, carrier 0 first. The engine then takes carrier 2 before carrier 0, which the descriptors show. Carrier 1
+  // has no burst, so that no pilot work holds back the records of the invalid slots.
+  task automatic run_arbitration();
+    baq_slot     lone[4];
+    baq_slot     early[4];
+    baq_slot     late[4];
+    baq_slot     update[4];
+    longint      base;
+    longint      finish;
+    longint      address_cycle;
+    int          target;
+    logic [47:0] word;
+    term_state_t written;
+    bring_up(200.0);
+    wave_load(0);
+
+    base = sample_now() + 40;
+    for (int p = 0; p < 4; p++) begin
+      lone[p] = make_slot(4 * p + 1, 200 + p, 0, 0, 0.0, 0);
+      early[p] = make_slot(4 * p, 204 + p, 12, 5, 0.0, 0);
+      late[p] = make_slot(4 * p + 2, 208 + p, 12, 5, 0.0, 0);
+      carriers[4 * p + 1].add(lone[p], base);
+      carriers[4 * p].add(early[p], base + 40);
+      carriers[4 * p + 2].add(late[p], base + 80);
+    end
+    wait_idle(20000);
+    for (int p = 0; p < 4; p++) begin
+      if (late[p].order_next != early[p] || !early[p].order_checked) begin
+        fail($sformatf("bench: the acquisition order of u_part%0d was not predicted", p));
+      end
+    end
+
+    // The longest busy spell of the terminal queue: a seed from every partition and then an update from every
+    // partition, one a cycle. Carrier 0 of each partition holds back the sample that completes its missed slot, and
+    // carrier 1 the one that completes its window, until chosen cycles after an hclk edge. The write of TERM_HI
+    // reaches the clk domain as the seeds enter the queue, and must wait for the update of its terminal, which comes
+    // last in the round. The release offsets are set for these latencies, and the descriptor cycles are checked.
+    finish = 0;
+    foreach (carriers[g]) begin
+      if (carriers[g].next_free() + 1300 > finish) finish = carriers[g].next_free() + 1300;
+    end
+    target = 217;
+    written = '{valid: 1, misses: 0, freq: 3 * 4096, timing: 100, quality: 50, count: 7};
+    term_write(target, '{valid: 1, misses: 2, freq: -4096, timing: 900, quality: 9, count: 30});
+    word = term_pack(written);
+    reg_write(ADDR_TERM + 12'(8 * target), word[31:0]);
+    for (int p = 0; p < 4; p++) begin
+      baq_slot seeded;
+      longint  last;
+      last = finish + ((model.ring_base[4 * p] + 3 - finish) % 4 + 4) % 4;
+      update[p] = make_slot(4 * p, 216 + p, 0, 0, 0.0, 0);
+      carriers[4 * p].add(update[p], last - 63 - update[p].samples());
+      hold_index[4 * p] = last;
+      hold_until[4 * p] = NEVER;
+      last = finish + ((model.ring_base[4 * p + 1] + 3 - finish) % 4 + 4) % 4;
+      seeded = make_slot(4 * p + 1, 220 + p, 0, 0, 0.0, 0);
+      carriers[4 * p + 1].add(seeded, last - 189);
+      hold_index[4 * p + 1] = last;
+      hold_until[4 * p + 1] = NEVER;
+    end
+    while (carriers[0].count < finish || carriers[1].count < finish) @(posedge clk);
+    repeat (20) @(posedge clk);
+    @(posedge hclk);
+    for (int p = 0; p < 4; p++) begin
+      hold_until[4 * p] = cycle + UPDATE_RELEASE;
+      hold_until[4 * p + 1] = cycle + SEED_RELEASE;
+    end
+    repeat (20) @(posedge hclk);
+    fork
+      begin
+        reg_write(ADDR_TERM + 12'(8 * target + 4), {16'h0, word[47:32]});
+        model.term_write(target, written, cycle);
+      end
+      begin
+        while (!data_phase) @(posedge hclk);
+        address_cycle = cycle;
+      end
+    join
+    wait_idle(20000);
+    foreach (update[p]) begin
+      if (update[p].desc_cycle < address_cycle + 12 || update[p].desc_cycle > address_cycle + 16 ||
+          (p != target - 216 && update[p].desc_cycle > update[target - 216].desc_cycle)) begin
+        fail($sformatf("bench: update of terminal %0d at %0d, %0d cycles after the AHB address phase", 216 + p,
+                       update[p].desc_cycle, update[p].desc_cycle - address_cycle));
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      term_check(216 + p);
+      term_check(220 + p);
+    end
+    counters_check();
+  endtask
+
   // test selection
   initial begin
     model = new();
@@ -1364,12 +1575,22 @@ module baq_tb;
     for (int g = 0; g < CARRIERS; g++) begin
       carriers[g] = new(g, 32'h9e37_79b9 * (g + 1));
       dense_trigger[g] = -1;
+      hold_index[g] = -1;
       dense_phase[g] = 0;
       dense_armed[g] = 0;
     end
     for (int t = 0; t < TERMINALS; t++) begin
       home_drawn[t] = 0;
     end
+    for (int p = 0; p < 4; p++) begin
+      held_iq[p] = '0;
+      held_carrier[p] = '0;
+    end
+    held_desc = '0;
+    fabric_edges = 0;
+    data_phase = 0;
+    memory_word = '{2{32'h0}};
+    memory_known = '{2{1'b1}};
     $readmemh("tests/cases/baq_waveforms.hex", wave_file);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     model.main_reset_assert(0);
@@ -1386,6 +1607,7 @@ module baq_tb;
       "waveform":     begin watchdog_ns = 9.0e5; run_waveform(); end
       "refined":      begin watchdog_ns = 6.0e5; run_refined(); end
       "threshold":    begin watchdog_ns = 6.0e5; run_threshold(); end
+      "arbitration":  begin watchdog_ns = 6.0e5; run_arbitration(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1400,6 +1622,8 @@ module baq_tb;
       foreach (model.exact_seeds[p][i]) seeds = {seeds, $sformatf(" %0d", model.exact_seeds[p][i])};
       $display("exact decisions of u_part%0d at seed bins%s", p, seeds);
     end
+    $display("acquisition order: %0d picks placed, %0d pairs of descriptors checked", model.order_picks,
+             model.order_pairs);
     $display("%s: %0d cycles, %0d bursts, %0d descriptors, %0d samples streamed, %0d errors", test_name, cycle,
              model.bursts, model.descriptors, model.samples_streamed, model.errors);
     if (model.errors == 0) begin
