@@ -28,6 +28,11 @@ every run below, since it follows the RTL's text.
      - 25 of 30
      - 25 of 30
      - passes at both levels
+   * - outputs checked in every cycle, acquisition order, terminal-queue spell with an AHB write
+     - 5f467aa
+     - 26 of 30
+     - 27 of 30
+     - passes at both levels
 
 Each step answered survivors with better tests. The exact model caught the
 three table and derotator mutants (a phase bit of a rotation table, a Booth
@@ -39,46 +44,65 @@ caught a queue entry load and a handshake acknowledge.
 Survivors
 ---------
 
+The runs of commit 5f467aa (``--only bench,mutants``, folders mut-part and
+mut-top) catch the two dispatch-rotation mutants through the acquisition
+order of invalid slots, whose descriptors follow the engine's order, and the
+8-cycle AHB wait limit through a TERM_HI write into a queue spell whose last
+update is of the same terminal. The checks of outputs between transfers
+(``eP_iq``, ``eP_carrier``, ``desc_data`` and ``hrdata`` in every cycle) are
+in every run. The overrun compare is not caught, since no run yet drives
+traffic outside the specified rates.
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - mutant
-     - why no test at the ports sees it
+     - outcome
    * - baq_part
-     - ``streamer.sv``: a prefetch buffer word without reset
-     - the word is written before it is read
-   * - baq_part
-     - ``ingress.sv``: ``sample_ptr`` without reset
-     - every ring address is taken relative to this pointer, so the old
-       value after a reset moves the data in the ring and nothing else
-   * - baq_part
-     - ``correlator.sv``: ``busy`` cleared at once
-     - the control dispatches the next job only after the result, so the
-       flag is redundant with its own state
-   * - baq_part
-     - ``streamer.sv``: a bit of the overrun compare
-     - an overrun needs traffic outside the specification's rates and burst
-       lengths, and the count of such events is not specified cycle by cycle
-   * - baq_part, baq_top
      - ``part_ctrl.sv``: a bit of the dispatch rotation
-     - the specification leaves the order of acquisitions free; only the
-       launch cycle moves, by one grant period
+     - caught by the arbitration run
    * - baq_top
-     - ``event_counters.sv``: counter clock-gate enable stuck at 1
-     - equivalent: the increment is 0 in a cycle without events
+     - ``part_ctrl.sv`` of ``u_part3``: a bit of the dispatch rotation
+     - caught by the arbitration run
    * - baq_top
      - ``term_avg.sv``: the 40-cycle AHB wait limit changed to 8
-     - legal traffic never keeps the queue busy for 8 cycles in a row, so
-       neither limit is reached
+     - caught by the arbitration run; the specification (Interface, Shared
+       resources) argues that legal traffic keeps the queue busy for at
+       most 36 cycles, so the limit itself is reached only during the sweep
+   * - baq_part
+     - ``streamer.sv``: a bit of the overrun compare
+     - survives; the specification now defines an overrun event, but no
+       run drives slot starts closer than the slot spacing
+   * - baq_part
+     - ``streamer.sv``: a prefetch buffer word without reset
+     - survives; the word is written before it is read after every reset,
+       so no port shows it
+   * - baq_part
+     - ``ingress.sv``: ``sample_ptr`` without reset
+     - survives; every ring address is taken relative to this pointer, so
+       the old value after a reset moves the data in the ring and nothing
+       else
+   * - baq_part
+     - ``correlator.sv``: ``busy`` cleared at once
+     - survives; the control dispatches the next job only after the
+       result, so the flag is redundant with its own state
+   * - baq_top
+     - ``event_counters.sv``: counter clock-gate enable stuck at 1
+     - survives; equivalent, the increment is 0 in a cycle without events
    * - baq_top
      - ``config_copy.sv``: ``cfg_enable`` without reset
-     - the enable's next value is gated by the copy of fabric ready, which
-       the main reset clears, so it falls before the partitions leave reset
+     - survives; the enable's next value is gated by the copy of fabric
+       ready, which the main reset clears, so it is low from the first
+       edge in reset
    * - baq_top
      - ``baq_top.sv``: ``scan_en`` stuck at 0 in a clock gate's test enable
-     - visible only with ``scan_en`` high in functional mode, which the
-       specification does not define
+     - survives; visible only with ``scan_en`` high in functional mode,
+       which the specification does not define
 
-The misses stand in the pending list with these figures. The design was not
-changed to remove a mutant.
+Sign-off replaces a mutant that a proof shows to change no output. For the
+survivors judged equivalent or unobservable the proof ran on the whole
+design under a limit of 20 s of processor time and printed nothing (its log
+under ``mutants/proofs`` is empty), so they count as survivors, not as
+proved. The design was not changed to remove a mutant, and the draw was
+never changed.
