@@ -327,10 +327,9 @@ starts or ends at one of its pins.
 .. in-context slack, generated
 
 The table below is written by ``scripts/context_slack.py`` from the flat
-timing of flat-1 (the sign-off parasitics of signoff-1, repeated in
-signoff-2). Slack is in ns. Inside and outside are the partition's and the
-top's shares of the worst boundary path at the slow corner, against 3.00 ns
-and 5.44 ns (36.40 ns outside in ``shift``).
+timing of signoff-3. Slack is in ns. Inside and outside are the partition's
+and the top's shares of the worst boundary path at the slow corner, against
+3.00 ns and 5.44 ns (36.40 ns outside in ``shift``).
 
 .. list-table:: In-context slack of each instance
    :header-rows: 1
@@ -345,68 +344,68 @@ and 5.44 ns (36.40 ns outside in ``shift``).
      - outside, slow
    * - ``u_part0``
      - ``func``
-     - 2.614
-     - 0.412
-     - 3.684
-     - 0.137
-     - 1.874
-     - 4.510
+     - 2.621
+     - 0.307
+     - 3.682
+     - 0.152
+     - 1.964
+     - 4.680
    * - ``u_part0``
      - ``shift``
-     - 26.562
-     - 0.412
-     - 28.738
-     - 0.106
-     - 1.874
-     - 11.860
+     - 25.613
+     - 0.307
+     - 28.421
+     - 0.152
+     - 1.964
+     - 12.521
    * - ``u_part1``
      - ``func``
-     - 2.626
-     - 0.396
-     - 3.694
-     - 0.126
-     - 1.865
-     - 4.675
+     - 2.639
+     - 0.301
+     - 3.688
+     - 0.142
+     - 1.950
+     - 4.654
    * - ``u_part1``
      - ``shift``
-     - 25.920
-     - 0.396
-     - 28.526
-     - 0.126
-     - 1.865
-     - 12.331
+     - 25.099
+     - 0.301
+     - 28.232
+     - 0.142
+     - 1.950
+     - 13.081
    * - ``u_part2``
      - ``func``
-     - 2.589
-     - 0.436
-     - 3.668
-     - 0.153
-     - 1.904
-     - 4.531
+     - 2.630
+     - 0.341
+     - 3.669
+     - 0.128
+     - 1.910
+     - 4.637
    * - ``u_part2``
      - ``shift``
-     - 26.009
-     - 0.436
-     - 28.512
-     - 0.153
-     - 1.904
-     - 12.202
+     - 24.962
+     - 0.341
+     - 28.152
+     - 0.128
+     - 1.910
+     - 13.235
    * - ``u_part3``
      - ``func``
-     - 2.611
-     - 0.413
-     - 3.681
-     - 0.139
-     - 1.908
-     - 4.512
+     - 2.496
+     - 0.229
+     - 3.670
+     - 0.091
+     - 1.956
+     - 4.785
    * - ``u_part3``
      - ``shift``
-     - 25.788
-     - 0.413
-     - 28.382
-     - 0.139
-     - 1.908
-     - 12.595
+     - 24.983
+     - 0.229
+     - 28.142
+     - 0.091
+     - 1.956
+     - 13.210
 
 .. end of in-context slack
 

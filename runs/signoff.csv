@@ -20,16 +20,16 @@ baq_top,bench_ahb_max_wait,13
 baq_top,bench_cycles,43826
 baq_top,bench_lost_samples,0
 baq_top,bench_missed_bursts,0
-baq_top,cell_area_um2,468574
+baq_top,cell_area_um2,475814
 baq_top,core_area_um2,8.24832e+06
 baq_top,die_area_um2,8.27531e+06
 baq_top,excepted_endpoints,280
 baq_top,exceptions,16
-baq_top,hold_slack_ns,0.078072
+baq_top,hold_slack_ns,0.09358
 baq_top,max_delays_ns,28.7
 baq_top,period_ns,8.7
-baq_top,power_mw,117.351
-baq_top,setup_slack_ns,1.50016
-baq_top,synth_cells,13382
+baq_top,power_mw,118.115
+baq_top,setup_slack_ns,0.735914
+baq_top,synth_cells,13361
 baq_top,timed_endpoints,23374
-baq_top,wire_length_um,1.93479e+06
+baq_top,wire_length_um,1.95552e+06
