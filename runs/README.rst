@@ -177,3 +177,26 @@ where the row says so.
      - 0 (antenna markers)
      - -
      - antenna-boundary.rst
+   * - signoff-3
+     - d7ef899
+     - both
+     - clean checkout, ``make signoff``, SIGNOFF PASS at both levels and
+       every own check
+     - +0.874 / +0.736
+     - 0
+     - +0.074 / +0.094
+     - -
+     - 0 (decks clean)
+     - 569,065 / 475,814
+     - signoff-3.rst
+   * - release-1
+     - d7ef899
+     - both
+     - ``signoff run --release`` on the layouts of signoff-3
+     - +0.874 / +0.736
+     - 0
+     - +0.074 / +0.094
+     - -
+     - 0 (decks clean)
+     - -
+     - signoff-3.rst
