@@ -91,3 +91,7 @@ grant slot, and some of its descriptors were lost or came late.
 The probe covers bursts without contention at the regression. Records of
 missed slots and invalid waveforms, whose latency the specification also
 gives as 9 cycles, are not measured here.
+
+The closing run (signoff-3, commit d7ef899) ran the probe again and printed
+the same table: 9 cycles for every instance and grant phase, and 1,087
+correlator cycles at worst.
