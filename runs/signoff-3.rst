@@ -51,6 +51,12 @@ signoff-3 had written, and passed.
 from these runs. The manifest names the commit as d7ef899-dirty, because
 the recorded ``runs/signoff.csv`` was the only changed file in the clone.
 
+The fault of the boundary antenna check was added after release-1. A run
+of the top's ``faults`` check alone (faults-top-antenna) then planted all
+six faults of the top and each was caught::
+
+  PASS  faults       6 of 6 items passed, 654 s
+
 Before and after
 ----------------
 

@@ -142,3 +142,12 @@ build = "make -f tests/faults/faults.mk partition-moved"
 command = "make --no-print-directory THREADS=4 -o build/stamps/build/baq_top/6_place.odb.md5 check-floorplan-baq_top"
 says = "FAIL  channel above u_part2"
 needs = ["build/baq_top/6_place.odb"]
+
+# The top's GDS is replaced by three drawn gates on long wires, two of them
+# without a diode that a lower metal joins.
+[[fault]]
+name = "antenna_cases"
+build = "python3 tests/faults/antenna_cases.py build/baq_top/final.gds"
+command = "make --no-print-directory antenna-boundary"
+says = "ANTENNA BOUNDARY FAIL"
+needs = ["build/baq_top/final.gds"]
