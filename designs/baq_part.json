@@ -64,7 +64,8 @@
       "+test=ring_release",
       "+test=waveform",
       "+test=threshold",
-      "+test=arbitration"
+      "+test=arbitration",
+      "+test=overrun"
     ],
     "instance": "dut.u_part0"
   },

@@ -77,7 +77,8 @@
       "+test=waveform",
       "+test=refined",
       "+test=threshold",
-      "+test=arbitration"
+      "+test=arbitration",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

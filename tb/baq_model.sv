@@ -31,12 +31,19 @@ package baq_model_pkg;
   localparam int  READY_LATE        = 8;
   localparam int  RECORD_EARLY      = -10;
   localparam int  RECORD_LATE       = -2;
-  localparam int  VALID_JOB_MIN     = 1100;
-  localparam int  VALID_JOB_MAX     = 1300;
+  localparam int  VALID_JOB_MIN     = 1120;
+  localparam int  VALID_JOB_MAX     = 1220;
   localparam int  INVALID_JOB_MIN   = 6;
   localparam int  INVALID_JOB_MAX   = 40;
   localparam int  SWEEP_CYCLES      = 300;
   localparam int  ORDER_SETTLE      = 16;
+
+  // Ring reads and writes against the port. A word is written in the cycle after its fourth sample is taken, and an
+  // overrun counts a few cycles later. A stream word is read after the buffer has given out the word two before
+  // it and before its own first sample leaves, three cycles ahead of the east port. Comparisons keep a margin.
+  localparam int  RING_MARGIN       = 4;
+  localparam int  POP_TO_PORT       = 3;
+  localparam int  COUNT_LATE        = 20;
 
   // weights of E[9] (threshold) and E[17] (quality)
   localparam real ENERGY_STEP     = 512.0;
@@ -197,6 +204,12 @@ package baq_model_pkg;
     return 8'(value);
   endfunction
 
+  typedef struct {
+    longint start;
+    longint finish;
+    longint value;
+  } poll_t;
+
   class baq_slot;
     int          carrier;
     int          terminal;
@@ -244,6 +257,13 @@ package baq_model_pkg;
     baq_slot     order_prev;
     baq_slot     order_next;
 
+    // its stream: the cycle of each sample at the port, the carrier's stream before it, and its setup
+    longint      stream_cycle[];
+    baq_slot     prev_stream;
+    longint      setup_early;
+    longint      setup_late;
+    bit          events_done;
+
     function new(int carrier, int terminal, int waveform, baq_waveform wave, int tau, real freq,
                  real amplitude, int noise, bit has_burst);
       this.carrier   = carrier;
@@ -267,6 +287,8 @@ package baq_model_pkg;
       order_checked  = 0;
       order_prev     = null;
       order_next     = null;
+      prev_stream    = null;
+      events_done    = 0;
     endfunction
 
     function int samples();
@@ -482,6 +504,16 @@ package baq_model_pkg;
     longint      order_pairs;
     longint      stream_end[CARRIERS];
 
+    // Overrun events by carrier and alignment, keyed by the ring word written: 2 certain, 1 possible. Reads of
+    // OVERRUNS wait until every stream that they may have seen has ended.
+    baq_slot     streams[CARRIERS][$];
+    byte         event_kind[2 * CARRIERS][longint];
+    longint      event_time[2 * CARRIERS][longint];
+    poll_t       polls[$];
+    longint      polls_checked;
+    longint      pilots_unchecked;
+    longint      events_certain;
+
     // streams
     baq_slot     stream_pending[CARRIERS];
     baq_slot     stream_slot[CARRIERS];
@@ -545,6 +577,9 @@ package baq_model_pkg;
       accept_from   = 0;
       accept_sure   = 1;
       release_cycle = 0;
+      polls_checked = 0;
+      pilots_unchecked = 0;
+      events_certain = 0;
       order_picks   = 0;
       order_pairs   = 0;
       clear_main_state(0);
@@ -577,6 +612,11 @@ package baq_model_pkg;
         stream_pending[g] = null;
         stream_slot[g] = null;
         ring_base_set[g] = 0;
+        streams[g].delete();
+        event_kind[2 * g].delete();
+        event_kind[2 * g + 1].delete();
+        event_time[2 * g].delete();
+        event_time[2 * g + 1].delete();
         order_queue[g].delete();
         last_accepted[g] = null;
         stream_end[g] = -NEVER;
@@ -629,6 +669,8 @@ package baq_model_pkg;
 
     // resets
     function void main_reset_assert(longint cycle);
+      if (polls.size() != 0) note($sformatf("%0d reads of OVERRUNS left unchecked by the main reset", polls.size()));
+      polls.delete();
       foreach (stream_slot[g]) begin
         if (stream_slot[g] != null) note($sformatf("carrier %0d stream cut by the main reset", g));
       end
@@ -1359,6 +1401,15 @@ package baq_model_pkg;
         end
       end
 
+      // the window must still be in the ring at the decision
+      begin
+        longint decided;
+        decided = decision_late(s, cycle);
+        if (written_over(g, s.s0, s.s0 + 189, decided)) begin
+          fail($sformatf("bench: the window of carrier %0d slot %0d may be written over before its decision", g, s.seq));
+        end
+      end
+
       // decision against every seed and threshold that may have applied
       seed_candidates(s, first, last);
       decided = arrival[g][(s.s0 + 189) % HISTORY] + DECISION_CYCLES;
@@ -1484,8 +1535,14 @@ package baq_model_pkg;
         fail($sformatf("carrier %0d slot %0d quality %0d, model%s", g, s.seq, quality, quality_range));
       end
 
-      // refined frequency
-      if (detect && matched) begin
+      // refined frequency, unless a pilot block may have been read after the ring came round to it
+      if (detect && matched && written_over(g, s.s0 + tau + 128,
+                                            s.s0 + tau + 2 * (64 + (s.wave.blocks - 1) * s.wave.spacing + 8) - 1,
+                                            cycle - 9)) begin
+        pilots_unchecked++;
+        if (verbose) $display("[%0d] carrier %0d slot %0d: pilot blocks written over, refined frequency not checked",
+                              cycle, g, s.seq);
+      end else if (detect && matched) begin
         real estimate;
         real tolerance;
         real tolerance_true;
@@ -1533,7 +1590,211 @@ package baq_model_pkg;
         term_cycle[s.terminal].push_back(cycle);
       end
 
-      if (detect) stream_pending[g] = s;
+      if (detect) begin
+        stream_pending[g] = s;
+        s.stream_cycle = new[s.samples()];
+        s.prev_stream = streams[g].size() != 0 ? streams[g][$] : null;
+        stream_setup(s);
+        streams[g].push_back(s);
+      end
+    endfunction
+
+    // the decision sets the stream up, within the job that the order model placed, and before the descriptor
+    function void stream_setup(baq_slot s);
+      longint word_early;
+      longint word_late;
+      word_written(s.carrier, s.s0 + 189, word_early, word_late);
+      s.setup_early = (s.taken ? s.take_early : word_early + READY_EARLY) + VALID_JOB_MIN;
+      s.setup_late = decision_late(s, s.desc_cycle);
+    endfunction
+
+    // latest decision of a slot whose descriptor came in a given cycle
+    function longint decision_late(baq_slot s, longint cycle);
+      longint late;
+      late = cycle - 9;
+      if (s.taken) begin
+        longint job;
+        job = s.take_late + VALID_JOB_MAX;
+        if (s.take_late < release_cycle + SWEEP_CYCLES) job += SWEEP_CYCLES;
+        if (job < late) late = job;
+      end
+      return late;
+    endfunction
+
+    // whether the ring came round to any of the samples from n_first to n_last by a cycle
+    function bit written_over(int g, longint n_first, longint n_last, longint by_cycle);
+      for (int a = 0; a <= int'(ring_base_alt[g]); a++) begin
+        for (longint k = word_of(g, a, n_first); k <= word_of(g, a, n_last); k++) begin
+          if (word_time(g, a, k + 512) <= by_cycle) return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // absolute ring word of sample n under alignment a, and the cycle in which word w was written, NEVER before that
+    function longint word_of(int g, int a, longint n);
+      return (n - ring_base[g] - a) >>> 2;
+    endfunction
+
+    function longint word_time(int g, int a, longint w);
+      longint last;
+      last = ring_base[g] + a + 4 * w + 3;
+      return arrived(g, last) ? arrival[g][last % HISTORY] : NEVER;
+    endfunction
+
+    // when a stream read word k, from the port cycles of its samples and, for the first two words, from its setup,
+    // the end of the carrier's previous stream and its descriptor
+    function void word_read(baq_slot s, int a, longint k, output longint early, output longint late);
+      longint n0;
+      longint first;
+      longint behind;
+      longint own;
+      n0 = s.s0 + s.tau_measured;
+      first = word_of(s.carrier, a, n0);
+      if (k < first + 2) begin
+        early = s.setup_early;
+        if (s.prev_stream != null && s.prev_stream.stream_cycle[s.prev_stream.samples() - 1] - POP_TO_PORT > early) begin
+          early = s.prev_stream.stream_cycle[s.prev_stream.samples() - 1] - POP_TO_PORT;
+        end
+        late = s.desc_cycle - 8;
+        return;
+      end
+      behind = ring_base[s.carrier] + a + 4 * (k - 2) + 3 - n0;
+      own = ring_base[s.carrier] + a + 4 * k - n0;
+      if (own < 0) own = 0;
+      early = s.stream_cycle[behind] > 0 ? s.stream_cycle[behind] - POP_TO_PORT : NEVER;
+      late = s.stream_cycle[own] > 0 ? s.stream_cycle[own] - POP_TO_PORT - 1 : NEVER;
+    endfunction
+
+    // the sample that a stream should carry: the one written last into its ring word before the read, either one
+    // where the read and the write are too close to tell
+    function bit stream_value_ok(baq_slot s, int position, logic [15:0] iq, output logic [15:0] expected);
+      int     g;
+      longint n;
+      bit     ok;
+      bit     chosen;
+      g = s.carrier;
+      n = s.s0 + s.tau_measured + position;
+      expected = history[g][n % HISTORY];
+      ok = 0;
+      chosen = 0;
+      for (int a = 0; a <= int'(ring_base_alt[g]); a++) begin
+        longint k;
+        longint early;
+        longint late;
+        k = word_of(g, a, n);
+        word_read(s, a, k, early, late);
+        for (int lap = 0; lap <= 2; lap++) begin
+          longint written;
+          longint newer;
+          written = lap == 0 ? -NEVER : word_time(g, a, k + 512 * lap);
+          newer = word_time(g, a, k + 512 * (lap + 1));
+          if (written == NEVER || written > late + RING_MARGIN) break;
+          if (newer != NEVER && newer + RING_MARGIN < early) continue;
+          if (!chosen) expected = history[g][(n + 2048 * lap) % HISTORY];
+          chosen = 1;
+          if (iq === history[g][(n + 2048 * lap) % HISTORY]) ok = 1;
+        end
+      end
+      return ok;
+    endfunction
+
+    // events of an ended stream: the write of word k + 512 while k is the next word that it reads, from its setup on
+    function void stream_events(baq_slot s);
+      int g;
+      g = s.carrier;
+      for (int a = 0; a <= int'(ring_base_alt[g]); a++) begin
+        longint first;
+        longint last;
+        first = word_of(g, a, s.s0 + s.tau_measured);
+        last = word_of(g, a, s.s0 + s.tau_measured + s.samples() - 1);
+        for (longint k = first; k <= last; k++) begin
+          longint written;
+          longint early;
+          longint late;
+          longint prev_early;
+          longint prev_late;
+          bit     certain;
+          bit     possible;
+          written = word_time(g, a, k + 512);
+          if (written == NEVER) continue;
+          word_read(s, a, k, early, late);
+          certain = written > s.setup_late + RING_MARGIN && written + RING_MARGIN < early;
+          possible = written + RING_MARGIN > s.setup_early && written <= late + RING_MARGIN;
+          if (k > first) begin
+            word_read(s, a, k - 1, prev_early, prev_late);
+            certain &= prev_late + RING_MARGIN < written;
+            possible &= prev_early < written + RING_MARGIN;
+          end
+          if (!possible) continue;
+          if (!event_kind[2 * g + a].exists(k + 512) || event_kind[2 * g + a][k + 512] < (certain ? 2 : 1)) begin
+            event_kind[2 * g + a][k + 512] = certain ? 2 : 1;
+            event_time[2 * g + a][k + 512] = written;
+          end
+        end
+      end
+      s.events_done = 1;
+    endfunction
+
+    function void overrun_poll(longint start, longint finish, longint value);
+      poll_t poll;
+      poll.start = start;
+      poll.finish = finish;
+      poll.value = value;
+      polls.push_back(poll);
+    endfunction
+
+    // range of OVERRUNS that a read between two cycles may give
+    function void overrun_range(longint start, longint finish, output longint low, output longint high);
+      low = 0;
+      high = 0;
+      for (int g = 0; g < CARRIERS; g++) begin
+        longint carrier_low;
+        longint carrier_high;
+        carrier_low = NEVER;
+        carrier_high = 0;
+        for (int a = 0; a <= int'(ring_base_alt[g]); a++) begin
+          longint count_low;
+          longint count_high;
+          count_low = 0;
+          count_high = 0;
+          foreach (event_kind[2 * g + a][w]) begin
+            if (event_kind[2 * g + a][w] == 2 && event_time[2 * g + a][w] + COUNT_LATE < start) count_low++;
+            if (event_time[2 * g + a][w] <= finish) count_high++;
+          end
+          if (count_low < carrier_low) carrier_low = count_low;
+          if (count_high > carrier_high) carrier_high = count_high;
+        end
+        low += carrier_low;
+        high += carrier_high;
+      end
+    endfunction
+
+    // once no stream is open, every read of OVERRUNS so far is held to the events
+    function void overrun_settle();
+      if (!idle()) return;
+      foreach (streams[g]) begin
+        foreach (streams[g][i]) begin
+          if (!streams[g][i].events_done) stream_events(streams[g][i]);
+        end
+      end
+      events_certain = 0;
+      foreach (event_kind[i]) begin
+        foreach (event_kind[i][w]) begin
+          if (i % 2 == 0 && event_kind[i][w] == 2) events_certain++;
+        end
+      end
+      foreach (polls[i]) begin
+        longint low;
+        longint high;
+        overrun_range(polls[i].start, polls[i].finish, low, high);
+        polls_checked++;
+        if (polls[i].value < low || polls[i].value > high) begin
+          fail($sformatf("OVERRUNS read %0d between cycles %0d and %0d, expected %0d to %0d", polls[i].value,
+                         polls[i].start, polls[i].finish, low, high));
+        end
+      end
+      polls.delete();
     endfunction
 
     // one sample of a stream port
@@ -1566,8 +1827,8 @@ package baq_model_pkg;
       end
       s = stream_slot[g];
       samples_streamed++;
-      expected = history[g][(s.s0 + s.tau_measured + stream_position[g]) % HISTORY];
-      if (iq !== expected) begin
+      s.stream_cycle[stream_position[g]] = cycle;
+      if (!stream_value_ok(s, stream_position[g], iq, expected)) begin
         lost_samples++;
         fail($sformatf("carrier %0d stream sample %0d is %h, expected %h", g, stream_position[g], iq, expected));
       end
@@ -1608,6 +1869,8 @@ package baq_model_pkg;
     // bursts and streams still owed at the end of a run
     function void close(longint cycle);
       now = cycle;
+      overrun_settle();
+      if (polls.size() != 0) fail($sformatf("bench: %0d reads of OVERRUNS never checked", polls.size()));
       foreach (expect_desc[g]) begin
         foreach (expect_desc[g][i]) begin
           fail($sformatf("carrier %0d slot %0d (s0 %0d) got no descriptor", g, expect_desc[g][i].seq,

@@ -580,7 +580,17 @@ module baq_tb;
     reg_expect(ADDR_MISSES, 32'(model.count_misses));
     reg_expect(ADDR_WAVE_ERRORS, 32'(model.count_wave_errors));
     reg_expect(ADDR_DROPPED, 32'(model.count_dropped));
-    reg_expect(ADDR_OVERRUNS, 32'h0);
+    overruns_read();
+    model.overrun_settle();
+  endtask
+
+  // the counter is sampled somewhere between the address phase and the end of the read
+  task automatic overruns_read();
+    logic [31:0] data;
+    longint      start;
+    start = cycle;
+    reg_read(ADDR_OVERRUNS, data);
+    model.overrun_poll(start, cycle, data);
   endtask
 
   // slots
@@ -1438,6 +1448,54 @@ module baq_tb;
     counters_check();
   endtask
 
+  // Each carrier gets a second slot 300 to 390 samples after its first, far closer than the slot spacing, so that the
+  // second burst is set up while the first one streams, with the other three carriers streaming too. The ring
+  // write then reaches the second burst's first word again, a lap later, before the first stream ends. OVERRUNS is
+  // read all along, and the second streams carry the newer samples of the words written over.
+  task automatic run_overrun();
+    baq_slot first[CARRIERS];
+    baq_slot second[CARRIERS];
+    longint  base;
+    bit      done;
+    int      polls;
+    bring_up(200.0);
+    wave_load(0);
+    wave_load(8);
+
+    base = sample_now() + 40;
+    foreach (carriers[g]) begin
+      longint s0;
+      first[g] = make_slot(g, 224 + g, 8, 10, home_bins(224 + g));
+      carriers[g].add(first[g], base + 30 * (g % 4));
+      second[g] = make_slot(g, 240 + g, 0, 10, home_bins(240 + g));
+      s0 = first[g].s0 + 300 + 30 * (g % 4);
+      while ((((s0 + 10 - model.ring_base[g]) >> 6) & 1) == 0) s0++;
+      carriers[g].place_at(second[g], s0);
+    end
+
+    done = 0;
+    polls = 0;
+    fork
+      begin
+        wait_idle(40000);
+        done = 1;
+      end
+      while (!done) begin
+        overruns_read();
+        polls++;
+      end
+    join
+    counters_check();
+    $display("overruns: %0d certain events, %0d reads of OVERRUNS checked, %0d refined frequencies left unchecked",
+             model.events_certain, model.polls_checked, model.pilots_unchecked);
+    foreach (second[g]) begin
+      if (!second[g].detect || second[g].setup_late >= model.word_time(g, 0, model.word_of(g, 0, second[g].s0 + 10) + 512)) begin
+        fail($sformatf("bench: the second burst of carrier %0d was not set up before the ring came round", g));
+      end
+    end
+    if (model.events_certain < CARRIERS) fail("bench: fewer overruns than second bursts");
+  endtask
+
   // In every partition carrier 1 takes the engine alone, and carriers 0 and 2 have invalid slots ready during its
   // job, carrier 0 first. The engine then takes carrier 2 before carrier 0, which the descriptors show. Carrier 1
   // has no burst, so that no pilot work holds back the records of the invalid slots.
@@ -1608,6 +1666,7 @@ module baq_tb;
       "refined":      begin watchdog_ns = 6.0e5; run_refined(); end
       "threshold":    begin watchdog_ns = 6.0e5; run_threshold(); end
       "arbitration":  begin watchdog_ns = 6.0e5; run_arbitration(); end
+      "overrun":      begin watchdog_ns = 6.0e5; run_overrun(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
