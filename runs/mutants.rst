@@ -3,7 +3,9 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each
 level, and needs 26 and 14 caught. The draw of each level is the same in
-every run below, since it follows the RTL's text.
+every run below, since it follows the RTL's text. The bench at the baq_part
+level is the top's bench with the partition at ``dut.u_part0``, so its
+partition mutants sit in ``u_part0`` alone.
 
 .. list-table:: Mutants caught over all modules
    :header-rows: 1
@@ -33,6 +35,11 @@ every run below, since it follows the RTL's text.
      - 26 of 30
      - 27 of 30
      - passes at both levels
+   * - overrun run, with ``OVERRUNS`` read all along
+     - 5d3aae7
+     - 27 of 30
+     - 27 of 30
+     - 20 of 20 at both levels
 
 Each step answered survivors with better tests. The exact model caught the
 three table and derotator mutants (a phase bit of a rotation table, a Booth
@@ -41,68 +48,170 @@ quality. The refined-frequency run caught a bit of the slope table and a
 one-LSB error of the pilot phase, and the slot-queue and reset-sweep cases
 caught a queue entry load and a handshake acknowledge.
 
+The row of 5f467aa comes from the sign-off runs ``mut-part`` and
+``mut-top``, on which the closing run signoff-3 (d7ef899) rests. The last
+row comes from the sign-off runs ``mut-part-2`` and ``mut-top-2`` of commit
+5d3aae7 (``--only lock,design,bench,coverage,mutants``): the overrun run
+catches the overrun compare of the partition (mutant 18, ``test=overrun``
+in ``mutants.csv``), and the top keeps its three survivors. Coverage is
+100% of lines (1,578) and branches (603) for the partition, and 99.6% of
+lines and 99.1% of branches for the top. The mutant check took 287 s at the
+partition and 624 s at the top.
+
+New checks and runs
+-------------------
+
+The bench now compares every data output in every cycle after the reset
+has acted. Between transfers ``eP_iq``, ``eP_carrier`` and ``desc_data``
+must hold the last transfer, or 0 since the main reset, and ``hrdata`` must
+follow the outputs table of the interface, Top ports. A memory read that
+ends without data, or that a main reset meets, leaves the expected write
+answer unknown until the next read of that memory.
+
+The model follows each partition's acquisition engine by the rule of the
+specification, Slots and waveforms, Acquisition order. A slot is ready a
+few cycles after the ring word that completes its 190-sample window, or
+after the last record of the carrier's previous slot, which is its
+descriptor less eight cycles. A job lasts 1,120 to 1,220 cycles from the
+pick to the decision and 6 to 40 cycles for an invalid waveform, against
+1,146 to 1,150 and 9 to 11 seen in every run. The model places a pick only
+where one carrier is the pick for every cycle that the bounds allow, and
+otherwise stops until the partition has no slot left. The picks of invalid
+slots that no stream or pilot work of the partition can hold back must give
+their descriptors in pick order.
+
+The arbitration run gives carrier 1 of every partition a slot of a valid
+waveform without a burst, alone, so that the engine takes it first after
+the main reset, and then invalid slots to carriers 0 and 2 whose windows
+complete about 230 and 460 cycles into that job. Both are ready when the
+engine is free, and the order starts at carrier 2, so carrier 2's slot is
+taken before carrier 0's although carrier 0 was ready first. The rotation
+mutant of part 20 restarts at carrier 3 and the one of top 29 (in
+``u_part3``) at carrier 0, and both take carrier 0 first::
+
+    [3146] ERROR u_part0 took carrier 0 seq 0 before carrier 2 seq 0, against the acquisition order
+
+The second half of that run builds the longest spell of the terminal
+queue. Carriers 0 and 1 of every partition hold back the sample that
+completes a missed slot or a window, and release it at fixed cycles after
+an hclk edge, so that four seeds and then four updates enter the queue one
+a cycle. A ``TERM_HI`` write reaches the ``clk`` domain as the seeds enter
+and waits 14 cycles, behind the update of its own terminal, which comes
+last. The bench checks that the updates' descriptors come 12 to 16 cycles
+after the write's address phase. With the wait limit at 8 (top 4) the write
+takes the port ahead of that update, and the terminal word keeps the miss
+that the update added::
+
+    [20611] ERROR terminal 217 word 90c000190c87, expected 80c000190c87
+
+The overrun run gives each carrier a second slot 300 to 390 samples after
+its first, with bit 6 of the second burst's ``n0`` set. The first bursts
+(1,550 samples) stream at a quarter of the port each, and the second ones
+are set up meanwhile, so that the ring write reaches each second burst's
+first word a lap later while its previous stream still runs. The model
+times every ring write by the sample that completes its word and every
+stream read by the port cycles of the stream, and holds each read of
+``OVERRUNS`` to the events that it is sure of (in ``mut-part-2``: 16
+certain events and 818 reads checked). The stream of a
+word written over before its read must carry the newer samples, and either
+where the two cycles are too close to tell. The compare mutant of part 18
+counts the write 16 words early::
+
+    ERROR OVERRUNS read 8 between cycles 14797 and 14827, expected 4 to 4
+
+Each new check was also run against a changed copy of the RTL outside the
+repository, with these results.
+
+.. list-table:: Checks against changed RTL
+   :header-rows: 1
+
+   * - check
+     - change
+     - result
+   * - outputs between transfers
+     - ``desc_data`` registered every cycle and cleared without a descriptor
+     - fails with ``desc_data 0000000000000000 between descriptors``
+   * - ``hrdata``
+     - the clk-domain read data also driven in the confirm wait states
+     - fails with ``hrdata 00001000, expected 00000000 in a wait state``
+   * - acquisition order
+     - rotation restarted at the carrier after the next one, or with bit 1 clear
+     - fails in all four partitions
+   * - terminal queue
+     - AHB wait limit of 8 cycles
+     - fails, terminal 217 has the update after the write
+   * - overrun count
+     - carrier 2's pending compare with bit 4 of the first word clear
+     - fails with ``OVERRUNS read 8``, where 4 were expected
+
+Limits of the new runs
+----------------------
+
+The record path does not reach the load that the interface, Shared
+resources, describes. A partition's pilot engine runs the CORDIC for every
+record, missed slots included, so its last records leave one every 28
+cycles and 16 bursts that end together give 16 descriptors over about 84
+cycles. The longest queue spell that traffic can build is then four seeds
+and four updates, and the arbitration run reaches it only through release
+cycles set for the present latencies. If those move, the bench reports the
+misaligned round.
+
+The descriptors of invalid slots show the pick order only while the pilot
+engine is idle. The engine scans the carriers from the one after the one it
+served last, so two records that wait for it can leave in the other order.
+The model therefore checks the order only where no other slot of the
+partition can have pilot work.
+
+In the overrun run the last record of every second burst waits about 800
+samples more than its conditions require, because the pilot engine takes
+the ring distance modulo 2,048 and sees the last block as not yet written
+once the ring has come round. That block is then read from written-over
+samples, so the model leaves the refined frequency of these 16 bursts
+unchecked. Traffic inside the specified rates never reaches this.
+
+The overrun run drives slot starts closer than the slot spacing, with
+bursts of supported length. No run drives a single burst longer than the
+ring bound of the specification, Streams (burst lengths); such a
+burst overruns on its own stream, and its count is not tested.
+
 Survivors
 ---------
-
-The runs of commit 5f467aa (``--only bench,mutants``, folders mut-part and
-mut-top) catch the two dispatch-rotation mutants through the acquisition
-order of invalid slots, whose descriptors follow the engine's order, and the
-8-cycle AHB wait limit through a TERM_HI write into a queue spell whose last
-update is of the same terminal. The checks of outputs between transfers
-(``eP_iq``, ``eP_carrier``, ``desc_data`` and ``hrdata`` in every cycle) are
-in every run. The overrun compare is not caught, since no run yet drives
-traffic outside the specified rates.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - mutant
-     - outcome
+     - why no test at the ports sees it
    * - baq_part
-     - ``part_ctrl.sv``: a bit of the dispatch rotation
-     - caught by the arbitration run
-   * - baq_top
-     - ``part_ctrl.sv`` of ``u_part3``: a bit of the dispatch rotation
-     - caught by the arbitration run
-   * - baq_top
-     - ``term_avg.sv``: the 40-cycle AHB wait limit changed to 8
-     - caught by the arbitration run; the specification (Interface, Shared
-       resources) argues that legal traffic keeps the queue busy for at
-       most 36 cycles, so the limit itself is reached only during the sweep
+     - 2, ``streamer.sv``: a prefetch buffer word without reset
+     - the word is written before it is read, and ``e_iq`` takes it only
+       with ``e_valid``
    * - baq_part
-     - ``streamer.sv``: a bit of the overrun compare
-     - survives; the specification now defines an overrun event, but no
-       run drives slot starts closer than the slot spacing
+     - 6, ``ingress.sv``: ``sample_ptr`` without reset
+     - every ring address and slot reference is taken relative to this
+       pointer, so the old value moves the data in the ring and shifts the
+       ring-word boundaries by one to three samples
    * - baq_part
-     - ``streamer.sv``: a prefetch buffer word without reset
-     - survives; the word is written before it is read after every reset,
-       so no port shows it
-   * - baq_part
-     - ``ingress.sv``: ``sample_ptr`` without reset
-     - survives; every ring address is taken relative to this pointer, so
-       the old value after a reset moves the data in the ring and nothing
-       else
-   * - baq_part
-     - ``correlator.sv``: ``busy`` cleared at once
-     - survives; the control dispatches the next job only after the
-       result, so the flag is redundant with its own state
+     - 14, ``correlator.sv``: ``busy`` cleared at once
+     - the control dispatches the next job only after the result, so the
+       flag is redundant with its own state
    * - baq_top
-     - ``event_counters.sv``: counter clock-gate enable stuck at 1
-     - survives; equivalent, the increment is 0 in a cycle without events
+     - 3, ``event_counters.sv``: counter clock-gate enable stuck at 1
+     - equivalent: the increment is 0 in a cycle without events
    * - baq_top
-     - ``config_copy.sv``: ``cfg_enable`` without reset
-     - survives; the enable's next value is gated by the copy of fabric
-       ready, which the main reset clears, so it is low from the first
-       edge in reset
+     - 21, ``config_copy.sv``: ``cfg_enable`` without reset
+     - the enable's next value is gated by the copy of fabric ready, which
+       the main reset clears, so it falls before the partitions leave reset
    * - baq_top
-     - ``baq_top.sv``: ``scan_en`` stuck at 0 in a clock gate's test enable
-     - survives; visible only with ``scan_en`` high in functional mode,
-       which the specification does not define
+     - 27, ``baq_top.sv``: ``scan_en`` stuck at 0 in a clock gate's test
+       enable
+     - visible only with ``scan_en`` high in functional mode, which the
+       specification does not define
 
-Sign-off replaces a mutant that a proof shows to change no output. For the
-survivors judged equivalent or unobservable the proof ran on the whole
-design under a limit of 20 s of processor time and printed nothing (its log
-under ``mutants/proofs`` is empty), so they count as survivors, not as
-proved. The design was not changed to remove a mutant, and the draw was
-never changed.
+Sign-off's equivalence proof for each survivor runs on the whole design
+under a 20 s CPU limit. At the partition level the proofs of 2, 6 and 14
+found no difference in 5 to 7 frames and stopped at their frame or conflict
+limit, and at the top the proofs of 3, 21 and 27 printed nothing within the
+limit. They therefore stay survivors rather than being replaced. The design
+was not changed to remove a mutant.
