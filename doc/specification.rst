@@ -336,19 +336,24 @@ fill of 20 Msample/s, so the bound is 4 x (longest) <= 5.75 x (shortest)
 (the design review, R2). The supported lengths are 540 to 775 symbols
 (1,080 to 1,550 samples).
 
-Overruns. A ring write overruns when it reaches a word that a stream of
-its carrier still has to read. That is the word that a set-up stream reads
-next, from the burst's setup to the read of its last word, or the first word
-of a burst that is set up and waits for the carrier's previous stream. Each
-such write is one overrun event, one cycle of ``evt_overrun`` and one count
-in ``OVERRUNS``. The write goes ahead and the stream is not cut short. It
+Overruns. A ring write overruns when it reaches a word that a stream of its
+carrier still has to read. That is the word that a set-up stream reads next,
+from the burst's setup to the read of its last word, or the first word of a
+burst that is set up and waits for the carrier's previous stream. Each such
+write is one overrun event, one cycle of ``evt_overrun`` and one count in
+``OVERRUNS``. The write goes ahead and the stream is not cut short. It
 carries what the ring holds when each word is read, so an overwritten word
 gives the newer samples, and it keeps its length and its ``eP_first`` and
 ``eP_last``. Acquisition and pilot extraction read the ring in the same way,
 so a descriptor is made from the burst's own samples as long as they read
-each sample before it is overwritten. A burst is set up at its decision, and
-only a detected burst is set up. Traffic that keeps the slot spacing and the supported burst
-lengths never overruns.
+each sample before it is overwritten. Where they read overwritten samples,
+the descriptor carries what they read. The pilot engine measures how far the
+ring write has gone past a burst's start modulo the ring's length, so where
+the write is more than a lap past the start before the burst's last record,
+that record waits until the write is past the burst's end again, up to one
+more lap of the ring, and is made from the newer samples. A burst is set up
+at its decision, and only a detected burst is set up. Traffic that keeps the
+slot spacing and the supported burst lengths never overruns.
 
 Terminal state
 --------------
