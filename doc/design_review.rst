@@ -100,8 +100,11 @@ correlator cycles of every burst.
        390,000 um2 gave 40 to 46%.
      - low
      - The outline and the channels are derived from the cell area of the
-       first synthesis, and above about 480,000 um2 the rings move to two
-       rows (the implementation, Partition floorplan).
+       first synthesis. The review's fix moved the rings to two rows of
+       two above about 480,000 um2 of cells. They stay in one column,
+       which meets 1.6:1 and 53% from 304,000 um2 up, while two rows meet
+       both only above about 480,000 um2 (the implementation, Partition
+       floorplan, Ring column or two rows).
      - floorplan records
    * - R9
      - 4,800 cycles over 8 lanes is exactly 600, so any overhead broke the
