@@ -327,7 +327,7 @@ starts or ends at one of its pins.
 .. in-context slack, generated
 
 The table below is written by ``scripts/context_slack.py`` from the flat
-timing of signoff-3. Slack is in ns. Inside and outside are the partition's
+timing of signoff-4. Slack is in ns. Inside and outside are the partition's
 and the top's shares of the worst boundary path at the slow corner, against
 3.00 ns and 5.44 ns (36.40 ns outside in ``shift``).
 

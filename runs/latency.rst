@@ -94,4 +94,5 @@ gives as 9 cycles, are not measured here.
 
 The closing run (signoff-3, commit d7ef899) ran the probe again and printed
 the same table: 9 cycles for every instance and grant phase, and 1,087
-correlator cycles at worst.
+correlator cycles at worst. The run signoff-4 (commit 8aba9cb) printed it once
+more, unchanged.
