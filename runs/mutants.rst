@@ -170,9 +170,12 @@ samples, so the model leaves the refined frequency of these 16 bursts
 unchecked. Traffic inside the specified rates never reaches this.
 
 The overrun run drives slot starts closer than the slot spacing, with
-bursts of supported length. No run drives a single burst longer than the
-ring bound of the specification, Streams (burst lengths); such a
-burst overruns on its own stream, and its count is not tested.
+bursts of supported length. A single burst longer than the ring bound
+cannot be set up: every length that the header check accepts (540 to 775
+symbols) keeps the bound of the specification, Streams (burst lengths), a
+waveform of 776 or 900 symbols is invalid, and a slot of an invalid
+waveform gives a descriptor with detect clear and no stream. The terminal
+run checks both headers as invalid.
 
 Survivors
 ---------
