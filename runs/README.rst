@@ -200,3 +200,39 @@ where the row says so.
      - 0 (decks clean)
      - -
      - signoff-3.rst
+   * - mut-part-2, mut-top-2
+     - 5d3aae7
+     - both
+     - design, bench, coverage and mutants with the overrun run, 27 of 30
+       at both levels
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
+   * - signoff-4
+     - 8aba9cb
+     - both
+     - clean checkout, ``make signoff``, SIGNOFF PASS at both levels and
+       every own check, faults included
+     - +0.874 / +0.736
+     - 0
+     - +0.074 / +0.094
+     - -
+     - 0 (decks clean)
+     - 569,065 / 475,814
+     - signoff-4.rst
+   * - release-2
+     - 8221335
+     - both
+     - ``signoff run --release`` on the layouts of signoff-4, passed at both
+       levels
+     - +0.874 / +0.736
+     - 0
+     - +0.074 / +0.094
+     - -
+     - 0 (decks clean)
+     - -
+     - signoff-4.rst
