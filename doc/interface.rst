@@ -257,8 +257,8 @@ is in reset.
      - ``AVERAGING``
      - RW
      - 0x42
-     - bits 1:0: ``cfg_avg_shift``; bits 6:4: ``cfg_miss_limit`` (0 acts as
-       1)
+     - bits 1:0: ``cfg_avg_shift``; bits 6:4: ``cfg_miss_limit`` (0 keeps
+       every terminal through its misses; in release 1.0, 0 acts as 1)
    * - 0x010
      - ``STATUS``
      - RO

@@ -114,7 +114,8 @@ lies outside these bins is seen through the combination at a bin 8 away,
 with a loss of energy, so its bin and refined frequency are wrong. A
 terminal must therefore not move by more than 3.5 bins between bursts.
 After a wrong measurement its average moves towards the wrong bin, and
-the terminal recovers only through missed bursts and the miss limit.
+the terminal recovers only through missed bursts and the miss limit, and
+with a miss limit of 0 it does not recover.
 
 Derotation. Each sample ``x[n]`` of the window, at offset ``m = n - s0``, is
 multiplied by ``exp(-j * 2 * pi * b0 * m / 128)``. The phase ``b0 * m`` is
@@ -390,7 +391,12 @@ miss count becomes 0 and the burst count grows by one. A word whose valid bit
 is clear takes ``m`` as its average, its valid bit is set, its miss count
 is 0 and its burst count 1. A missed burst increments the miss count, and
 when the count reaches or exceeds ``cfg_miss_limit`` the valid bit and the
-count are cleared and the averages are kept. The new word is computed in one
+count are cleared and the averages are kept. A ``cfg_miss_limit`` of 0
+disables the clearing: a missed burst still increments the miss count, which
+saturates at 7, and the valid bit and the averages are kept, so the
+terminal's next seed still comes from its average and its next detected
+burst averages into it. Release 1.0 treats a limit of 0 as 1, so that one
+missed burst clears the terminal. The new word is computed in one
 cycle from the registered SRAM data, or from the bypass when an update still
 in flight wrote the same terminal. Every update and every seed sees the
 effect of every update that entered the queue before it.
