@@ -47,8 +47,8 @@ FLOW_SETUP = flow/setup.tcl flow/kit.tcl flow/read_timing.tcl flow/metrics.tcl
 # layout stage: $(1) level, $(2) script
 define layout
 	@echo "$(1): $(2)"
-	@DESIGN=$(1) BUILD_DIR=build/$(1) $(LAYOUT) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
-	  || { tail -n 30 build/$(1)/$(2).log; exit 1; }
+	@DESIGN=$(1) BUILD_DIR=$(or $(3),build/$(1)) $(LAYOUT) flow/$(2).tcl > $(or $(3),build/$(1))/$(2).log 2>&1 \
+	  || { tail -n 30 $(or $(3),build/$(1))/$(2).log; exit 1; }
 endef
 
 # extraction rules of each corner, derived from the kit's corner rules
@@ -176,6 +176,65 @@ endef
 $(eval $(call level,baq_part))
 $(eval $(call level,baq_top))
 
+# First ECO of the top. The patches apply to a copy of the released RTL and
+# bench, the patched top is synthesized as 1.0's was, and its changed logic
+# is carried into 1.0's routed top; the partition's 1.0 views are read.
+ECO = build/eco1
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
+baq_top_eco1_RTL = $(addprefix $(ECO)/src/,$(baq_top_RTL))
+ECO_SOURCES = $(sort $(baq_part_RTL) $(baq_top_RTL)) tb/baq_model.sv tb/baq_tb.sv
+
+$(ECO)/src/patched: $(call stamp,$(ECO_PATCHES) $(ECO_SOURCES))
+	@echo "eco1: patched sources"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl tb $(@D)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+$(baq_top_eco1_RTL) $(ECO)/src/tb/baq_model.sv $(ECO)/src/tb/baq_tb.sv: $(ECO)/src/patched ;
+
+$(ECO)/synth.v: $(call stamp,tools/synth.tcl constraints/baq_top.sdc $(baq_top_eco1_RTL) $(baq_top_BLOCK_VIEWS))
+	@mkdir -p $(@D)
+	@echo "eco1: synthesis"
+	@DESIGN=baq_top OUT_DIR=$(@D) SDC=constraints/baq_top.sdc RTL_FILES="$(baq_top_eco1_RTL)" \
+	  MACRO_LIBS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) $(filter %.lib,$(baq_top_BLOCK_VIEWS))" \
+	  MACRO_LEFS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/lef/$(m).lef) $(filter %.lef,$(baq_top_BLOCK_VIEWS))" \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+# the logic that differs, from both synthesized netlists and 1.0's routed one
+$(ECO)/patch.tcl: $(call stamp,flow/eco_patch.py build/baq_top/synth.v $(ECO)/synth.v build/baq_top/final.v)
+	@echo "eco1: patch"
+	@python3 flow/eco_patch.py --liberty $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  $(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) $(filter %.lib,$(baq_top_BLOCK_VIEWS)) \
+	  --old build/baq_top/synth.v --new $(ECO)/synth.v --routed build/baq_top/final.v \
+	  --prefix eco1_ --out $@ > $(ECO)/patch.log 2>&1 || { tail -n 30 $(ECO)/patch.log; exit 1; }
+	@grep '^patch:' $(ECO)/patch.log
+
+$(ECO)/final.def: $(call stamp,build/baq_top/11_fill.odb $(ECO)/patch.tcl flow/eco.tcl $(baq_top_SETTINGS) $(baq_top_BLOCK_VIEWS))
+	$(call layout,baq_top,eco,$(ECO))
+
+$(ECO)/11_fill.odb $(ECO)/final.v: $(ECO)/final.def ;
+
+$(ECO)/final.gds: $(call stamp,$(ECO)/final.def flow/merge_gds.py $(baq_top_BLOCK_GDS) $(baq_top_BLOCK_VIEWS))
+	@echo "eco1: gds"
+	@DESIGN=baq_top BUILD_DIR=$(ECO) MACRO_GDS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/gds/$(m).gds) $(baq_top_BLOCK_GDS)" \
+	  MACRO_LEFS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/lef/$(m).lef) $(filter %.lef,$(baq_top_BLOCK_VIEWS))" \
+	  klayout -zz -r flow/merge_gds.py > $(ECO)/merge_gds.log 2>&1 \
+	  || { tail -n 30 $(ECO)/merge_gds.log; exit 1; }
+
+$(ECO)/final.png: $(call stamp,$(ECO)/final.def flow/picture.tcl flow/baq_top/settings.tcl)
+	@echo "eco1: picture of final"
+	@STAGE=final DESIGN=baq_top BUILD_DIR=$(ECO) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(ECO)/picture_final.log 2>&1 \
+	  || { tail -n 30 $(ECO)/picture_final.log; exit 1; }
+
+eco-sources: $(ECO)/src/patched
+synth-eco1: $(ECO)/synth.v
+patch-eco1: $(ECO)/patch.tcl
+eco1: $(ECO)/final.gds $(ECO)/final.png
+
+.PHONY: eco-sources synth-eco1 patch-eco1 eco1
+
 check-floorplan: check-floorplan-baq_part
 place-part: legalize-baq_part
 synth-top: synth-baq_top
@@ -226,12 +285,25 @@ antenna-boundary:
 # every level to GDS, then sign-off and the project's own checks
 layouts: gds-baq_part abstract-baq_part gds-baq_top picture-baq_part picture-baq_top
 
-signoff: layouts
+signoff: layouts eco1
 	@bash scripts/signoff.sh
 
-# Hand-off views, from the layouts and the full sign-off runs of both levels,
-# with a manifest. It stops where a sign-off run read another layout.
-handoff: layouts
-	@python3 scripts/handoff.py build/handoff baq_top $(SIGNOFF_RUN_baq_top) baq_part $(SIGNOFF_RUN_baq_part) "$(baq_part_MACROS)"
+# clock arrival at each corner, from a sign-off run of the top
+CLOCK_RUN ?= build/signoff/baq_top
+CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: layouts signoff handoff
+clock-report:
+	@mkdir -p build/clock
+	@for corner in $(CLOCK_CORNERS); do \
+	  SIGNOFF_RUN=$(CLOCK_RUN) SIGNOFF_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl > build/clock/$$corner.log 2>&1 \
+	    || { tail -n 20 build/clock/$$corner.log; exit 1; }; \
+	  grep -E '^(corner|arrival|tree)' build/clock/$$corner.log; \
+	done
+
+# Hand-off views of release 1.1, the partition and the ECO'd top, from their
+# layouts and full sign-off runs, with a manifest. It stops where a sign-off
+# run read another layout.
+handoff: layouts eco1
+	@python3 scripts/handoff.py build/handoff 1.1 baq_top $(ECO) $(SIGNOFF_RUN_eco1) baq_part $(SIGNOFF_RUN_baq_part) "$(baq_part_MACROS)"
+
+.PHONY: layouts signoff handoff clock-report

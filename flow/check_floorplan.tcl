@@ -32,7 +32,8 @@ proc overlaps {box x0 y0 x1 y1} {
 }
 
 # Loads of a net as {load inverted}, followed through the buffers and
-# inverters that repair may have put in, with the widest fanout on the way.
+# inverters that repair may have put in, and the delay cells of hold repair,
+# past antenna diodes, with the widest fanout on the way.
 proc follow {net} {
   set found {}
   set widest 0
@@ -46,13 +47,14 @@ proc follow {net} {
       }
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
         continue
       }
       incr loads
-      set inst [$iterm getInst]
       switch -glob [[$inst getMaster] getName] {
-        sg13g2_buf_* {lappend nets [[$inst findITerm X] getNet] $inverted}
+        sg13g2_buf_* -
+        sg13g2_dlygate* {lappend nets [[$inst findITerm X] getNet] $inverted}
         sg13g2_inv_* {lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]}
         default {lappend found [list $iterm $inverted]}
       }
@@ -87,7 +89,8 @@ foreach row [$block getRows] {
 set used [expr {$cell_area / $row_area}]
 
 # routing layers, against the locked limits
-set limits [read [open signoff/$design.limits.toml]]
+set limits_file [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "signoff/$design.limits.toml"}]
+set limits [read [open $limits_file]]
 regexp {\ntop_layer = "([^"]+)"} $limits -> top_layer
 regexp {\ntop_supply_layer = "([^"]+)"} $limits -> top_supply_layer
 set tech [[ord::get_db] getTech]

@@ -46,6 +46,8 @@ signoff_step() {
 
 signoff_step lock-design-bench-part signoff/baq_part.toml --only lock,design,bench,coverage,mutants
 signoff_step lock-design-bench-top signoff/baq_top.toml --only lock,design,bench,coverage,mutants
+step eco-sources make eco-sources
+signoff_step lock-design-bench-eco1 signoff/baq_top_eco1.toml --only lock,design,bench,coverage,mutants
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Collect the hand-off views of both levels, with a manifest.
 
-usage: handoff.py OUT TOP TOP_RUN BLOCK BLOCK_RUN "BLOCK_SRAMS"
+usage: handoff.py OUT RELEASE TOP TOP_BUILD TOP_RUN BLOCK BLOCK_RUN "BLOCK_SRAMS"
 
-TOP_RUN and BLOCK_RUN are the sign-off run folders whose parasitics are
-handed off.
+TOP_BUILD is the folder of the top's layout, TOP_RUN and BLOCK_RUN are the
+sign-off run folders whose parasitics are handed off.
 """
 import csv
 import hashlib
@@ -28,9 +28,9 @@ def sha256(path):
 
 
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) != 9:
         raise SystemExit(__doc__.strip())
-    out, top, top_run, block, block_run, block_srams = sys.argv[1:]
+    out, release, top, top_build, top_run, block, block_run, block_srams = sys.argv[1:]
     block_srams = block_srams.split()
     levels = [block, top]
     run_of = {top: top_run, block: block_run}
@@ -39,10 +39,13 @@ def main():
                             capture_output=True, text=True).stdout.strip()
 
     # each row: hand-off name, source, view, made by, estimate
-    rows = [(f"{top}.gds", f"build/{top}/final.gds", "GDS",
+    build_of = {top: top_build, block: f"build/{block}"}
+    top_stage = "ECO stage (flow/eco.tcl)" if top_build != f"build/{top}" else "fill stage (flow/fill.tcl)"
+    rows = [(f"{top}.gds", f"{top_build}/final.gds", "GDS",
              f"GDS merge of {top} with its {block} instances and SRAMs (flow/merge_gds.py)", "no")]
     for level in levels:
-        rows.append((f"{level}.v", f"build/{level}/final.v", "netlist", "fill stage (flow/fill.tcl)", "no"))
+        stage = top_stage if level == top else "fill stage (flow/fill.tcl)"
+        rows.append((f"{level}.v", f"{build_of[level]}/final.v", "netlist", stage, "no"))
     rows.append((f"{block}.lef", f"build/{block}/views/{block}.lef", "LEF", "abstract stage (flow/abstract_lef.tcl)", "no"))
 
     # A view rests on an estimate where an SRAM inside it has no Liberty of
@@ -70,7 +73,7 @@ def main():
                          f"sign-off run {run} (SIGNOFF {report.get('verdict', '?')}), {name}", "no"))
 
     # the sign-off runs must describe the layouts and views handed off
-    checked = {top: [f"build/{top}/final.def", f"build/{top}/final.gds", f"build/{block}/views/{block}.lef"]
+    checked = {top: [f"{top_build}/final.def", f"{top_build}/final.gds", f"build/{block}/views/{block}.lef"]
                + [f"build/{block}/views/{block}_{corner}.lib" for corner in CORNERS],
                block: [f"build/{block}/final.def"]}
     for level, paths in checked.items():
@@ -109,13 +112,13 @@ def main():
 
     with open(os.path.join(out, "manifest.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["file", "view", "made by", "source", "commit", "sha256", "estimate"])
+        writer.writerow(["file", "release", "view", "made by", "source", "commit", "sha256", "estimate"])
         for name, source, view, made_by, estimate in rows:
-            writer.writerow([name, view, made_by, source, commit, sha256(os.path.join(out, name)), estimate])
+            writer.writerow([name, release, view, made_by, source, commit, sha256(os.path.join(out, name)), estimate])
 
     for name, *_ in rows:
         print(f"{out}/{name}")
-    print(f"{out}/manifest.csv: {len(rows)} files at {commit}")
+    print(f"{out}/manifest.csv: release {release}, {len(rows)} files at {commit}")
     return 0
 
 

@@ -44,8 +44,17 @@ step check-floorplan-baq_top make --no-print-directory check-floorplan-baq_top
 step probe make --no-print-directory probe
 step antenna-boundary make --no-print-directory antenna-boundary
 
+# the ECO'd top, on the partition's 1.0 views
+step baq_top_eco1 level baq_top_eco1
+step scan-shift-eco1 make --no-print-directory scan-shift-eco1
+step xprop-eco1 make --no-print-directory xprop-eco1
+step flat-timing-eco1 make --no-print-directory flat-timing-eco1
+step check-floorplan-eco1 make --no-print-directory check-floorplan-eco1
+step probe-eco1 make --no-print-directory probe-eco1
+step antenna-boundary-eco1 make --no-print-directory antenna-boundary-eco1
+
 echo
-grep -h '^SIGNOFF' build/signoff/baq_part.log build/signoff/baq_top.log 2>/dev/null
+grep -h '^SIGNOFF' build/signoff/baq_part.log build/signoff/baq_top.log build/signoff/baq_top_eco1.log 2>/dev/null
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi

@@ -43,11 +43,12 @@ $(eval $(call scan_shift,baq_part))
 $(eval $(call scan_shift,baq_top))
 
 # four-state reset of the top's RTL
+XPROP_RTL ?= $(sort $(baq_part_RTL) $(baq_top_RTL))
 xprop:
 	@rm -rf $(CHECKS)/xprop
 	@mkdir -p $(CHECKS)/xprop
 	@printf '%s\n' $(call cell_models) $(call memory_models,$(baq_part_MACROS) $(baq_top_MACROS)) \
-	  $(sort $(baq_part_RTL) $(baq_top_RTL)) tests/xprop/baq_xprop_tb.sv > $(CHECKS)/xprop/files.f
+	  $(XPROP_RTL) tests/xprop/baq_xprop_tb.sv > $(CHECKS)/xprop/files.f
 	@timeout $(CHECK_TIME_LIMIT) $(call simulate,$(CHECKS)/xprop/files.f,baq_xprop_tb) \
 	  > $(CHECKS)/xprop/xprop.log 2>&1 || { tail -n 20 $(CHECKS)/xprop/xprop.log; exit 1; }
 	@grep '^XPROP PASS' $(CHECKS)/xprop/xprop.log
@@ -80,3 +81,33 @@ flat-timing:
 	  status=$$?; cat $(CHECKS)/flat/summary.txt; exit $$status
 
 .PHONY: xprop flat-timing
+
+# The same checks on the ECO'd top, each in a folder of its own: the patched
+# RTL and model, the ECO's netlist, database and GDS, and its sign-off run.
+ECO_CHECKS = build/checks/eco1
+SIGNOFF_RUN_eco1 ?= build/signoff/baq_top_eco1
+
+scan-shift-eco1:
+	@$(MAKE) --no-print-directory scan-shift-baq_top CHECKS=$(ECO_CHECKS) \
+	  SCAN_NETLISTS_baq_top="$(ECO)/final.v build/baq_part/final.v"
+
+xprop-eco1: $(ECO)/src/patched
+	@$(MAKE) --no-print-directory xprop CHECKS=$(ECO_CHECKS) \
+	  XPROP_RTL="$(sort $(addprefix $(ECO)/src/,$(baq_part_RTL)) $(baq_top_eco1_RTL))"
+
+flat-timing-eco1:
+	@$(MAKE) --no-print-directory flat-timing CHECKS=$(ECO_CHECKS) SIGNOFF_RUN_baq_top=$(SIGNOFF_RUN_eco1)
+
+probe-eco1: $(ECO)/src/patched
+	@PROBE_OUT=$(ECO_CHECKS)/probe PROBE_DESIGN=designs/baq_top_eco1.json bash tests/probe/run.sh
+
+check-floorplan-eco1: $(call stamp,$(ECO)/11_fill.odb flow/check_floorplan.tcl flow/baq_top/check.tcl signoff/baq_top_eco1.limits.toml $(baq_top_SETTINGS))
+	@echo "baq_top: check_floorplan of the ECO"
+	@CHECK_DB=$(ECO)/11_fill.odb LIMITS=signoff/baq_top_eco1.limits.toml DESIGN=baq_top BUILD_DIR=$(ECO) $(LAYOUT) flow/check_floorplan.tcl > $(ECO)/check_floorplan.log 2>&1 \
+	  || { tail -n 30 $(ECO)/check_floorplan.log; exit 1; }
+	@tail -n 1 $(ECO)/check_floorplan.log
+
+antenna-boundary-eco1:
+	@$(MAKE) --no-print-directory antenna-boundary ANTENNA_GDS=$(ECO)/final.gds ANTENNA_OUT=$(ECO_CHECKS)/antenna
+
+.PHONY: scan-shift-eco1 xprop-eco1 flat-timing-eco1 probe-eco1 check-floorplan-eco1 antenna-boundary-eco1
