@@ -228,12 +228,20 @@ $(ECO)/final.png: $(call stamp,$(ECO)/final.def flow/picture.tcl flow/baq_top/se
 	@STAGE=final DESIGN=baq_top BUILD_DIR=$(ECO) QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(ECO)/picture_final.log 2>&1 \
 	  || { tail -n 30 $(ECO)/picture_final.log; exit 1; }
 
+# the released RTL with the patched bench, whose new run must fail there
+eco-sources-released-rtl:
+	@echo "eco1: released RTL, patched bench"
+	@rm -rf $(ECO)/src
+	@mkdir -p $(ECO)/src
+	@cp -r rtl tb $(ECO)/src/
+	@patch -s -p1 -d $(ECO)/src < eco/bench.patch
+
 eco-sources: $(ECO)/src/patched
 synth-eco1: $(ECO)/synth.v
 patch-eco1: $(ECO)/patch.tcl
 eco1: $(ECO)/final.gds $(ECO)/final.png
 
-.PHONY: eco-sources synth-eco1 patch-eco1 eco1
+.PHONY: eco-sources eco-sources-released-rtl synth-eco1 patch-eco1 eco1
 
 check-floorplan: check-floorplan-baq_part
 place-part: legalize-baq_part

@@ -329,6 +329,68 @@ together. At the slow corner this is the budget view, which keeps the real
 view's clock tree arcs. The ``hclk`` tree serves only the north end of the
 east column.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+``make clock-report`` reads the timing inputs of the top's sign-off run at
+each corner and gives the arrival at every clock sink with the late derate
+of the constraints and without it. The figures below are from signoff-5, in
+``func``. The ECO of release 1.1 keeps the tree unchanged.
+
+.. list-table:: Clock arrival from the port, without derate (ns)
+   :header-rows: 1
+
+   * - sinks
+     - slow
+     - typical
+     - fast
+   * - 4,212 ``clk`` registers of the top
+     - 4.50 to 4.81
+     - 2.78 to 2.98
+     - 1.84 to 1.98
+   * - the two SRAMs
+     - 4.64
+     - 2.87 to 2.88
+     - 1.91 to 1.92
+   * - four partition ``clk`` pins
+     - 2.15 to 2.25
+     - 1.34 to 1.40
+     - 0.90 to 0.95
+   * - 158 ``hclk`` registers
+     - 1.33 to 1.35
+     - 0.83 to 0.85
+     - 0.56 to 0.57
+
+The depth is set by balancing. The builder clocks every top register
+together with the registers inside the partitions, whose clock passes the
+partition pin and then the partition's own tree, which the timing views give
+as 2.15 ns at the slow corner. The trunk reaches the four partition pins,
+900 to 1,950 um from the east pin, after 17 levels at a buffer distance of
+100 um and a fanout of at most 8, the nearer ones padded to the farther.
+The top's registers must then wait for the partition's own tree as well, and
+the builder adds 16 to 19 more levels to reach them. The ``clk`` tree holds 1,447 cells: 87 clock gates and 1,360
+buffers (193 ``sg13g2_buf_1``, 227 ``buf_2``, 490 ``buf_4``, 411 ``buf_8``
+and 39 ``buf_16``). Of these cells 490 drive a single load, so they are
+delay stages of the balance rather than fanout. With the 41 cells of the
+``hclk`` tree the trees take 4.54 mW, 43% of the 10.56 mW of the top's own
+cells and 3.8% of the 118.1 mW with partitions and SRAMs in the workload of
+signoff-5.
+
+The depth costs slack through the timing derate of 5% early and late. A path
+loses about 10% of the clock delay that its launch and capture paths do not
+share, and reconvergence gives back the shared part. Between top registers
+the shared part is about 1.05 ns at the slow corner (a credit of 0.105 ns in
+the setup reports), so some 0.36 ns is lost on such a path. At a boundary
+path from a partition register to one of the 287 top registers that take the
+partition's outputs, the two clock paths part 0.48 to 2.13 ns after the
+port, so each runs another 2.2 to 4.3 ns alone, of which the partition's own
+2.15 ns and the top's delay stages that match it are most. A shallower trunk
+would shorten only the part between the branch point and the partition pin,
+up to 1.8 ns, and give back about 0.1 times that, at most 0.18 ns at the slow
+corner and a third of it at the fast corner. This is an estimate from these
+figures and the derate, not a run. The larger term stays as long as the
+partition's tree is 2.15 ns deep.
+
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``baq_clock_gate``. Their
 test enable is ``scan_en`` or ``test_mode``, so every gated clock runs
 during shift. Each gate is placed at the root of the registers it serves, so

@@ -96,26 +96,34 @@ Clocks
    * - port
      - functional use
      - ``shift``
-     - insertion delay to the registers, slow / typical / fast
+     - insertion delay to the top's registers, slow / typical / fast
      - skew, slow
    * - ``clk``
      - 115 MHz (8.70 ns)
      - the tester's 25 MHz scan clock
-     - 3.22 / 2.04 / 1.40 ns
+     - 4.62 / 2.87 / 1.92 ns
      - 0.31 ns
    * - ``hclk``
      - 50 MHz, asynchronous to ``clk``
      - the tester's 25 MHz scan clock
-     - 0.80 / 0.51 / 0.35 ns
+     - 1.34 / 0.84 / 0.56 ns
      - 0.02 ns
 
+The insertion delays are the mean arrival from the clock port at the top's
+registers, without the timing derate, as sign-off gives them (signoff-5).
+The timing reports add the late derate of 5%, so that at the slow corner the
+top's ``clk`` registers are clocked 4.72 to 5.05 ns after the port.
+
 The ``clk`` tree starts at the east pin at mid-height and ends at the top's
-registers and the four partition ``clk`` pins. Inside a partition the tree
-adds 2.15 ns at the slow corner (2.03 to 2.34 ns over its 5,477 registers),
-1.36 ns at typical and 0.93 ns at fast, from the partition's own run. The top
-brings ``clk`` to each partition pin about 1.0 ns after the port at the slow
-corner, so that the registers on both sides of a boundary are clocked
-together. The ``hclk`` tree serves only the north end of the east column.
+registers, the two SRAMs and the four partition ``clk`` pins. It reaches the
+partition pins after 17 buffer levels, 2.15 to 2.25 ns after the port at the
+slow corner, 1.34 to 1.40 ns at typical and 0.90 to 0.95 ns at fast. Inside a
+partition the tree adds 2.15 ns at the slow corner (2.03 to 2.34 ns over its
+5,477 registers), 1.36 ns at typical and 0.93 ns at fast, from the
+partition's own run. The top's registers are delayed by the same amount
+through 33 to 36 buffer levels, so that the registers on both sides of a
+boundary are clocked together. The ``hclk`` tree serves only the north end of
+the east column, through 10 buffer levels.
 Setup uncertainty is 0.26 ns on ``clk`` and 0.60 ns on ``hclk``, and hold
 uncertainty 0.05 ns on both.
 

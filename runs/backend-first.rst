@@ -321,7 +321,13 @@ partition as a black box, on the strength of its own passing run on the
 same GDS.
 
 In the final run the clock latency is 3.22 ns, the skew 0.31 ns, the port
-skew 0.13 ns, the clock slew 53 ps and the static drop 0.07%. The top's
+skew 0.13 ns, the clock slew 53 ps and the static drop 0.07%. The 3.22 ns
+is not the insertion delay to the top's registers, which this record gave it
+as at first. In the released layout sign-off gives a mean arrival of 4.62 ns
+at the top's ``clk`` registers at the slow corner (signoff-5), and its setup
+report clocks them 4.72 to 5.05 ns after the port with the late derate,
+through 33 to 36 buffer levels. Elmira-BAQ integration (Clocks) and
+Elmira-BAQ implementation (Top clock tree) give the figures of every corner. The top's
 power counts the partitions only by their Liberty views, so it and the drop
 are estimates. Sign-off times the top by the partition's Liberty views, and
 the flat check above covers both levels together.

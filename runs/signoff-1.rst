@@ -92,6 +92,10 @@ The later run:
    * - cells of all levels
      - 96,920
 
+The clock latency in this table is the figure that this run printed. It is
+not the insertion delay to the top's registers, which is 4.62 ns at the slow
+corner in the released layout (signoff-5, Elmira-BAQ integration, Clocks).
+
 Clean checkout
 --------------
 

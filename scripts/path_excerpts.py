@@ -11,6 +11,7 @@ LEVELS = ("baq_part", "baq_top")
 MODES = ("func", "shift")
 CHECKS = (("setup", "slow_1p08V_125C"), ("hold", "fast_1p32V_m40C"))
 STAGE_COUNT = 3
+CHAIN_LENGTH = 3
 
 POINT = re.compile(
     r"^\s*(?:(\d+)\s+([\d.]+)\s+)?([\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+([v^])\s+(\S+)(?:\s+\((\S+)\))?\s*$")
@@ -117,6 +118,19 @@ def is_port(name):
     return "/" not in name and "." not in name and "$" not in name
 
 
+def buffer_chain(entry):
+    """The longest run of buffers in series in the data path, as a list of stages."""
+    longest, current = [], []
+    for stage in entry["stages"]:
+        if re.match(r"sg13g2_buf_", stage["cell"]):
+            current.append(stage)
+            if len(current) > len(longest):
+                longest = list(current)
+        else:
+            current = []
+    return longest if len(longest) >= CHAIN_LENGTH else []
+
+
 def next_step(mode, check, entry):
     stages = entry["stages"]
     data = sum(stage["delay"] for stage in stages)
@@ -143,6 +157,15 @@ def next_step(mode, check, entry):
     if largest and largest["cell"].startswith("RM_"):
         return ("The memory's access time is most of the path, so the next step is to place the "
                 "read-data registers against the macro's pin edge and size the gates between them.")
+    chain = buffer_chain(entry)
+    if check == "setup" and chain:
+        driver = entry["stages"][entry["stages"].index(chain[0]) - 1]["pin"].split("/")[0]
+        return (f"A chain of {len(chain)} buffers in series carries one net from ``{driver}`` and adds "
+                f"{sum(stage['delay'] for stage in chain):.3f} ns, each also driving some of "
+                "the net's loads on its way. The next step is to rebuild that net as a balanced "
+                "tree of two buffer levels from its driver, or to clone the driver and give the "
+                "loads on this path a copy of their own, and then to resize the logic stages "
+                "that remain.")
     if data > 0 and buffers > 0.5 * data:
         return ("Most of the delay is repeaters along a long wire, so the next step is to route "
                 "the net on the upper layers with fewer, larger repeaters, or to place its ends "
@@ -213,6 +236,16 @@ def main():
                             wrap(f"From ``{entry['start']}`` to ``{entry['end']}`` "
                                  f"(group {entry['group']}), slack {entry['slack']:.3f} ns."), ""]
                     out += table(f"{level}, {mode}, worst {check} path", describe(check, entry))
+                    chain = buffer_chain(entry)
+                    if chain:
+                        out += ["", wrap(f"The path passes {len(chain)} buffers in series, "
+                                         f"{sum(stage['delay'] for stage in chain):.3f} ns in all:"), ""]
+                        out += [f".. list-table:: {level}, {mode}, buffer chain of the worst {check} path",
+                                "   :header-rows: 1", "", "   * - buffer output", "     - cell",
+                                "     - fanout", "     - ns"]
+                        for stage in chain:
+                            out += [f"   * - ``{stage['pin']}``", f"     - {stage['cell']}",
+                                    f"     - {stage['fanout']}", f"     - {stage['delay']:.3f}"]
                     out += ["", wrap(next_step(mode, check, entry))]
     except ReportError as error:
         print(f"path_excerpts: {error}", file=sys.stderr)

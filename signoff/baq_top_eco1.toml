@@ -126,6 +126,12 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry no function outside shift"
 
+# the patched bench on 1.0's RTL, where the new run must fail
+[[fault]]
+name = "released_rtl"
+build = "make eco-sources-released-rtl"
+fails = "bench:run/test=miss_hold"
+
 # the patch's own size, from the patch record of runs/eco1.rst
 [[goal]]
 figure = "cells_added"
