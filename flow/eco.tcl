@@ -145,12 +145,6 @@ if {[llength $placed] < [llength $added]} {
 }
 detailed_placement
 check_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 # only the nets whose pins changed are routed again
 foreach name [dict keys $touched] {
@@ -162,8 +156,35 @@ foreach name [dict keys $touched] {
 puts "eco: [llength $eco_removed] cells removed, [llength $added] added, [llength $eco_rewired] pins rewired, [dict size $touched] nets to route"
 global_route -end_incremental
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
+
+# Repair on the extracted wires, while the start cells stay locked, and the
+# nets that it touches are routed again. It runs only where a path fails,
+# since the repair also pads paths that merely pass narrowly, all over the
+# design, which the patch does not need.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+set cells_before [llength [$block getInsts]]
+global_route -start_incremental
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+if {[worst_slack -min] < 0} {
+  repair_timing -hold -hold_margin 0
+}
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build/route_antennas.rpt]
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 filler_placement $fill_cells
 global_connect
@@ -180,4 +201,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 record_stage 11_eco [dict create router_violations $violations antenna_nets $antennas \
-  cells_removed [llength $eco_removed] cells_added [llength $added] nets_touched [dict size $touched]]
+  cells_removed [llength $eco_removed] cells_added [llength $added] repair_cells $repair_cells nets_touched [dict size $touched]]
