@@ -236,10 +236,16 @@ eco-sources-released-rtl:
 	@cp -r rtl tb $(ECO)/src/
 	@patch -s -p1 -d $(ECO)/src < eco/bench.patch
 
+# the patch's cells in the east column, marked on the GDS
+$(ECO)/final_patch.png: $(call stamp,$(ECO)/final.gds flow/patch_picture.py)
+	@echo "eco1: picture of the patch"
+	@DESIGN=baq_top BUILD_DIR=$(ECO) PATCH_PREFIX=eco1_ klayout -zz -r flow/patch_picture.py > $(ECO)/patch_picture.log 2>&1 \
+	  || { tail -n 30 $(ECO)/patch_picture.log; exit 1; }
+
 eco-sources: $(ECO)/src/patched
 synth-eco1: $(ECO)/synth.v
 patch-eco1: $(ECO)/patch.tcl
-eco1: $(ECO)/final.gds $(ECO)/final.png
+eco1: $(ECO)/final.gds $(ECO)/final.png $(ECO)/final_patch.png
 
 .PHONY: eco-sources eco-sources-released-rtl synth-eco1 patch-eco1 eco1
 
