@@ -33,3 +33,20 @@ baq_top,setup_slack_ns,0.735914
 baq_top,synth_cells,13361
 baq_top,timed_endpoints,23374
 baq_top,wire_length_um,1.95552e+06
+baq_top_eco1,bench_ahb_max_wait,13
+baq_top_eco1,bench_cycles,43826
+baq_top_eco1,bench_lost_samples,0
+baq_top_eco1,bench_missed_bursts,0
+baq_top_eco1,cell_area_um2,475845
+baq_top_eco1,core_area_um2,8.24832e+06
+baq_top_eco1,die_area_um2,8.27531e+06
+baq_top_eco1,excepted_endpoints,280
+baq_top_eco1,exceptions,16
+baq_top_eco1,hold_slack_ns,0.09358
+baq_top_eco1,max_delays_ns,28.7
+baq_top_eco1,period_ns,8.7
+baq_top_eco1,power_mw,118.116
+baq_top_eco1,setup_slack_ns,0.735914
+baq_top_eco1,synth_cells,13336
+baq_top_eco1,timed_endpoints,23374
+baq_top_eco1,wire_length_um,1.9581e+06
