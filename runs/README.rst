@@ -236,3 +236,27 @@ where the row says so.
      - 0 (decks clean)
      - -
      - signoff-4.rst
+   * - signoff-5
+     - 035666c
+     - baq_part, baq_top, baq_top_eco1
+     - clean checkout, ``make signoff``: both 1.0 levels rebuilt and the
+       first ECO of the top (26 cells added, 24 removed, 84 nets
+       rerouted), SIGNOFF PASS at all three and every own check
+     - +0.874 / +0.736 / +0.736
+     - 0
+     - +0.074 / +0.094 / +0.094
+     - -
+     - 0 (decks clean)
+     - 569,065 / 475,814 / 475,845
+     - eco1.rst
+   * - release-3
+     - 035666c
+     - baq_part, baq_top_eco1
+     - ``signoff run --release`` on the layouts of signoff-5, release 1.1
+     - +0.874 / +0.736
+     - 0
+     - +0.074 / +0.094
+     - -
+     - 0 (decks clean)
+     - -
+     - eco1.rst

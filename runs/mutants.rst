@@ -40,6 +40,11 @@ partition mutants sit in ``u_part0`` alone.
      - 27 of 30
      - 27 of 30
      - 20 of 20 at both levels
+   * - miss-limit run ``miss_hold``, on the ECO's patched RTL (``baq_top_eco1``)
+     - 035666c
+     - -
+     - 27 of 30
+     - 20 of 20
 
 Each step answered survivors with better tests. The exact model caught the
 three table and derotator mutants (a phase bit of a rotation table, a Booth
@@ -57,6 +62,13 @@ in ``mutants.csv``), and the top keeps its three survivors. Coverage is
 100% of lines (1,578) and branches (603) for the partition, and 99.6% of
 lines and 99.1% of branches for the top. The mutant check took 287 s at the
 partition and 624 s at the top.
+
+The ECO'd top of release 1.1 (row of 035666c, sign-off run ``baq_top_eco1``
+of signoff-5) keeps the same three survivors as 1.0's top: the counter gate
+enable, the reset of ``cfg_enable`` and ``scan_en`` in a gate's test enable,
+answered below. Its draw comes from the patched RTL and holds no mutant of
+the patched lines of ``term_avg``. Coverage is 99.6% of lines and 99.1% of
+branches.
 
 New checks and runs
 -------------------
