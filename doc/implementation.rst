@@ -372,7 +372,7 @@ the builder adds 16 to 19 more levels to reach them. The ``clk`` tree holds 1,44
 buffers (193 ``sg13g2_buf_1``, 227 ``buf_2``, 490 ``buf_4``, 411 ``buf_8``
 and 39 ``buf_16``). Of these cells 490 drive a single load, so they are
 delay stages of the balance rather than fanout. With the 41 cells of the
-``hclk`` tree the trees take 4.54 mW, 43% of the 10.56 mW of the top's own
+``hclk`` tree the trees take 4.53 mW, 43% of the 10.56 mW of the top's own
 cells and 3.8% of the 118.1 mW with partitions and SRAMs in the workload of
 signoff-5.
 
@@ -852,7 +852,9 @@ of signoff-1, the in-context slack from flat-1, the descriptor latency from
 the probe run, and the top's global routing from route-1 and signoff-1. The
 budget view and the top's timing against it come from views-corners, in
 which only the timing part of sign-off ran on the top laid out again. The
-table of runs lists each of them with its record.
+figures of the top clock tree come from the clock report on signoff-5,
+which signed off both releases. The table of runs lists each of them with
+its record.
 
 The following figures are estimates or were not checked:
 

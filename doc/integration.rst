@@ -9,10 +9,12 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The figures below come from the layouts of signoff-1, which the clean build
-of signoff-2 (commit e1d13cf) reproduced byte for byte. Both levels end
-SIGNOFF OPEN in that run on their mutant scores, and the top also on the
-partition's open run, so the block is not signed off.
+The block is released as 1.1: the partition and top of release 1.0, with
+the top changed by an ECO on its routed database (the miss limit of 0, in
+the specification under Terminal state). The ECO moves no cell, pin, strap
+or clock buffer, so the pins, straps, clocks and scan chains below hold for
+both releases. The figures come from signoff-5, in which both releases were
+rebuilt and signed off.
 
 Pins
 ----
@@ -69,10 +71,10 @@ that.
    * - static drop, partition (its own run, fed at its TopMetal1 pins)
      - 0.09%, 1.0 mV
    * - static drop, top (every strap held at the supply)
-     - 0.07%, 0.8 mV, an estimate, because the partitions enter as
+     - 0.06%, 0.8 mV, an estimate, because the partitions enter as
        abstracts
    * - power in the sustained workload
-     - 117.4 mW, an estimate, because the partitions are counted by their
+     - 118.1 mW, an estimate, because the partitions are counted by their
        own runs' power
    * - power of one partition in the same workload (its own run)
      - 26.9 mW
@@ -236,7 +238,8 @@ Scan
 high, both resets are held inactive and both clock ports carry the scan
 clock. The chains never mix clock domains and have no lockup latches. The
 lengths were traced in the final netlists and shifted through in
-simulation by ``make scan-shift-baq_top`` in signoff-2.
+simulation by ``make scan-shift-baq_top`` and ``make scan-shift-eco1`` in
+signoff-5.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -443,7 +446,11 @@ Views
 -----
 
 The hand-off set is built from the layouts and from the extraction of the
-full sign-off runs of both levels.
+full sign-off runs of both levels. From release 1.1 the top in the set is
+the ECO'd top (``build/eco1``), which holds 1.0's routed top with the change
+of the miss limit, and its SPEF comes from the sign-off run of
+``baq_top_eco1``. The partition is that of 1.0. ``make layouts`` still
+rebuilds 1.0's top, which the ECO starts from.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -492,6 +499,8 @@ sign-off and flat timing read the real views.
      - content
    * - ``file``
      - name of the file in ``build/handoff``
+   * - ``release``
+     - the release that the set belongs to
    * - ``view``
      - GDS, netlist, LEF, Liberty, SPEF or SDC
    * - ``made by``
@@ -518,9 +527,7 @@ sign-off and flat timing read the real views.
   with another checksum
 
 A layout or view rebuilt after its sign-off run therefore needs ``make
-signoff`` again before the hand-off. The full sign-off runs on record
-(signoff-2) read the views of one nominal extraction and the top laid out
-before the budget view, so the set waits for the next ``make signoff``.
+signoff`` again before the hand-off.
 
 The views are rebuilt from a clean checkout with three targets, in this
 order.
@@ -534,10 +541,11 @@ order.
      - both levels from the RTL to DEF and GDS, the partition's LEF and
        Liberty first, and the layout pictures
    * - ``make signoff``
-     - the layouts, then sign-off of the partition and the top, which
-       extracts the SPEF of every corner, and the project's own checks
-       (scan shift, four-state reset, flat timing, the floorplan checks of
-       both levels, the latency probe and the boundary antenna check)
+     - the layouts and the ECO'd top, then sign-off of the partition, the
+       top and the ECO'd top, which extracts the SPEF of every corner, and
+       the project's own checks on the top and on the ECO'd top (scan shift,
+       four-state reset, flat timing, the floorplan checks, the latency
+       probe and the boundary antenna check)
    * - ``make handoff``
      - the hand-off set and its manifest, copied from the layouts and the
        sign-off runs into ``build/handoff``
