@@ -58,13 +58,13 @@ $(foreach corner,$(CORNERS),$(RCX)/sg13g2_$(corner).rules): $(RCX)/sg13g2_%.rule
 	@tclsh flow/corner_rules.tcl $* $@ > $(RCX)/sg13g2_$*.log 2>&1 || { cat $(RCX)/sg13g2_$*.log; exit 1; }
 	@cat $(RCX)/sg13g2_$*.log
 
-# timing view of a level: $(1) level, $(2) corner
+# timing view of a level: $(1) level, $(2) corner, $(3) build folder if not the level's
 define timing_view
-build/$(1)/views/$(1)_$(2).lib: $$(call stamp,build/$(1)/$$(VIEW_DB) flow/timing_model.tcl $$(RCX)/sg13g2_$(2).rules $$($(1)_SETTINGS))
+$(or $(3),build/$(1))/views/$(1)_$(2).lib: $$(call stamp,$(or $(3),build/$(1))/$$(VIEW_DB) flow/timing_model.tcl $$(RCX)/sg13g2_$(2).rules $$($(1)_SETTINGS))
 	@mkdir -p $$(@D)
-	@echo "$(1): $(2) timing view"
-	@CORNER=$(2) DESIGN=$(1) BUILD_DIR=build/$(1) EXTRACTION_RULES=$$(RCX)/sg13g2_$(2).rules $$(LAYOUT) flow/timing_model.tcl \
-	  > build/$(1)/timing_model_$(2).log 2>&1 || { tail -n 30 build/$(1)/timing_model_$(2).log; exit 1; }
+	@echo "$(or $(3),$(1)): $(2) timing view"
+	@CORNER=$(2) DESIGN=$(1) BUILD_DIR=$(or $(3),build/$(1)) EXTRACTION_RULES=$$(RCX)/sg13g2_$(2).rules $$(LAYOUT) flow/timing_model.tcl \
+	  > $(or $(3),build/$(1))/timing_model_$(2).log 2>&1 || { tail -n 30 $(or $(3),build/$(1))/timing_model_$(2).log; exit 1; }
 endef
 
 define level
@@ -249,6 +249,66 @@ eco1: $(ECO)/final.gds $(ECO)/final.png $(ECO)/final_patch.png
 
 .PHONY: eco-sources eco-sources-released-rtl synth-eco1 patch-eco1 eco1
 
+# Spare cells of release 1.2, added to the routed partition of 1.0 and the
+# routed top of 1.1 in free sites, with every start cell locked. The top
+# reads the spared partition's views.
+SPARES = build/spares
+SPARE_PART = $(SPARES)/baq_part
+SPARE_TOP = $(SPARES)/baq_top
+spare_top_BLOCK_VIEWS = $(SPARE_PART)/views/baq_part.lef $(SPARE_PART)/views/baq_part_budget.lib
+
+$(SPARE_PART)/final.def: export START_DB = build/baq_part/11_fill.odb
+$(SPARE_PART)/final.def: $(call stamp,build/baq_part/11_fill.odb flow/spares.tcl flow/baq_part/spares.tcl $(baq_part_SETTINGS))
+	@mkdir -p $(@D)
+	$(call layout,baq_part,spares,$(SPARE_PART))
+
+$(SPARE_TOP)/final.def: export START_DB = $(ECO)/11_fill.odb
+$(SPARE_TOP)/final.def: $(call stamp,$(ECO)/11_fill.odb flow/spares.tcl flow/baq_top/spares.tcl $(baq_top_SETTINGS) $(spare_top_BLOCK_VIEWS))
+	@mkdir -p $(@D)
+	$(call layout,baq_top,spares,$(SPARE_TOP))
+
+$(SPARE_PART)/11_fill.odb $(SPARE_PART)/final.v: $(SPARE_PART)/final.def ;
+$(SPARE_TOP)/11_fill.odb $(SPARE_TOP)/final.v: $(SPARE_TOP)/final.def ;
+
+$(SPARE_PART)/views/baq_part.lef: $(call stamp,$(SPARE_PART)/$(VIEW_DB) flow/abstract_lef.tcl $(baq_part_SETTINGS))
+	@mkdir -p $(@D)
+	$(call layout,baq_part,abstract_lef,$(SPARE_PART))
+
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,baq_part,$(corner),$(SPARE_PART))))
+$(SPARE_PART)/views/baq_part_budget.lib: $(SPARE_PART)/views/baq_part_slow.lib ;
+
+$(SPARE_PART)/final.gds: $(call stamp,$(SPARE_PART)/final.def flow/merge_gds.py)
+	@echo "$(SPARE_PART): gds"
+	@DESIGN=baq_part BUILD_DIR=$(SPARE_PART) MACRO_GDS="$(foreach m,$(baq_part_MACROS),$(SRAM_VIEWS)/gds/$(m).gds)" \
+	  MACRO_LEFS="$(foreach m,$(baq_part_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)" \
+	  klayout -zz -r flow/merge_gds.py > $(SPARE_PART)/merge_gds.log 2>&1 \
+	  || { tail -n 30 $(SPARE_PART)/merge_gds.log; exit 1; }
+
+$(SPARE_TOP)/final.gds: $(call stamp,$(SPARE_TOP)/final.def flow/merge_gds.py $(SPARE_PART)/final.gds $(spare_top_BLOCK_VIEWS))
+	@echo "$(SPARE_TOP): gds"
+	@DESIGN=baq_top BUILD_DIR=$(SPARE_TOP) MACRO_GDS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/gds/$(m).gds) $(SPARE_PART)/final.gds" \
+	  MACRO_LEFS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/lef/$(m).lef) $(filter %.lef,$(spare_top_BLOCK_VIEWS))" \
+	  klayout -zz -r flow/merge_gds.py > $(SPARE_TOP)/merge_gds.log 2>&1 \
+	  || { tail -n 30 $(SPARE_TOP)/merge_gds.log; exit 1; }
+
+# the whole level, and the spares marked on the GDS
+$(SPARES)/%/final.png: $(call stamp,$(SPARES)/%/final.def flow/picture.tcl flow/%/settings.tcl)
+	@echo "$(SPARES)/$*: picture of final"
+	@STAGE=final DESIGN=$* BUILD_DIR=$(SPARES)/$* QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(SPARES)/$*/picture_final.log 2>&1 \
+	  || { tail -n 30 $(SPARES)/$*/picture_final.log; exit 1; }
+
+$(SPARES)/%/spares.png: $(call stamp,$(SPARES)/%/final.gds flow/patch_picture.py)
+	@echo "$(SPARES)/$*: picture of the spares"
+	@DESIGN=$* BUILD_DIR=$(SPARES)/$* PATCH_PREFIX=spare_ PICTURE=spares.png MARK_GROW=8 klayout -zz -r flow/patch_picture.py > $(SPARES)/$*/spares_picture.log 2>&1 \
+	  || { tail -n 30 $(SPARES)/$*/spares_picture.log; exit 1; }
+
+spares-part: $(SPARE_PART)/final.gds $(SPARE_PART)/views/baq_part.lef $(foreach corner,$(CORNERS),$(SPARE_PART)/views/baq_part_$(corner).lib) \
+  $(SPARE_PART)/final.png $(SPARE_PART)/spares.png
+spares-top: $(SPARE_TOP)/final.gds $(SPARE_TOP)/final.png $(SPARE_TOP)/spares.png
+spares: spares-part spares-top
+
+.PHONY: spares-part spares-top spares
+
 check-floorplan: check-floorplan-baq_part
 place-part: legalize-baq_part
 synth-top: synth-baq_top
@@ -299,7 +359,7 @@ antenna-boundary:
 # every level to GDS, then sign-off and the project's own checks
 layouts: gds-baq_part abstract-baq_part gds-baq_top picture-baq_part picture-baq_top
 
-signoff: layouts eco1
+signoff: layouts eco1 spares
 	@bash scripts/signoff.sh
 
 # clock arrival at each corner, from a sign-off run of the top
@@ -314,10 +374,11 @@ clock-report:
 	  grep -E '^(corner|arrival|tree)' build/clock/$$corner.log; \
 	done
 
-# Hand-off views of release 1.1, the partition and the ECO'd top, from their
+# Hand-off views of release 1.2, the spared partition and top, from their
 # layouts and full sign-off runs, with a manifest. It stops where a sign-off
 # run read another layout.
-handoff: layouts eco1
-	@python3 scripts/handoff.py build/handoff 1.1 baq_top $(ECO) $(SIGNOFF_RUN_eco1) baq_part $(SIGNOFF_RUN_baq_part) "$(baq_part_MACROS)"
+handoff: layouts eco1 spares
+	@python3 scripts/handoff.py build/handoff 1.2 baq_top $(SPARE_TOP) $(SIGNOFF_RUN_top_spares) \
+	  baq_part $(SPARE_PART) $(SIGNOFF_RUN_part_spares) "$(baq_part_MACROS)"
 
 .PHONY: layouts signoff handoff clock-report

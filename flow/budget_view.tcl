@@ -1,7 +1,7 @@
-# mean clock arrival at the registers, as flat timing counts it
+# mean clock arrival at the clocked registers, as flat timing counts it
 set sum 0.0
 set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -edge_triggered -clock_pins -clock [all_clocks]] {
   if {[get_property [get_cells -of_objects $pin] is_macro]} {
     continue
   }

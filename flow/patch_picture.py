@@ -5,6 +5,8 @@ import pya
 build = os.environ["BUILD_DIR"]
 design = os.environ["DESIGN"]
 prefix = os.environ["PATCH_PREFIX"]
+picture = os.environ.get("PICTURE", "final_patch.png")
+grow = float(os.environ.get("MARK_GROW", "0"))
 platform = os.environ["FLOW_HOME"] + "/platforms/ihp-sg13g2"
 margin = 40.0
 
@@ -41,7 +43,7 @@ layout.read(build + "/final.gds")
 top = layout.cell(design)
 marks = layout.layer(pya.LayerInfo(1000, 0, "patch"))
 for box in cells:
-    top.shapes(marks).insert(box)
+    top.shapes(marks).insert(box.enlarged(grow, grow))
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
@@ -62,5 +64,5 @@ area = cells[0]
 for box in cells[1:]:
     area += box
 view.zoom_box(area.enlarged(margin, margin))
-view.save_image(build + "/final_patch.png", 600, int(600 * (area.height() + 2 * margin) / (area.width() + 2 * margin)))
+view.save_image(build + "/" + picture, 600, int(600 * (area.height() + 2 * margin) / (area.width() + 2 * margin)))
 print("patch picture: %d cells in %.0f x %.0f um" % (len(cells), area.width(), area.height()))
