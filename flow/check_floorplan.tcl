@@ -68,6 +68,7 @@ proc follow {net} {
 set cell_area 0.0
 set plain_flops 0
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} {
@@ -77,7 +78,12 @@ foreach inst [$block getInsts] {
   if {[dict exists $scan_twin [$master getName]]} {
     incr plain_flops
   }
-  if {[$master getName] in $scan_cells} {
+  # spare flops stay off the chains, with their scan pins tied
+  if {[string match spare_* [$inst getName]]} {
+    if {[$master getName] in $scan_cells} {
+      lappend spare_flops $inst
+    }
+  } elseif {[$master getName] in $scan_cells} {
     lappend scan_flops $inst
   }
 }
@@ -164,6 +170,8 @@ foreach load $loads {
 }
 check [expr {$widest <= $scan_fanout}] "scan_en tree: widest fanout $widest, limit $scan_fanout"
 check [expr {$reached == [llength $scan_flops]}] "scan_en reaches $reached of [llength $scan_flops] scan flops through buffers"
+set spare_on_chains [llength [lmap flop $spare_flops {expr {$flop in $on_chains ? $flop : [continue]}}]]
+check [expr {$spare_on_chains == 0}] "[llength $spare_flops] spare flops, $spare_on_chains on the chains"
 
 source flow/$design/check.tcl
 

@@ -111,3 +111,49 @@ antenna-boundary-eco1:
 	@$(MAKE) --no-print-directory antenna-boundary ANTENNA_GDS=$(ECO)/final.gds ANTENNA_OUT=$(ECO_CHECKS)/antenna
 
 .PHONY: scan-shift-eco1 xprop-eco1 flat-timing-eco1 probe-eco1 check-floorplan-eco1 antenna-boundary-eco1
+
+# The same checks on the spared top of release 1.2, with the spared
+# partition, and the spare cover of both levels.
+SPARE_CHECKS = build/checks/spares
+SIGNOFF_RUN_part_spares ?= build/signoff/baq_part_spares
+SIGNOFF_RUN_top_spares ?= build/signoff/baq_top_spares
+
+scan-shift-spares:
+	@$(MAKE) --no-print-directory scan-shift-baq_top CHECKS=$(SPARE_CHECKS) \
+	  SCAN_NETLISTS_baq_top="$(SPARE_TOP)/final.v $(SPARE_PART)/final.v"
+
+xprop-spares:
+	@$(MAKE) --no-print-directory xprop CHECKS=$(SPARE_CHECKS) \
+	  XPROP_RTL="$(SPARE_TOP)/final.v $(SPARE_PART)/final.v"
+
+flat-timing-spares:
+	@$(MAKE) --no-print-directory flat-timing CHECKS=$(SPARE_CHECKS) \
+	  SIGNOFF_RUN_baq_part=$(SIGNOFF_RUN_part_spares) SIGNOFF_RUN_baq_top=$(SIGNOFF_RUN_top_spares)
+
+probe-spares: $(ECO)/src/patched
+	@PROBE_OUT=$(SPARE_CHECKS)/probe PROBE_DESIGN=designs/baq_top_eco1.json bash tests/probe/run.sh
+
+check-floorplan-spares: $(call stamp,$(SPARE_TOP)/11_fill.odb flow/check_floorplan.tcl flow/baq_top/check.tcl signoff/baq_top_spares.limits.toml $(baq_top_SETTINGS))
+	@echo "baq_top: check_floorplan of the spared top"
+	@CHECK_DB=$(SPARE_TOP)/11_fill.odb LIMITS=signoff/baq_top_spares.limits.toml DESIGN=baq_top BUILD_DIR=$(SPARE_TOP) $(LAYOUT) flow/check_floorplan.tcl > $(SPARE_TOP)/check_floorplan.log 2>&1 \
+	  || { tail -n 30 $(SPARE_TOP)/check_floorplan.log; exit 1; }
+	@tail -n 1 $(SPARE_TOP)/check_floorplan.log
+
+antenna-boundary-spares:
+	@$(MAKE) --no-print-directory antenna-boundary ANTENNA_GDS=$(SPARE_TOP)/final.gds ANTENNA_OUT=$(SPARE_CHECKS)/antenna
+
+# spare cover of each level against the figures of its plan
+SPARE_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach m,$(baq_part_MACROS) $(baq_top_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)
+
+spare-cover-baq_part:
+	@$(call require_files,$(SPARE_PART)/final.def tests/spares/baq_part.toml,spare-cover-baq_part)
+	@python3 tests/spares/cover.py --def $(SPARE_PART)/final.def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	  --limits tests/spares/baq_part.toml
+
+spare-cover-baq_top:
+	@$(call require_files,$(SPARE_TOP)/final.def $(SPARE_PART)/views/baq_part.lef tests/spares/baq_top.toml,spare-cover-baq_top)
+	@python3 tests/spares/cover.py --def $(SPARE_TOP)/final.def $(foreach lef,$(SPARE_LEFS) $(SPARE_PART)/views/baq_part.lef,--lef $(lef)) \
+	  --limits tests/spares/baq_top.toml
+
+.PHONY: scan-shift-spares xprop-spares flat-timing-spares probe-spares check-floorplan-spares antenna-boundary-spares \
+  spare-cover-baq_part spare-cover-baq_top

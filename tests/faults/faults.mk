@@ -21,6 +21,13 @@ ring-flipped:
 partition-moved:
 	$(LAYOUT) tests/faults/move_partition.tcl
 
+# spare cells of one type taken out of a spared level's DEF
+spare-type-removed:
+	python3 tests/spares/damage.py build/spares/baq_part/final.def build/spares/baq_part/final.def sg13g2_mux2_1
+
+spare-type-removed-top:
+	python3 tests/spares/damage.py build/spares/baq_top/final.def build/spares/baq_top/final.def sg13g2_mux2_1
+
 # Flat timing on the netlist and extraction of each layout, laid out as a
 # sign-off run lays out its own. A copy of the project carries only the
 # reports of the sign-off runs, and the top's run is still being written
@@ -38,4 +45,4 @@ flat-timing-flow:
 	done
 	@$(MAKE) --no-print-directory flat-timing SIGNOFF_RUN_baq_part=$(FLOW_RUNS)/baq_part SIGNOFF_RUN_baq_top=$(FLOW_RUNS)/baq_top
 
-.PHONY: scan-enable-tied scan-data-tied capacitance-doubled ring-flipped partition-moved flat-timing-flow
+.PHONY: scan-enable-tied scan-data-tied capacitance-doubled ring-flipped partition-moved spare-type-removed spare-type-removed-top flat-timing-flow

@@ -14,6 +14,9 @@ proc is_plain_flop {cell} {regexp {^sg13g2_(df|dl[hl])} $cell}
 proc is_buffer {cell} {regexp {^sg13g2_(buf|dlygate)} $cell}
 proc is_inverter {cell} {string match sg13g2_inv_* $cell}
 
+# spare cells, whose inputs are tied and outputs open, stay off the chains
+proc is_spare {inst} {string match spare_* $inst}
+
 # Expression at token index i: returns the index after it and its bits,
 # most significant first.
 proc parse_expr {module i} {
@@ -166,6 +169,7 @@ if {$top ni $modules} {
 # chain edges: each net's buffers, inverters, scan inputs and block scan pins
 foreach module $modules {
   set scan_flops($module) {}
+  set spare_flops($module) {}
   set plain_flops($module) 0
   foreach inst $insts($module) {
     set cell $cells($module,$inst)
@@ -185,6 +189,8 @@ foreach module $modules {
           }
         }
       }
+    } elseif {[is_spare $inst]} {
+      lappend spare_flops($module) {*}[expr {[is_scan_flop $cell] || [is_plain_flop $cell] ? [list $inst] : {}}]
     } elseif {[is_scan_flop $cell]} {
       lappend scan_flops($module) $inst
       lappend forward($module,[lindex [dict get $pins SCD] 0]) [list flop $inst]
@@ -341,7 +347,7 @@ if {[info exists ports($top)]} {
 
   # flops that no chain reaches
   set missing [llength [lmap flop $scan_flops($top) {expr {[dict exists $covered $top,$flop] ? [continue] : $flop}}]]
-  puts "$top: [llength $scan_flops($top)] scan flops of its own, $missing on no chain, $plain_flops($top) without scan"
+  puts "$top: [llength $scan_flops($top)] scan flops of its own, $missing on no chain, $plain_flops($top) without scan, [llength $spare_flops($top)] spare"
   if {$missing || $plain_flops($top)} {
     fail "$top: $missing scan flops on no chain, $plain_flops($top) flops without scan"
   }
@@ -355,7 +361,7 @@ if {[info exists ports($top)]} {
       }
     }
     set missing [expr {[llength $scan_flops($child)] - [dict size $reached]}]
-    puts "$inst ($child): [llength $scan_flops($child)] scan flops, $missing on no chain, $plain_flops($child) without scan"
+    puts "$inst ($child): [llength $scan_flops($child)] scan flops, $missing on no chain, $plain_flops($child) without scan, [llength $spare_flops($child)] spare"
     if {$missing || $plain_flops($child)} {
       fail "$inst: $missing scan flops on no chain, $plain_flops($child) flops without scan"
     }
