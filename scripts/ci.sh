@@ -48,6 +48,12 @@ signoff_step lock-design-bench-part signoff/baq_part.toml --only lock,design,ben
 signoff_step lock-design-bench-top signoff/baq_top.toml --only lock,design,bench,coverage,mutants
 step eco-sources make eco-sources
 signoff_step lock-design-bench-eco1 signoff/baq_top_eco1.toml --only lock,design,bench,coverage,mutants
+
+# The spared partition reads 1.0's RTL and bench, and shares the bench,
+# coverage and mutant runs of lock-design-bench-part. The spared top reads
+# 1.1's patched RTL and bench, and shares those of lock-design-bench-eco1.
+signoff_step lock-design-part-spares signoff/baq_part_spares.toml --only lock,design
+signoff_step lock-design-top-spares signoff/baq_top_spares.toml --only lock,design
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan

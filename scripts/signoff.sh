@@ -1,27 +1,21 @@
 #!/usr/bin/env bash
-# sign-off of every level from the built layouts, then the project's own checks;
-# each step runs even when an earlier one fails, and the summary counts them
+# sign-off of every configuration from the built layouts, then the project's
+# own checks; each step runs even when an earlier one fails, and the summary
+# counts them
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 mkdir -p build/signoff
+rm -f build/signoff/*.status
 
+# a step writes its log and its exit status, and may run beside others
 step() {
   local name=$1
   shift
-  echo "== $name"
+  echo "== $name started $(date +%T)"
   "$@" > "build/signoff/$name.log" 2>&1
-  local status=$?
-  tail -n 40 "build/signoff/$name.log"
-  if [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-  fi
+  echo $? > "build/signoff/$name.status"
+  echo "== $name ended $(date +%T)"
 }
 
 # a level passes only with SIGNOFF PASS; OPEN lists its misses in signoff/pending
@@ -30,31 +24,83 @@ level() {
   # SIGNOFF_FLAGS adds options such as --record or --release
   signoff run "signoff/$name.toml" --out "build/signoff/$name" ${SIGNOFF_FLAGS:-}
   local status=$?
-  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "build/signoff/$name/../$name.log"
+  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PASS' "build/signoff/$name.log"
 }
 
-step baq_part level baq_part
-step baq_top level baq_top
-step scan-shift-baq_part make --no-print-directory scan-shift-baq_part
-step scan-shift-baq_top make --no-print-directory scan-shift-baq_top
-step xprop make --no-print-directory xprop
-step flat-timing make --no-print-directory flat-timing
-step check-floorplan-baq_part make --no-print-directory check-floorplan-baq_part
-step check-floorplan-baq_top make --no-print-directory check-floorplan-baq_top
-step probe make --no-print-directory probe
-step antenna-boundary make --no-print-directory antenna-boundary
+# The antenna decks take a quarter of an hour each on four threads, so they
+# run one after another beside everything else.
+antenna_lane() {
+  step antenna-boundary make --no-print-directory antenna-boundary
+  step antenna-boundary-eco1 make --no-print-directory antenna-boundary-eco1
+  step antenna-boundary-spares make --no-print-directory antenna-boundary-spares
+}
 
-# the ECO'd top, on the partition's 1.0 views
-step baq_top_eco1 level baq_top_eco1
-step scan-shift-eco1 make --no-print-directory scan-shift-eco1
-step xprop-eco1 make --no-print-directory xprop-eco1
-step flat-timing-eco1 make --no-print-directory flat-timing-eco1
-step check-floorplan-eco1 make --no-print-directory check-floorplan-eco1
-step probe-eco1 make --no-print-directory probe-eco1
-step antenna-boundary-eco1 make --no-print-directory antenna-boundary-eco1
+# the simulations and database checks, which read no sign-off run
+check_lane() {
+  step scan-shift-baq_part make --no-print-directory scan-shift-baq_part
+  step scan-shift-baq_top make --no-print-directory scan-shift-baq_top
+  step scan-shift-eco1 make --no-print-directory scan-shift-eco1
+  step scan-shift-spares make --no-print-directory scan-shift-spares
+  step xprop make --no-print-directory xprop
+  step xprop-eco1 make --no-print-directory xprop-eco1
+  step xprop-spares make --no-print-directory xprop-spares
+  step check-floorplan-baq_part make --no-print-directory check-floorplan-baq_part
+  step check-floorplan-baq_top make --no-print-directory check-floorplan-baq_top
+  step check-floorplan-eco1 make --no-print-directory check-floorplan-eco1
+  step check-floorplan-spares make --no-print-directory check-floorplan-spares
+  step spare-cover-baq_part make --no-print-directory spare-cover-baq_part
+  step spare-cover-baq_top make --no-print-directory spare-cover-baq_top
+  step probe make --no-print-directory probe
+  step probe-eco1 make --no-print-directory probe-eco1
+  step probe-spares make --no-print-directory probe-spares
+}
+
+# Both partitions go first, side by side, since each top reads the report of
+# its partition's run; then the three tops side by side, and flat timing of
+# each top on its own and its partition's runs.
+signoff_lane() {
+  step baq_part level baq_part &
+  step baq_part_spares level baq_part_spares &
+  wait
+  step baq_top level baq_top &
+  step baq_top_eco1 level baq_top_eco1 &
+  step baq_top_spares level baq_top_spares &
+  wait
+  step flat-timing make --no-print-directory flat-timing
+  step flat-timing-eco1 make --no-print-directory flat-timing-eco1
+  step flat-timing-spares make --no-print-directory flat-timing-spares
+}
+
+antenna_lane &
+check_lane &
+signoff_lane &
+wait
+
+steps="baq_part baq_part_spares baq_top baq_top_eco1 baq_top_spares
+  scan-shift-baq_part scan-shift-baq_top scan-shift-eco1 scan-shift-spares
+  xprop xprop-eco1 xprop-spares flat-timing flat-timing-eco1 flat-timing-spares
+  check-floorplan-baq_part check-floorplan-baq_top check-floorplan-eco1 check-floorplan-spares
+  spare-cover-baq_part spare-cover-baq_top probe probe-eco1 probe-spares
+  antenna-boundary antenna-boundary-eco1 antenna-boundary-spares"
+passed=0
+failed=0
+failures=()
+for name in $steps; do
+  echo
+  echo "== $name"
+  tail -n 40 "build/signoff/$name.log" 2>/dev/null
+  if [ "$(cat "build/signoff/$name.status" 2>/dev/null)" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
 
 echo
-grep -h '^SIGNOFF' build/signoff/baq_part.log build/signoff/baq_top.log build/signoff/baq_top_eco1.log 2>/dev/null
+for name in baq_part baq_part_spares baq_top baq_top_eco1 baq_top_spares; do
+  grep -h '^SIGNOFF' "build/signoff/$name.log" 2>/dev/null || echo "$name: no verdict"
+done
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
 fi
