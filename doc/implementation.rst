@@ -840,6 +840,194 @@ Every lane count from 4 to 12 fits in 1,550 cycles. A count that does not
 divide 64 leaves lanes of the last group idle, so 9 lanes cost area and gain
 nothing over 8.
 
+Functional ECO
+--------------
+
+A change after release is made on the routed database of the level that it
+touches, so that the released RTL and flow still rebuild the release. The
+patched RTL is synthesized with the script and constraints of the release,
+and the patch is found by ``flow/eco_patch.py`` from the two synthesized
+netlists and the routed one.
+
+Synthesis maps a changed module afresh, so the two synthesized netlists
+differ in many more gates than the change does and cannot be compared gate
+by gate. Their registers, memories, blocks and ports keep their names, so
+the logic between them is simulated on the same random values in both
+(16,384 values of every register, memory output, block output and input
+port). Each input of a register, memory or block, and each output port,
+whose values differ is a changed endpoint. The new logic of a changed
+endpoint is taken from the new netlist, down to nets whose values a gate of
+the routed netlist already gives, and the routed logic that no endpoint
+reads any more is removed. The patch is written as Tcl lists. The random
+values find the endpoints, and the equivalence check of sign-off proves the
+result.
+
+``flow/eco.tcl`` reads the routed database, takes the fill out and locks
+every cell. It removes the old logic, adds the new cells and nets, rewires
+the endpoints and places each new cell at the mean of the cells that it
+shares a net with, in rounds, before detailed placement moves the new cells
+alone into free sites. The wires of the nets whose pins changed are
+destroyed and routed again by the incremental global route and the detailed
+router. A repair on the extracted wires runs only where a path fails, with
+the start cells still locked. Fill, the database, DEF, netlist and SPEF
+follow.
+
+Spare cells
+-----------
+
+Every level holds clusters of spare cells, so that a fix found after the
+base layers are made can be wired in metal alone. Each cluster is the same
+at both levels. Its inputs are tied through tie cells of the cluster and
+its outputs are open.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - type
+     - cell
+     - count
+     - inputs tied
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - low
+   * - NAND2
+     - ``sg13g2_nand2_1``
+     - 2
+     - high
+   * - NOR2
+     - ``sg13g2_nor2_1``
+     - 2
+     - low
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_1``
+     - 1
+     - high
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+     - high
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - low
+   * - hold delay
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - high
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - ``RESET_B`` high, ``D``, ``SCD``, ``SCE`` and ``CLK`` low
+   * - tie high
+     - ``sg13g2_tiehi``
+     - 2
+     - 11 inputs
+   * - tie low
+     - ``sg13g2_tielo``
+     - 2
+     - 14 inputs
+
+The mix follows the patch of release 1.1, whose 26 cells were four each of
+``a21oi``, ``o21ai``, ``nor2`` and inverters, two each of ``nand2``,
+``nor2b``, ``a221oi`` and ``or2``, and one ``and2`` and one ``nor3``. Each
+of these is one of the cluster's inverter, NAND2, NOR2 and ``a21oi``, or a
+chain of two or three of them (an ``o21ai`` is a NOR2, an inverter and a
+NAND2). The multiplexer and XOR2
+cover the selects and the arithmetic that both levels are full of (1,443
+``xnor2`` and 855 ``xor2`` in the partition), where a fix by gates alone
+would take four cells. The buffer drives a long leg or a split fanout, the
+delay cell is the one that hold repair uses at both levels, and the
+flip-flop is the scan flop with reset that every register of the design
+is. Liberty limits a tie cell to a fanout of 8, so the 25 inputs take four
+tie cells of at most 7 loads. A cluster is 16 cells on 55.2 um of row
+(208.7 um2).
+
+A fix that uses a spare flip-flop connects its ``CLK`` to the nearest leaf
+of the right clock's tree, ``clk`` or ``hclk``, and sign-off then judges
+the skew at that register like any other. Until then the spare's clock pin
+is tied low, so the trees gain no sink and the flip-flop draws leakage only.
+Spare flip-flops are left out of the scan chains, whose lengths stay as
+released. A register that a fix builds on one is therefore not scanned,
+and the faults that only it observes are not tested, unless the fix also
+rewires a chain around it.
+
+The partition's spares serve all four instances. A fix of the partition
+changes its one layout, which every instance places, so the same spares are
+used in all four alike. The top's spares serve the top's own logic only.
+
+Reach
+~~~~~
+
+A fix routes a signal from its driver to a spare and on to the load, so the
+wire grows by two legs of up to ``d`` each. With both legs driven by a
+drive-1 gate (``nand2_1``, about 4.4 kOhm at the slow corner, from its
+Liberty table at 0.17 ns input slew) and the platform's signal wire values
+(2.07 Ohm and 0.173 fF per um), the two legs add::
+
+   t = 2 (R c d + r c d^2 / 2) = 1.529 ps/um * d + 3.59e-4 ps/um2 * d^2
+
+The top's worst setup slack at 8.70 ns is 0.736 ns (signoff-5), and a
+drive-1 spare takes about 0.29 ns of it (``nand2_1`` into 39 fF), which
+leaves 0.44 ns for the legs. That gives ``d`` = 270 um. Every logic cell
+must therefore have a spare of each type within 270 um, centre to centre
+along the axes. A fix on a path with less slack drives the long leg from
+the cluster's buffer (1.1 kOhm), which takes 270 um in about 0.05 ns.
+
+Placement
+~~~~~~~~~
+
+``flow/spares.tcl`` divides the core into tiles of 150 um from its lower
+left corner and puts a candidate cluster at the centroid of the logic cells
+of every tile that holds any, so that clusters follow the logic. Logic cells
+are all placed cells except fill, tie and antenna cells. In dense rows the
+nearest gap as wide as the flip-flop (16.8 um) can lie tens of um from the
+centroid (52 um at one candidate of the partition), so each candidate takes
+the place that the legalizer gives a flip-flop there. Candidates are then
+dropped, from the tile with the fewest logic cells up, while every logic
+cell keeps one within 255 um. The 15 um below the reach allow for the
+spread of the other 15 cells of a cluster around its flip-flop. The stage
+places the clusters in free sites only, with every start cell locked. Rows
+are cut at the macro halos and the top has none in its channels, so no
+spare lies in a halo or a channel.
+
+.. list-table:: Spares as planned
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - candidates
+     - clusters
+     - spares
+     - with ties
+   * - ``baq_part``
+     - 27,676
+     - 57
+     - 23
+     - 276 (1.0%)
+     - 368 (1.3%)
+   * - ``baq_top``
+     - 22,254
+     - 102
+     - 34
+     - 408 (1.8%)
+     - 544 (2.4%)
+
+The partition's clusters lie in the region east of the rings and along both
+channels. Eight of the top's clusters lie in the west strip and the others
+in the east column. The top's share is the larger because the strip's 300
+or so cells, which buffer the west ports along 4.1 mm, need eight clusters
+of their own.
+
+The spare cover check (``make spare-cover-LEVEL``) holds each level to this
+plan: the counts of the table, every type within 270 um of every logic cell,
+and 95% of the logic cells within 210 um of each type. The planned clusters
+bring 95% within 200 um at both levels.
+
 Status of the figures
 ---------------------
 

@@ -1,17 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch of a routed netlist from two synthesized ones.
-
-usage: eco_patch.py --liberty LIB... --old SYNTH --new SYNTH --routed NETLIST --prefix P --out PATCH.tcl
-
-The old and new netlists are synthesized from the released and the patched
-RTL. Their registers, memories, blocks and ports keep their names, so the
-logic between them is simulated on the same random values in both, and each
-input of a register, memory or block, and each output port, whose value
-differs is a changed endpoint. The new logic of a changed endpoint is taken
-from the new netlist, down to nets whose values an existing gate of the
-routed netlist already gives. What no endpoint reads any more is removed.
-The patch is written as Tcl lists for the layout's ECO stage.
-"""
 import argparse
 import random
 import re
