@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Collect the hand-off views of both levels, with a manifest.
 
-usage: handoff.py OUT RELEASE TOP TOP_BUILD TOP_RUN BLOCK BLOCK_RUN "BLOCK_SRAMS"
+usage: handoff.py OUT RELEASE TOP TOP_BUILD TOP_RUN BLOCK BLOCK_BUILD BLOCK_RUN "BLOCK_SRAMS"
 
-TOP_BUILD is the folder of the top's layout, TOP_RUN and BLOCK_RUN are the
-sign-off run folders whose parasitics are handed off.
+TOP_BUILD and BLOCK_BUILD are the folders of the levels' layouts, TOP_RUN
+and BLOCK_RUN the sign-off run folders whose parasitics are handed off.
 """
 import csv
 import hashlib
@@ -28,9 +28,9 @@ def sha256(path):
 
 
 def main():
-    if len(sys.argv) != 9:
+    if len(sys.argv) != 10:
         raise SystemExit(__doc__.strip())
-    out, release, top, top_build, top_run, block, block_run, block_srams = sys.argv[1:]
+    out, release, top, top_build, top_run, block, block_build, block_run, block_srams = sys.argv[1:]
     block_srams = block_srams.split()
     levels = [block, top]
     run_of = {top: top_run, block: block_run}
@@ -39,14 +39,15 @@ def main():
                             capture_output=True, text=True).stdout.strip()
 
     # each row: hand-off name, source, view, made by, estimate
-    build_of = {top: top_build, block: f"build/{block}"}
-    top_stage = "ECO stage (flow/eco.tcl)" if top_build != f"build/{top}" else "fill stage (flow/fill.tcl)"
+    build_of = {top: top_build, block: block_build}
+    stage_of = {"spares": "spare stage (flow/spares.tcl)", "eco1": "ECO stage (flow/eco.tcl)"}
     rows = [(f"{top}.gds", f"{top_build}/final.gds", "GDS",
              f"GDS merge of {top} with its {block} instances and SRAMs (flow/merge_gds.py)", "no")]
     for level in levels:
-        stage = top_stage if level == top else "fill stage (flow/fill.tcl)"
+        folders = build_of[level].split("/")
+        stage = stage_of.get(folders[1], "fill stage (flow/fill.tcl)")
         rows.append((f"{level}.v", f"{build_of[level]}/final.v", "netlist", stage, "no"))
-    rows.append((f"{block}.lef", f"build/{block}/views/{block}.lef", "LEF", "abstract stage (flow/abstract_lef.tcl)", "no"))
+    rows.append((f"{block}.lef", f"{block_build}/views/{block}.lef", "LEF", "abstract stage (flow/abstract_lef.tcl)", "no"))
 
     # A view rests on an estimate where an SRAM inside it has no Liberty of
     # that corner in the kit.
@@ -54,7 +55,7 @@ def main():
         missing = [sram for sram in block_srams
                    if not os.path.isfile(os.path.join(sram_libs, f"{sram}_{SRAM_CORNERS[corner]}.lib"))]
         estimate = f"yes, no {corner} Liberty for {' '.join(missing)}" if missing else "no"
-        rows.append((f"{block}_{corner}.lib", f"build/{block}/views/{block}_{corner}.lib", "Liberty",
+        rows.append((f"{block}_{corner}.lib", f"{block_build}/views/{block}_{corner}.lib", "Liberty",
                      f"timing view at {corner}, from that corner's extraction (flow/timing_model.tcl)", estimate))
 
     failures = []
@@ -73,9 +74,9 @@ def main():
                          f"sign-off run {run} (SIGNOFF {report.get('verdict', '?')}), {name}", "no"))
 
     # the sign-off runs must describe the layouts and views handed off
-    checked = {top: [f"{top_build}/final.def", f"{top_build}/final.gds", f"build/{block}/views/{block}.lef"]
-               + [f"build/{block}/views/{block}_{corner}.lib" for corner in CORNERS],
-               block: [f"build/{block}/final.def"]}
+    checked = {top: [f"{top_build}/final.def", f"{top_build}/final.gds", f"{block_build}/views/{block}.lef"]
+               + [f"{block_build}/views/{block}_{corner}.lib" for corner in CORNERS],
+               block: [f"{block_build}/final.def"]}
     for level, paths in checked.items():
         if level not in runs:
             continue
