@@ -70,7 +70,8 @@ foreach inst [get_cells *] {
 
 # Every net with a load must have parasitics. A net without them points to
 # a netlist that is not the one that was extracted. An input port that
-# nothing reads (htrans[0]) has none and is passed by.
+# nothing reads (htrans[0]) and an open output (of a spare cell) have none
+# and are passed by.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found \d+ unannotated drivers\.\n(.*)Found \d+ partially unannotated drivers\.\n?(.*)$} $annotation -> missing parts]} {
   error "flat timing: no annotation report"
@@ -81,6 +82,10 @@ proc loaded {drivers} {
     set driver [string trim $driver]
     set port [get_ports -quiet $driver]
     if {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+      continue
+    }
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] && [llength [get_nets -quiet -of_objects $pin]] == 0} {
       continue
     }
     lappend names $driver
