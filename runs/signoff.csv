@@ -16,6 +16,23 @@ baq_part,setup_slack_ns,0.873923
 baq_part,synth_cells,22059
 baq_part,timed_endpoints,28304
 baq_part,wire_length_um,1.61079e+06
+baq_part_spares,bench_ahb_max_wait,13
+baq_part_spares,bench_cycles,43826
+baq_part_spares,bench_lost_samples,0
+baq_part_spares,bench_missed_bursts,0
+baq_part_spares,cell_area_um2,573864
+baq_part_spares,core_area_um2,1.60619e+06
+baq_part_spares,die_area_um2,1.64602e+06
+baq_part_spares,excepted_endpoints,6
+baq_part_spares,exceptions,7
+baq_part_spares,hold_slack_ns,0.074243
+baq_part_spares,max_delays_ns,8.7
+baq_part_spares,period_ns,8.7
+baq_part_spares,power_mw,26.8905
+baq_part_spares,setup_slack_ns,0.873898
+baq_part_spares,synth_cells,22059
+baq_part_spares,timed_endpoints,28304
+baq_part_spares,wire_length_um,1.61456e+06
 baq_top,bench_ahb_max_wait,13
 baq_top,bench_cycles,43826
 baq_top,bench_lost_samples,0
@@ -50,3 +67,20 @@ baq_top_eco1,setup_slack_ns,0.735914
 baq_top_eco1,synth_cells,13336
 baq_top_eco1,timed_endpoints,23374
 baq_top_eco1,wire_length_um,1.9581e+06
+baq_top_spares,bench_ahb_max_wait,13
+baq_top_spares,bench_cycles,43826
+baq_top_spares,bench_lost_samples,0
+baq_top_spares,bench_missed_bursts,0
+baq_top_spares,cell_area_um2,482939
+baq_top_spares,core_area_um2,8.24832e+06
+baq_top_spares,die_area_um2,8.27531e+06
+baq_top_spares,excepted_endpoints,280
+baq_top_spares,exceptions,16
+baq_top_spares,hold_slack_ns,0.093601
+baq_top_spares,max_delays_ns,28.7
+baq_top_spares,period_ns,8.7
+baq_top_spares,power_mw,118.125
+baq_top_spares,setup_slack_ns,0.735921
+baq_top_spares,synth_cells,13336
+baq_top_spares,timed_endpoints,23374
+baq_top_spares,wire_length_um,1.96301e+06
