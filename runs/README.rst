@@ -260,3 +260,29 @@ where the row says so.
      - 0 (decks clean)
      - -
      - eco1.rst
+   * - spares-1
+     - before b9338e7
+     - baq_part, baq_top
+     - first spare stage, clusters legalized at their logic centroid: the
+       top's spare cover failed (flip-flop 275.4 um from a logic cell,
+       bar 270 um); replanned from each flip-flop's legal place
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - spares.rst
+   * - signoff-6
+     - ad5c62f
+     - baq_part, baq_top, baq_top_eco1, baq_part_spares, baq_top_spares
+     - clean checkout, ``make signoff``: 1.0, the ECO of 1.1 and the spares
+       of 1.2 rebuilt (368 and 544 cells added, 163 and 262 nets
+       rerouted), SIGNOFF PASS at all five and every own check
+     - +0.874 / +0.736 / +0.736 / +0.874 / +0.736
+     - 0
+     - +0.074 / +0.094 / +0.094 / +0.074 / +0.094
+     - -
+     - 0 (decks clean)
+     - 569,065 / 475,814 / 475,845 / 573,864 / 482,939
+     - spares.rst

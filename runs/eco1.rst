@@ -224,10 +224,18 @@ top's GDS, netlist and SPEF from the ECO.
 Not checked
 -----------
 
-- ``miss_hold`` does not exercise a limit of 0 on a terminal that is not
-  valid, a burst that is present but not detected as the miss, the bypass
-  of an update that follows a miss of the same terminal at once, or a
-  change of the limit while traffic runs.
+- ``miss_hold`` does not exercise a burst that is present but not detected
+  as the miss, or a change of the limit while traffic runs. As released in
+  1.1 it ran no limit of 0 on a terminal that is not valid and no update
+  through the bypass right after a miss of the same terminal. From commit
+  04638dc it runs both: six pairs of updates one cycle apart under limits
+  0 and 1, of valid and invalid terminals, each checked by ``TERM_LO`` and
+  ``TERM_HI`` and by the next burst's seed and average. The run fails
+  unless every pair's descriptors are one cycle apart, so that the second
+  update reads the bypass. It passes on 1.1's RTL and fails on 1.0's with
+  21 errors, and a broken bypass word (bits 47:44 of
+  ``history1_word``), tried in the simulator, failed it where the
+  released run had passed (``runs/spares.rst``, Review of 1.1).
 - The endpoints are found by random simulation. A change seen by none of the
   16,384 values would be missed by the patch, and ``equiv`` would then
   fail; it passed.

@@ -45,6 +45,13 @@ partition mutants sit in ``u_part0`` alone.
      - -
      - 27 of 30
      - 20 of 20
+   * - updates through the bypass after a miss in ``miss_hold`` (``baq_top_eco1``,
+       ``baq_top_spares``), the partition's bench unchanged
+       (``baq_part_spares``)
+     - ad5c62f
+     - 27 of 30
+     - 27 of 30
+     - 20 of 20 at both levels
 
 Each step answered survivors with better tests. The exact model caught the
 three table and derotator mutants (a phase bit of a rotation table, a Booth
@@ -62,6 +69,11 @@ in ``mutants.csv``), and the top keeps its three survivors. Coverage is
 100% of lines (1,578) and branches (603) for the partition, and 99.6% of
 lines and 99.1% of branches for the top. The mutant check took 287 s at the
 partition and 624 s at the top.
+
+The spared levels of release 1.2 read the RTL and bench of 1.0's partition
+and 1.1's top, so their draws are the same. In signoff-6 they kept the same
+survivors as ``baq_part`` and ``baq_top_eco1``, and the bypass pairs added
+to ``miss_hold`` caught no mutant that the draw had left.
 
 The ECO'd top of release 1.1 (row of 035666c, sign-off run ``baq_top_eco1``
 of signoff-5) keeps the same three survivors as 1.0's top: the counter gate
