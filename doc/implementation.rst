@@ -1041,7 +1041,9 @@ the probe run, and the top's global routing from route-1 and signoff-1. The
 budget view and the top's timing against it come from views-corners, in
 which only the timing part of sign-off ran on the top laid out again. The
 figures of the top clock tree come from the clock report on signoff-5,
-which signed off both releases. The table of runs lists each of them with
+which signed off both releases. The spare figures come from the spare
+stage and the spare cover check of signoff-6, which rebuilt and signed off
+1.0, 1.1 and 1.2 from commit ad5c62f. The table of runs lists each of them with
 its record.
 
 The following figures are estimates or were not checked:

@@ -9,12 +9,15 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is released as 1.1: the partition and top of release 1.0, with
-the top changed by an ECO on its routed database (the miss limit of 0, in
-the specification under Terminal state). The ECO moves no cell, pin, strap
-or clock buffer, so the pins, straps, clocks and scan chains below hold for
-both releases. The figures come from signoff-5, in which both releases were
-rebuilt and signed off.
+The block is released as 1.2. Release 1.1 is the partition and top of
+release 1.0, with the top changed by an ECO on its routed database (the
+miss limit of 0, in the specification under Terminal state). Release 1.2 is
+1.1 with clusters of spare cells added in free sites of both levels, so
+that a later fix can be made in metal alone (Spare cells, below). Neither
+step moves a cell, pin, strap or clock buffer, so the pins, straps, clocks
+and scan chains below hold for all three releases. The figures come from
+signoff-5, in which 1.0 and 1.1 were rebuilt and signed off, except where
+a figure names signoff-6, which rebuilt and signed off all three.
 
 Pins
 ----
@@ -442,15 +445,36 @@ What the chip must add
 - Power feed to every supply strap, as given under Power and ground.
 - Routing around the block on every layer, as given under Keep-outs.
 
+Spare cells
+-----------
+
+Both levels hold clusters of 16 cells: two inverters (``sg13g2_inv_2``),
+two NAND2 and two NOR2 (drive 1), an ``a21oi``, a two-input multiplexer, an
+XOR2, a ``buf_4``, a hold delay cell (``dlygate4sd3_1``), a scan flip-flop
+with reset (``sdfrbpq_1``) and four tie cells. The partition holds 23
+clusters, which serve all four instances, and the top 34 for its own logic.
+Every logic cell has a spare of each type within 270 um (implementation,
+Spare cells).
+
+Spare instances are named ``spare_cNN_TYPE_K``, their tie nets
+``spare_cNN_lo_K`` and ``spare_cNN_hi_K``. Every input is tied through a
+tie cell of its cluster and every output is open. A fix takes a spare's
+input off its tie net, wires its output and leaves the base layers alone.
+A spare flip-flop has its clock tied low and is on no scan chain. A fix
+that uses one connects its clock to the nearest leaf buffer of ``clk`` or
+``hclk`` and leaves it off the chains, so its register is not scanned. The
+spares add 0.07 uW of leakage to each partition and 0.10 uW to the top at
+the typical corner (signoff-6).
+
 Views
 -----
 
 The hand-off set is built from the layouts and from the extraction of the
-full sign-off runs of both levels. From release 1.1 the top in the set is
-the ECO'd top (``build/eco1``), which holds 1.0's routed top with the change
-of the miss limit, and its SPEF comes from the sign-off run of
-``baq_top_eco1``. The partition is that of 1.0. ``make layouts`` still
-rebuilds 1.0's top, which the ECO starts from.
+full sign-off runs of both levels. From release 1.2 the set holds the
+spared partition (``build/spares/baq_part``) and the spared top
+(``build/spares/baq_top``), with the SPEF of the sign-off runs of
+``baq_part_spares`` and ``baq_top_spares``. ``make layouts`` and ``make
+eco1`` still rebuild 1.0 and 1.1, which the spare stage starts from.
 
 .. list-table:: Hand-off set
    :header-rows: 1
