@@ -286,3 +286,14 @@ where the row says so.
      - 0 (decks clean)
      - 569,065 / 475,814 / 475,845 / 573,864 / 482,939
      - spares.rst
+   * - release-4
+     - ad5c62f
+     - baq_part_spares, baq_top_spares
+     - ``signoff run --release`` on the layouts of signoff-6, release 1.2
+     - +0.874 / +0.736
+     - 0
+     - +0.074 / +0.094
+     - -
+     - 0 (decks clean)
+     - -
+     - spares.rst
