@@ -265,11 +265,12 @@ Flat hold in ``func`` at the fast corner reads +0.034 ns at the spared top
 against +0.074 ns at 1.1, on the output ``e3_iq[2]``. The path is the same
 in both (2.021 ns from ``u_record_pipe3.east_iq[2]`` through
 ``output329``). Its output delay counts from a reference register at the
-mean clock arrival (1.956 ns), and with the spare flip-flops among the
-registers that reference moved from a register of ``u_part3`` to one of
+mean clock arrival (1.956 ns), which sign-off's constraint helper picks,
+and that reference moved from a register of ``u_part3`` to one of
 ``u_part1`` at the same arrival. The new reference shares less of the
 launch clock's path, so the reconvergence pessimism removed falls from
-0.078 to 0.019 ns.
+0.078 to 0.019 ns. The spare flip-flops joining the register list is the
+likely reason for the move; the helper's choice was not traced further.
 
 Review of 1.1
 -------------
