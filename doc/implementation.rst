@@ -1028,6 +1028,146 @@ plan: the counts of the table, every type within 270 um of every logic cell,
 and 95% of the logic cells within 210 um of each type. The planned clusters
 bring 95% within 200 um at both levels.
 
+Clock trees and scan chains of release 2.0
+------------------------------------------
+
+Release 2.0 keeps the function, outline, ports and partition pins of 1.2 and
+builds both levels' clock trees and the top's scan chains anew. The
+partition keeps 1.0's stages up to placement. The top is laid out again
+from the patched RTL's synthesized netlist. Both then get the spare stage of
+1.2.
+
+Trees of 1.2
+~~~~~~~~~~~~
+
+The partition's ``clk`` tree of 1.2 is 25 to 29 cells deep for 5,481 sinks
+(5,477 registers and 4 SRAMs) and holds 1,572 cells, 58 of them clock gates
+and 433 driving a single load (``flow/clock_tree.tcl`` on the 1.0 tree
+stage, slow corner, without derate). A chain of seven inverters, one every
+122 um, carries the clock from the east pin to the core's centre, and from
+there the tree widens by little more than one branch per level. The cause
+is the buffer distance of 100 um in ``flow/cts.tcl``, which the builder
+raises to 151 um, its least. Every branch is then repeated at that pitch
+on its way out to the registers, and the registers near the pin wait for
+the far ones through single-load stages. The top's tree is the same
+structure at 4,169 um of height and adds the partition's 2.15 ns on top
+(Top clock tree).
+
+Fanout of clock pins
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's standard-cell Liberty (``sg13g2_stdcell_*.lib`` under
+``libs.ref/sg13g2_stdcell/lib``) sets ``default_max_fanout : 8``, and
+sign-off's electrical check holds clock nets to it too. A leaf cluster
+therefore holds at most 8 sinks, and so does every net of the tree. This
+is a rule of the kit, not a setting. The capacitance limit (0.3 pF) and
+slew limit (2.5 ns) of the same Liberty bind no clock net of this size.
+
+Plan of the trees
+~~~~~~~~~~~~~~~~~
+
+Root and trunk
+   The root is a buffer at the ``clk`` pin on each level's east edge. No
+   buffer distance is given, so the builder spaces the trunk by drive and
+   wire delay. The trunk runs west along the middle of the partition to its
+   centre, and at the top north and south along the column of top logic,
+   with ``sg13g2_buf_16`` and ``buf_8`` at the upper levels.
+
+Leaves
+   Clusters of at most 8 sinks. The leaf slew aim is 150 ps at the slow
+   corner, which is about 100 ps at the typical corner against sign-off's
+   limit of 150 ps there. At that aim ``sg13g2_buf_2`` and ``buf_4`` can
+   drive a cluster of eight (8 x 2.9 fF of clock pin and some 100 um of
+   wire), where the 1.2 trees used ``buf_4`` and ``buf_8``. A smaller leaf
+   cell draws less internal power on every edge, and the leaves are most
+   of the tree.
+
+Skew
+   At most 0.15 ns within a level, as in 1.2, so that no data path loses
+   more than that and the registers on port paths stay inside sign-off's
+   port-skew window.
+
+Clock wires
+   The global router places clock nets on the signal layers (Metal2 to
+   Metal5 in the partition, up to TopMetal1 at the top). The builder gives
+   the upper half of the tree's levels a non-default rule and leaves the
+   leaf nets on the default rule, since some 700 leaf nets at double
+   spacing would crowd Metal2 and Metal3.
+
+Partition pins
+   At the top the four partition ``clk`` pins are sinks whose insertion
+   delay the partition's timing view gives (1.2 ns at the slow corner for
+   the 2.0 partition). The builder balances them against the top's
+   registers, so that a partition register and a top register are clocked
+   within the skew limit. The reason is the boundary paths. 287 top
+   registers take the partitions' outputs, and the budgets of the timing
+   views count from the partition's mean clock arrival. Clocking the top's
+   registers 1.2 ns earlier than the partitions' would take that much from
+   every path out of a partition and put the same amount of hold on every
+   path into one.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+A buffer level of the placed 1.x trees takes 0.13 to 0.22 ns at the slow
+corner where it drives 6 to 8 loads, and a clock gate 0.2 ns (tree reports
+of the 1.x tree stages). The levels follow from the fanout limit. The
+partition needs 5,481 / 8 = 686 leaf drivers, then 86, 11, 2 and a root,
+which is 5 levels, with a sixth on gated branches and one or two trunk
+stages from the pin to the centre (800 um). The top needs 4,218 / 8 = 528
+leaf drivers and 66, 9, 2 and 1 above them, with two to three trunk stages
+over the 2,000 um from the pin to the die's ends.
+
+The tree's power follows the cell counts. In the workload of signoff-6 the
+partition's 1.2 tree drew 3.31 mW in its 811 leaf cells, 3.38 mW in its 703
+upper cells and 0.13 mW in its clock gates. The top's drew 1.44, 2.93 and
+0.17 mW in 643 leaf cells, 755 upper cells and 90 gates (both trees, from
+the runs' power of each cell). With some 200 upper cells the upper share
+falls to about a third, and the smaller leaf cells take about a third of
+the leaves' internal power.
+
+.. list-table:: Expected figures of the 2.0 trees, slow corner for delays
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - cells deep to a register
+     - 6 to 8
+     - 9 to 12
+   * - insertion at the registers
+     - 1.1 to 1.3 ns
+     - 1.9 to 2.3 ns
+   * - tree cells, clock gates included
+     - 850 to 1,000
+     - 700 to 850 (``clk``), 45 (``hclk``)
+   * - single-load cells
+     - under 100
+     - under 150
+   * - clock network power in the workload
+     - 4.0 to 4.8 mW
+     - 2.2 to 2.9 mW (both trees)
+
+The top's tree power is the tightest of the targets. Its leaves alone draw
+about 1.3 mW, and the upper levels must cross the full height of the die
+to reach the column of top logic and the four partition pins.
+
+Scan chains
+~~~~~~~~~~~
+
+Each partition has two chains of 2,739 and 2,738 flip-flops, and in 1.2
+the top's 4,212 ``clk`` flip-flops made chain 8 alone, so a full scan load
+took 4,212 shift cycles. In 2.0 each of the eight chains that pass through
+a partition first runs through a segment of the top's own ``clk``
+flip-flops. With segments of ``s`` flip-flops, chain 8 keeps 4,212 - 8s and
+the partition chains grow to 2,739 + s, which are equal at s = 164. Chain 8
+then holds 2,900 and the longest chain 2,903. Each segment is made of the
+top flip-flops nearest its partition's scan input, ordered from the
+farthest to the nearest, and its last flip-flop drives the partition's
+pin. The scan ports stay as they are, chain 9 keeps the 158 ``hclk``
+flip-flops, and no chain mixes the two clocks. The spare flip-flops stay
+off the chains as in 1.2.
+
 Status of the figures
 ---------------------
 
