@@ -1,8 +1,12 @@
 # The commands of synthesis, layout and the equivalence check. The Makefile
-# names only SYNTHESIZE, LAYOUT and prove.
+# names only SYNTHESIZE, LAYOUT, LAYOUT_HOOKS and prove.
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
+
+# options of the tree builder beyond OpenROAD's, for settings that give them
+export CTS_HOOK = tools/cts_hook.tcl
+LAYOUT_HOOKS = $(CTS_HOOK)
 
 # Equivalence of a level's placed netlist with its RTL: $(1) level, $(2)
 # RTL files, $(3) Liberty of the cells and macros. The checker runs in the
