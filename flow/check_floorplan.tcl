@@ -155,6 +155,42 @@ foreach chain $scan_chains {
   }
   lappend on_chains {*}$flops
 }
+
+# segments ahead of the partitions' chains
+if {[info exists scan_segments]} {
+  foreach {name pins} $scan_segments {
+    set partition [$block findInst $name]
+    foreach {scan_in local_in clock} $pins {
+      set target [$partition findITerm $local_in]
+      set net [[$block findBTerm $scan_in] getNet]
+      set flops {}
+      set end ""
+      while {$end eq "" && [llength $flops] <= $scan_segment_flops} {
+        set hops {}
+        foreach load [lindex [follow $net] 0] {
+          lassign $load term inverted
+          if {$term eq $target} {
+            lappend hops [list pin $name/$local_in $inverted]
+          } elseif {[string match *ITerm* $term] && [[$term getMTerm] getName] eq "SCD"} {
+            lappend hops [list flop [$term getInst] $inverted]
+          }
+        }
+        if {[llength $hops] != 1 || [lindex $hops 0 2]} {
+          set end "a fork, an open end or an inversion after [llength $flops] flops"
+        } elseif {[lindex $hops 0 0] eq "pin"} {
+          set end [lindex $hops 0 1]
+        } else {
+          set inst [lindex $hops 0 1]
+          lappend flops $inst
+          set net [[$inst findITerm Q] getNet]
+        }
+      }
+      check [expr {$end eq "$name/$local_in" && [llength $flops] == $scan_segment_flops}] \
+        "segment $scan_in to $name/$local_in: [llength $flops] of $scan_segment_flops flops, ends at $end"
+      lappend on_chains {*}$flops
+    }
+  }
+}
 check [expr {$plain_flops == 0}] "$plain_flops flops without scan"
 check [expr {[llength [lsort -unique $on_chains]] == [llength $scan_flops] && [llength $on_chains] == [llength $scan_flops]}] \
   "[llength $on_chains] of [llength $scan_flops] scan flops on the chains, each once"

@@ -5,9 +5,15 @@ read_db $build/6_place.odb
 source flow/read_timing.tcl
 
 # IHP limits every pin to a fanout of 8, clock pins too, so no leaf cluster
-# may hold more sinks than that.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+# may hold more sinks than that. A release's settings may give the options
+# whole.
+if {[info exists cts_options]} {
+  source $::env(CTS_HOOK)
+  clock_tree_synthesis {*}$cts_options
+} else {
+  clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+}
 detailed_placement
 check_placement
 

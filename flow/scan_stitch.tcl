@@ -51,6 +51,57 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
   }
 }
 
+# Top segments ahead of the partitions' chains (release 2.0): each scan_in
+# port that feeds a partition's chain first runs through the given number of
+# the level's own scan flops of that chain's clock, those nearest the
+# partition's pin, and the last of them drives the pin. The segments are taken
+# out of the flops that the level's own chains get below.
+if {[info exists scan_segments]} {
+  foreach {name pins} $scan_segments {
+    set inst [$block findInst $name]
+    foreach {scan_in local_in clock} $pins {
+      set pin [$inst findITerm $local_in]
+      lassign [center $pin] pin_x pin_y
+      set pool [lsort -real -index 3 [lmap flop [dict get $by_clock $clock] {
+        list {*}$flop [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+      }]]
+      set segment [lrange $pool 0 [expr {$scan_segment_flops - 1}]]
+      dict set by_clock $clock [lmap flop [lrange $pool $scan_segment_flops end] {lrange $flop 0 2}]
+
+      # from the flop farthest from the pin, always on to the nearest left
+      set order [list [lindex $segment end]]
+      set rest [lrange $segment 0 end-1]
+      while {[llength $rest]} {
+        lassign [lindex $order end] last x y
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach flop $rest {
+          set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+          incr index
+        }
+        lappend order [lindex $rest $best]
+        set rest [lreplace $rest $best $best]
+      }
+      # the port's net, which fed the partition's pin, now feeds the first
+      # flop; the last flop feeds the pin
+      set chain_net [$pin getNet]
+      $pin disconnect
+      foreach flop $order {
+        set flop_inst [lindex $flop 0]
+        [$flop_inst findITerm SCD] connect $chain_net
+        set chain_net [[$flop_inst findITerm Q] getNet]
+      }
+      $pin connect $chain_net
+      puts "scan stitch: $scan_in through [llength $order] flops to $name/$local_in"
+    }
+  }
+}
+
 # chains, ordered by place
 # A chain runs out from its scan_in pin in bands over the western half of
 # its flops and comes back over the eastern half, so that it also ends near

@@ -4,6 +4,10 @@ set build $::env(BUILD_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 source flow/kit.tcl
 source flow/$design/settings.tcl
+# a release's own settings on top of the level's (release 2.0: v2)
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$design/$::env(VARIANT).tcl
+}
 set_thread_count $::env(THREADS)
 source flow/metrics.tcl
 

@@ -2,6 +2,9 @@ set timing_corners {slow fast}
 set timing_modes {func shift}
 source flow/setup.tcl
 source flow/$design/spares.tcl
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$design/$::env(VARIANT)_spares.tcl
+}
 read_db $::env(START_DB)
 set ::clock_tree_built 1
 source flow/read_timing.tcl
