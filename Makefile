@@ -309,6 +309,120 @@ spares: spares-part spares-top
 
 .PHONY: spares-part spares-top spares
 
+# Release 2.0: new base layers with a planned clock tree at each level and
+# balanced scan chains (implementation manual, Clock trees and scan chains of
+# release 2.0). The partition keeps 1.0's stages up to placement, whose
+# inputs are the same, and builds its clock tree and all after it anew; the
+# top is laid out anew from the patched RTL's synthesized netlist with the
+# 2.0 partition's views. The spare stage then runs on both, as in 1.2.
+V2 = build/v2
+V2_PART = $(V2)/baq_part
+V2_TOP = $(V2)/baq_top
+V2_SPARE_PART = $(V2)/spares/baq_part
+V2_SPARE_TOP = $(V2)/spares/baq_top
+v2_baq_part_SETTINGS = $(baq_part_SETTINGS) flow/baq_part/v2.tcl $(LAYOUT_HOOKS)
+v2_baq_top_SETTINGS = $(baq_top_SETTINGS) flow/baq_top/v2.tcl $(LAYOUT_HOOKS)
+v2_top_BLOCK_VIEWS = $(V2_PART)/views/baq_part.lef $(V2_PART)/views/baq_part_budget.lib
+v2_spare_top_BLOCK_VIEWS = $(V2_SPARE_PART)/views/baq_part.lef $(V2_SPARE_PART)/views/baq_part_budget.lib
+
+# a stage of 2.0: $(1) level, $(2) folder, $(3) database made, $(4) script,
+# $(5) inputs
+# The release's settings are named in the recipe alone, since make passes a
+# target's variables on to its prerequisites, which 1.x's stages are.
+define v2_stage
+$(2)/$(3): $$(call stamp,$(5) flow/$(4).tcl $$(v2_$(1)_SETTINGS))
+	@mkdir -p $$(@D)
+	@echo "$(2): $(4)"
+	@VARIANT=v2 DESIGN=$(1) BUILD_DIR=$(2) $$(LAYOUT) flow/$(4).tcl > $(2)/$(4).log 2>&1 \
+	  || { tail -n 30 $(2)/$(4).log; exit 1; }
+endef
+
+$(V2_PART)/6_place.odb: $(call stamp,build/baq_part/6_place.odb)
+	@mkdir -p $(@D)
+	@cp build/baq_part/6_place.odb $@
+
+$(V2_TOP)/synth.v: $(call stamp,$(ECO)/synth.v)
+	@mkdir -p $(@D)
+	@cp $(ECO)/synth.v $@
+
+$(eval $(call v2_stage,baq_part,$(V2_PART),7_cts.odb,cts,$(V2_PART)/6_place.odb))
+$(eval $(call v2_stage,baq_part,$(V2_PART),8_cts_repair.odb,cts_repair,$(V2_PART)/7_cts.odb))
+$(eval $(call v2_stage,baq_part,$(V2_PART),9_global_route.odb,global_route,$(V2_PART)/8_cts_repair.odb flow/block_antennas.tcl))
+$(eval $(call v2_stage,baq_part,$(V2_PART),10_route.odb,detailed_route,$(V2_PART)/9_global_route.odb))
+$(eval $(call v2_stage,baq_part,$(V2_PART),final.def,fill,$(V2_PART)/10_route.odb))
+
+$(eval $(call v2_stage,baq_top,$(V2_TOP),1_floorplan.odb,floorplan,$(V2_TOP)/synth.v flow/tracks.tcl flow/pins.tcl flow/baq_top/floorplan.tcl $(v2_top_BLOCK_VIEWS)))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),2_scan_swap.odb,scan_swap,$(V2_TOP)/1_floorplan.odb))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),3_pdn.odb,pdn,$(V2_TOP)/2_scan_swap.odb flow/baq_top/pdn.tcl))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),4_global_place.odb,place,$(V2_TOP)/3_pdn.odb))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),5_scan_stitch.odb,scan_stitch,$(V2_TOP)/4_global_place.odb))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),6_place.odb,legalize,$(V2_TOP)/5_scan_stitch.odb))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),7_cts.odb,cts,$(V2_TOP)/6_place.odb))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),8_cts_repair.odb,cts_repair,$(V2_TOP)/7_cts.odb))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),9_global_route.odb,global_route,$(V2_TOP)/8_cts_repair.odb flow/block_antennas.tcl))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),10_route.odb,detailed_route,$(V2_TOP)/9_global_route.odb))
+$(eval $(call v2_stage,baq_top,$(V2_TOP),final.def,fill,$(V2_TOP)/10_route.odb))
+
+$(V2_PART)/11_fill.odb $(V2_PART)/final.v: $(V2_PART)/final.def ;
+$(V2_TOP)/11_fill.odb $(V2_TOP)/final.v: $(V2_TOP)/final.def ;
+$(V2_TOP)/6_place.def: $(V2_TOP)/6_place.odb ;
+
+$(V2_PART)/views/baq_part.lef: $(call stamp,$(V2_PART)/$(VIEW_DB) flow/abstract_lef.tcl $(v2_baq_part_SETTINGS))
+	@mkdir -p $(@D)
+	$(call layout,baq_part,abstract_lef,$(V2_PART))
+
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,baq_part,$(corner),$(V2_PART))))
+$(V2_PART)/views/baq_part_budget.lib: $(V2_PART)/views/baq_part_slow.lib ;
+
+# spares, on the routed 2.0 levels
+$(V2_SPARE_PART)/final.def: export START_DB = $(V2_PART)/11_fill.odb
+$(eval $(call v2_stage,baq_part,$(V2_SPARE_PART),final.def,spares,$(V2_PART)/11_fill.odb flow/baq_part/spares.tcl flow/baq_part/v2_spares.tcl))
+$(V2_SPARE_TOP)/final.def: export START_DB = $(V2_TOP)/11_fill.odb
+$(eval $(call v2_stage,baq_top,$(V2_SPARE_TOP),final.def,spares,$(V2_TOP)/11_fill.odb flow/baq_top/spares.tcl flow/baq_top/v2_spares.tcl $(v2_spare_top_BLOCK_VIEWS)))
+$(V2_SPARE_PART)/11_fill.odb $(V2_SPARE_PART)/final.v: $(V2_SPARE_PART)/final.def ;
+$(V2_SPARE_TOP)/11_fill.odb $(V2_SPARE_TOP)/final.v: $(V2_SPARE_TOP)/final.def ;
+
+$(V2_SPARE_PART)/views/baq_part.lef: $(call stamp,$(V2_SPARE_PART)/$(VIEW_DB) flow/abstract_lef.tcl $(v2_baq_part_SETTINGS))
+	@mkdir -p $(@D)
+	$(call layout,baq_part,abstract_lef,$(V2_SPARE_PART))
+
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,baq_part,$(corner),$(V2_SPARE_PART))))
+$(V2_SPARE_PART)/views/baq_part_budget.lib: $(V2_SPARE_PART)/views/baq_part_slow.lib ;
+
+# GDS of each 2.0 level: $(1) folder, $(2) level, $(3) block GDS, $(4) block LEFs
+define v2_gds
+$(1)/final.gds: $$(call stamp,$(1)/final.def flow/merge_gds.py $(3) $(4))
+	@echo "$(1): gds"
+	@DESIGN=$(2) BUILD_DIR=$(1) MACRO_GDS="$$(foreach m,$$($(2)_MACROS),$$(SRAM_VIEWS)/gds/$$(m).gds) $(3)" \
+	  MACRO_LEFS="$$(foreach m,$$($(2)_MACROS),$$(SRAM_VIEWS)/lef/$$(m).lef) $(4)" \
+	  klayout -zz -r flow/merge_gds.py > $(1)/merge_gds.log 2>&1 \
+	  || { tail -n 30 $(1)/merge_gds.log; exit 1; }
+endef
+$(eval $(call v2_gds,$(V2_PART),baq_part,,))
+$(eval $(call v2_gds,$(V2_TOP),baq_top,$(V2_PART)/final.gds,$(V2_PART)/views/baq_part.lef))
+$(eval $(call v2_gds,$(V2_SPARE_PART),baq_part,,))
+$(eval $(call v2_gds,$(V2_SPARE_TOP),baq_top,$(V2_SPARE_PART)/final.gds,$(V2_SPARE_PART)/views/baq_part.lef))
+
+# pictures: the whole level, and the spares marked on the GDS
+$(V2)/%/final.png: $(call stamp,$(V2)/%/final.def flow/picture.tcl)
+	@echo "$(V2)/$*: picture of final"
+	@STAGE=final DESIGN=$(notdir $*) BUILD_DIR=$(V2)/$* QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(V2)/$*/picture_final.log 2>&1 \
+	  || { tail -n 30 $(V2)/$*/picture_final.log; exit 1; }
+
+$(V2)/spares/%/spares.png: $(call stamp,$(V2)/spares/%/final.gds flow/patch_picture.py)
+	@echo "$(V2)/spares/$*: picture of the spares"
+	@DESIGN=$* BUILD_DIR=$(V2)/spares/$* PATCH_PREFIX=spare_ PICTURE=spares.png MARK_GROW=8 klayout -zz -r flow/patch_picture.py > $(V2)/spares/$*/spares_picture.log 2>&1 \
+	  || { tail -n 30 $(V2)/spares/$*/spares_picture.log; exit 1; }
+
+v2-part: $(V2_PART)/final.gds $(V2_PART)/views/baq_part.lef $(foreach corner,$(CORNERS),$(V2_PART)/views/baq_part_$(corner).lib)
+v2-top: $(V2_TOP)/final.gds
+v2-spares: $(V2_SPARE_PART)/final.gds $(V2_SPARE_PART)/views/baq_part.lef $(foreach corner,$(CORNERS),$(V2_SPARE_PART)/views/baq_part_$(corner).lib) \
+  $(V2_SPARE_TOP)/final.gds
+v2-pictures: $(V2_SPARE_PART)/final.png $(V2_SPARE_TOP)/final.png $(V2_SPARE_PART)/spares.png $(V2_SPARE_TOP)/spares.png
+v2: v2-part v2-top v2-spares v2-pictures
+
+.PHONY: v2-part v2-top v2-spares v2-pictures v2
+
 check-floorplan: check-floorplan-baq_part
 place-part: legalize-baq_part
 synth-top: synth-baq_top
@@ -324,6 +438,7 @@ ci:
 .PHONY: probe ci
 
 include tests/checks.mk
+include flow/clock.mk
 
 # Antennas of nets that cross a partition's edge, which the partition's
 # abstract hides from sign-off, by a stricter copy of the kit's deck on the
@@ -359,20 +474,22 @@ antenna-boundary:
 # every level to GDS, then sign-off and the project's own checks
 layouts: gds-baq_part abstract-baq_part gds-baq_top picture-baq_part picture-baq_top
 
-signoff: layouts eco1 spares
+signoff: layouts eco1 spares v2
 	@bash scripts/signoff.sh
 
-# clock arrival at each corner, from a sign-off run of the top
+# clock arrival at each corner, from a sign-off run of either level
 CLOCK_RUN ?= build/signoff/baq_top
 CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_LOGS = build/clock/$(notdir $(patsubst %/,%,$(CLOCK_RUN)))
 
 clock-report:
-	@mkdir -p build/clock
+	@mkdir -p $(CLOCK_LOGS)
 	@for corner in $(CLOCK_CORNERS); do \
-	  SIGNOFF_RUN=$(CLOCK_RUN) SIGNOFF_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl > build/clock/$$corner.log 2>&1 \
-	    || { tail -n 20 build/clock/$$corner.log; exit 1; }; \
-	  grep -E '^(corner|arrival|tree)' build/clock/$$corner.log; \
+	  SIGNOFF_RUN=$(CLOCK_RUN) SIGNOFF_CORNER=$$corner $(LAYOUT) scripts/clock_report.tcl > $(CLOCK_LOGS)/$$corner.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_LOGS)/$$corner.log; exit 1; }; \
+	  grep -E '^(run|corner|arrival|tree|clock|skew)' $(CLOCK_LOGS)/$$corner.log; \
 	done
+	@grep -E '^power' $(CLOCK_LOGS)/$(lastword $(CLOCK_CORNERS)).log
 
 # Hand-off views of release 1.2, the spared partition and top, from their
 # layouts and full sign-off runs, with a manifest. It stops where a sign-off
