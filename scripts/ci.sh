@@ -54,6 +54,12 @@ signoff_step lock-design-bench-eco1 signoff/baq_top_eco1.toml --only lock,design
 # 1.1's patched RTL and bench, and shares those of lock-design-bench-eco1.
 signoff_step lock-design-part-spares signoff/baq_part_spares.toml --only lock,design
 signoff_step lock-design-top-spares signoff/baq_top_spares.toml --only lock,design
+
+# Release 2.0 reads the same RTL and benches as 1.2: its partition shares the
+# bench, coverage and mutant runs of lock-design-bench-part, its top those of
+# lock-design-bench-eco1.
+signoff_step lock-design-part-v2 signoff/baq_part_v2.toml --only lock,design
+signoff_step lock-design-top-v2 signoff/baq_top_v2.toml --only lock,design
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan

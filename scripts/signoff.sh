@@ -33,6 +33,7 @@ antenna_lane() {
   step antenna-boundary make --no-print-directory antenna-boundary
   step antenna-boundary-eco1 make --no-print-directory antenna-boundary-eco1
   step antenna-boundary-spares make --no-print-directory antenna-boundary-spares
+  step antenna-boundary-v2 make --no-print-directory antenna-boundary-v2
 }
 
 # the simulations and database checks, which read no sign-off run
@@ -41,34 +42,43 @@ check_lane() {
   step scan-shift-baq_top make --no-print-directory scan-shift-baq_top
   step scan-shift-eco1 make --no-print-directory scan-shift-eco1
   step scan-shift-spares make --no-print-directory scan-shift-spares
+  step scan-shift-v2 make --no-print-directory scan-shift-v2
   step xprop make --no-print-directory xprop
   step xprop-eco1 make --no-print-directory xprop-eco1
   step xprop-spares make --no-print-directory xprop-spares
+  step xprop-v2 make --no-print-directory xprop-v2
   step check-floorplan-baq_part make --no-print-directory check-floorplan-baq_part
   step check-floorplan-baq_top make --no-print-directory check-floorplan-baq_top
   step check-floorplan-eco1 make --no-print-directory check-floorplan-eco1
   step check-floorplan-spares make --no-print-directory check-floorplan-spares
+  step check-floorplan-v2 make --no-print-directory check-floorplan-v2
   step spare-cover-baq_part make --no-print-directory spare-cover-baq_part
   step spare-cover-baq_top make --no-print-directory spare-cover-baq_top
+  step spare-cover-v2-baq_part make --no-print-directory spare-cover-v2-baq_part
+  step spare-cover-v2-baq_top make --no-print-directory spare-cover-v2-baq_top
   step probe make --no-print-directory probe
   step probe-eco1 make --no-print-directory probe-eco1
   step probe-spares make --no-print-directory probe-spares
+  step probe-v2 make --no-print-directory probe-v2
 }
 
-# Both partitions go first, side by side, since each top reads the report of
-# its partition's run; then the three tops side by side, and flat timing of
-# each top on its own and its partition's runs.
+# The three partitions go first, side by side, since each top reads the
+# report of its partition's run; then the four tops side by side, and flat
+# timing of each top on its own and its partition's runs.
 signoff_lane() {
   step baq_part level baq_part &
   step baq_part_spares level baq_part_spares &
+  step baq_part_v2 level baq_part_v2 &
   wait
   step baq_top level baq_top &
   step baq_top_eco1 level baq_top_eco1 &
   step baq_top_spares level baq_top_spares &
+  step baq_top_v2 level baq_top_v2 &
   wait
   step flat-timing make --no-print-directory flat-timing
   step flat-timing-eco1 make --no-print-directory flat-timing-eco1
   step flat-timing-spares make --no-print-directory flat-timing-spares
+  step flat-timing-v2 make --no-print-directory flat-timing-v2
 }
 
 antenna_lane &
@@ -76,12 +86,13 @@ check_lane &
 signoff_lane &
 wait
 
-steps="baq_part baq_part_spares baq_top baq_top_eco1 baq_top_spares
-  scan-shift-baq_part scan-shift-baq_top scan-shift-eco1 scan-shift-spares
-  xprop xprop-eco1 xprop-spares flat-timing flat-timing-eco1 flat-timing-spares
-  check-floorplan-baq_part check-floorplan-baq_top check-floorplan-eco1 check-floorplan-spares
-  spare-cover-baq_part spare-cover-baq_top probe probe-eco1 probe-spares
-  antenna-boundary antenna-boundary-eco1 antenna-boundary-spares"
+steps="baq_part baq_part_spares baq_part_v2 baq_top baq_top_eco1 baq_top_spares baq_top_v2
+  scan-shift-baq_part scan-shift-baq_top scan-shift-eco1 scan-shift-spares scan-shift-v2
+  xprop xprop-eco1 xprop-spares xprop-v2 flat-timing flat-timing-eco1 flat-timing-spares flat-timing-v2
+  check-floorplan-baq_part check-floorplan-baq_top check-floorplan-eco1 check-floorplan-spares check-floorplan-v2
+  spare-cover-baq_part spare-cover-baq_top spare-cover-v2-baq_part spare-cover-v2-baq_top
+  probe probe-eco1 probe-spares probe-v2
+  antenna-boundary antenna-boundary-eco1 antenna-boundary-spares antenna-boundary-v2"
 passed=0
 failed=0
 failures=()
@@ -98,7 +109,7 @@ for name in $steps; do
 done
 
 echo
-for name in baq_part baq_part_spares baq_top baq_top_eco1 baq_top_spares; do
+for name in baq_part baq_part_spares baq_part_v2 baq_top baq_top_eco1 baq_top_spares baq_top_v2; do
   grep -h '^SIGNOFF' "build/signoff/$name.log" 2>/dev/null || echo "$name: no verdict"
 done
 if [ "$failed" -gt 0 ]; then

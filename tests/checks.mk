@@ -155,5 +155,51 @@ spare-cover-baq_top:
 	@python3 tests/spares/cover.py --def $(SPARE_TOP)/final.def $(foreach lef,$(SPARE_LEFS) $(SPARE_PART)/views/baq_part.lef,--lef $(lef)) \
 	  --limits tests/spares/baq_top.toml
 
+# The same checks on the spared top of release 2.0, with the spared 2.0
+# partition. Its scan chains run through the top's segments ahead of the
+# partitions' chains.
+V2_CHECKS = build/checks/v2
+SIGNOFF_RUN_part_v2 ?= build/signoff/baq_part_v2
+SIGNOFF_RUN_top_v2 ?= build/signoff/baq_top_v2
+
+scan-shift-v2:
+	@$(MAKE) --no-print-directory scan-shift-baq_top CHECKS=$(V2_CHECKS) \
+	  SCAN_NETLISTS_baq_top="$(V2_SPARE_TOP)/final.v $(V2_SPARE_PART)/final.v"
+
+xprop-v2:
+	@$(MAKE) --no-print-directory xprop CHECKS=$(V2_CHECKS) \
+	  XPROP_RTL="$(V2_SPARE_TOP)/final.v $(V2_SPARE_PART)/final.v"
+
+flat-timing-v2:
+	@$(MAKE) --no-print-directory flat-timing CHECKS=$(V2_CHECKS) \
+	  SIGNOFF_RUN_baq_part=$(SIGNOFF_RUN_part_v2) SIGNOFF_RUN_baq_top=$(SIGNOFF_RUN_top_v2)
+
+probe-v2: $(ECO)/src/patched
+	@PROBE_OUT=$(V2_CHECKS)/probe PROBE_DESIGN=designs/baq_top_eco1.json bash tests/probe/run.sh
+
+check-floorplan-v2: $(call stamp,$(V2_SPARE_TOP)/11_fill.odb flow/check_floorplan.tcl flow/baq_top/check.tcl signoff/baq_top_v2.limits.toml $(v2_baq_top_SETTINGS))
+	@echo "baq_top: check_floorplan of the spared 2.0 top"
+	@CHECK_DB=$(V2_SPARE_TOP)/11_fill.odb LIMITS=signoff/baq_top_v2.limits.toml VARIANT=v2 DESIGN=baq_top BUILD_DIR=$(V2_SPARE_TOP) $(LAYOUT) flow/check_floorplan.tcl > $(V2_SPARE_TOP)/check_floorplan.log 2>&1 \
+	  || { tail -n 30 $(V2_SPARE_TOP)/check_floorplan.log; exit 1; }
+	@tail -n 1 $(V2_SPARE_TOP)/check_floorplan.log
+
+antenna-boundary-v2:
+	@$(MAKE) --no-print-directory antenna-boundary ANTENNA_GDS=$(V2_SPARE_TOP)/final.gds ANTENNA_OUT=$(V2_CHECKS)/antenna
+
+.PHONY: scan-shift-v2 xprop-v2 flat-timing-v2 probe-v2 check-floorplan-v2 antenna-boundary-v2
+
+# spare cover of the 2.0 levels against the bars of their own plan
+spare-cover-v2-baq_part:
+	@$(call require_files,$(V2_SPARE_PART)/final.def tests/spares/baq_part_v2.toml,spare-cover-v2-baq_part)
+	@python3 tests/spares/cover.py --def $(V2_SPARE_PART)/final.def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	  --limits tests/spares/baq_part_v2.toml
+
+spare-cover-v2-baq_top:
+	@$(call require_files,$(V2_SPARE_TOP)/final.def $(V2_SPARE_PART)/views/baq_part.lef tests/spares/baq_top_v2.toml,spare-cover-v2-baq_top)
+	@python3 tests/spares/cover.py --def $(V2_SPARE_TOP)/final.def $(foreach lef,$(SPARE_LEFS) $(V2_SPARE_PART)/views/baq_part.lef,--lef $(lef)) \
+	  --limits tests/spares/baq_top_v2.toml
+
+.PHONY: spare-cover-v2-baq_part spare-cover-v2-baq_top
+
 .PHONY: scan-shift-spares xprop-spares flat-timing-spares probe-spares check-floorplan-spares antenna-boundary-spares \
   spare-cover-baq_part spare-cover-baq_top

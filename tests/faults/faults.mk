@@ -28,6 +28,12 @@ spare-type-removed:
 spare-type-removed-top:
 	python3 tests/spares/damage.py build/spares/baq_top/final.def build/spares/baq_top/final.def sg13g2_mux2_1
 
+spare-type-removed-v2:
+	python3 tests/spares/damage.py build/v2/spares/baq_part/final.def build/v2/spares/baq_part/final.def sg13g2_mux2_1
+
+spare-type-removed-v2-top:
+	python3 tests/spares/damage.py build/v2/spares/baq_top/final.def build/v2/spares/baq_top/final.def sg13g2_mux2_1
+
 # Flat timing on the netlist and extraction of each layout, laid out as a
 # sign-off run lays out its own. A copy of the project carries only the
 # reports of the sign-off runs, and the top's run is still being written
@@ -45,4 +51,4 @@ flat-timing-flow:
 	done
 	@$(MAKE) --no-print-directory flat-timing SIGNOFF_RUN_baq_part=$(FLOW_RUNS)/baq_part SIGNOFF_RUN_baq_top=$(FLOW_RUNS)/baq_top
 
-.PHONY: scan-enable-tied scan-data-tied capacitance-doubled ring-flipped partition-moved spare-type-removed spare-type-removed-top flat-timing-flow
+.PHONY: scan-enable-tied scan-data-tied capacitance-doubled ring-flipped partition-moved spare-type-removed spare-type-removed-top spare-type-removed-v2 spare-type-removed-v2-top flat-timing-flow
