@@ -269,8 +269,113 @@ mean clock arrival (1.956 ns), which sign-off's constraint helper picks,
 and that reference moved from a register of ``u_part3`` to one of
 ``u_part1`` at the same arrival. The new reference shares less of the
 launch clock's path, so the reconvergence pessimism removed falls from
-0.078 to 0.019 ns. The spare flip-flops joining the register list is the
-likely reason for the move; the helper's choice was not traced further.
+0.078 to 0.019 ns. The move was traced in trace-1, below.
+
+Reference of the output delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+trace-1 repeated flat timing of both releases on sign-off runs of its own.
+``signoff run signoff/NAME.toml --only parasitics --out build/trace/NAME``
+ran on ``baq_part``, ``baq_top_eco1``, ``baq_part_spares`` and
+``baq_top_spares``, one after the other and about a minute each. That check
+extracts the parasitics and writes each level's netlist and timing
+sessions, and with ``levels`` left out the top runs read no partition
+report. ``make flat-timing-eco1`` and ``make flat-timing-spares`` then read
+these folders, with ``ECO_CHECKS``, ``SPARE_CHECKS`` and the
+``SIGNOFF_RUN_*`` variables pointed into ``build/trace``, and gave the flat
+figures of signoff-6 again. One more session in each mode at the fast
+corner, on the same inputs, reported the path to ``e3_iq[2]`` to six digits
+and listed the registers that the helper ranks.
+
+At 1.1 the worst flat hold path is not the output. The +0.074 ns belongs to
+the read enable of ring 1's SRAM in every partition
+(``u_partN/g_ring[1].u_ring_ctrl.u_ring.req_q`` to ``u_macro``), which reads
+the same at 1.2. ``e3_iq[2]`` has +0.093 ns at 1.1 and becomes the worst
+path at 1.2.
+
+.. list-table:: Hold to ``e3_iq[2]``, func, fast, trace-1 (ns)
+   :header-rows: 1
+
+   * - term
+     - 1.1
+     - 1.2
+   * - reference pin of ``set_output_delay -min 0.0``
+     - ``u_part3/u_streamer.g_buffer[2].g_entry[1].buffer_word[44]$_DFF_PP0_/CLK``
+     - ``u_part1/u_streamer.g_buffer[1].g_entry[1].buffer_word[48]$_DFF_PP0_/CLK``
+   * - launch clock at ``u_record_pipe3.east_iq[2]``, early
+     - 1.780
+     - 1.780
+   * - data arrival at ``e3_iq[2]``
+     - 2.021
+     - 2.021
+   * - reference clock, late
+     - 1.956
+     - 1.956
+   * - common point, early and late arrival
+     - ``clkbuf_13_0_0_clk/X``, 0.738 and 0.815
+     - ``clkbuf_2_0_0_clk/X``, 0.184 and 0.204
+   * - reconvergence pessimism removed
+     - 0.078
+     - 0.019
+   * - slack
+     - +0.093
+     - +0.034
+
+``constraints/baq_top.sdc`` gives the east outputs the words of
+``at_mean_arrival clk`` from sign-off's constraint helper
+(``/opt/signoff/sdc.tcl``). In the flat session the helper takes as sinks
+the clock pins that ``all_registers -rise_clock clk -edge_triggered
+-clock_pins`` returns, less macros and clock gates. It gives each sink the
+midpoint of its early and late arrival, averages them, and returns the sink
+nearest that mean, the first name winning a tie. The sign-off runs of the
+top rank only the top's own registers, because they time each partition by
+its Liberty view. Their sessions in trace-1 picked another register at the
+fast corner at each release too (``u_record_pipe2.edge_iq[6]`` at 1.1 and
+``u_record_pipe3.rec_data[47]`` at 1.2).
+
+The spare flip-flops are not among the sinks. The flat design has 26,296
+register clock pins at 1.1 and 26,422 at 1.2, the 126 more being the 34
+spare flip-flops of the top and 23 in each partition. With
+``-rise_clock clk`` the list holds the same 26,138 pins at both releases
+(4,214 at the top and 5,481 in each partition). A spare's clock pin is on
+its cluster's tie-low net (``spare_c01_flop_0/CLK`` on ``spare_c01_lo_1``),
+which no clock reaches.
+
+The choice was a tie within femtoseconds. Midpoint arrivals and distances
+from the mean, in ns, from the session's list::
+
+  1.1  mean 1.862967
+    off 0.000001  arrival 1.862969  u_part3/u_streamer.g_buffer[2].g_entry[1].buffer_word[44]$_DFF_PP0_/CLK
+    off 0.000002  arrival 1.862969  u_part1/u_streamer.g_buffer[1].g_entry[1].buffer_word[48]$_DFF_PP0_/CLK
+  1.2  mean 1.862991
+    off 0.000006  arrival 1.862985  u_part1/u_streamer.g_buffer[1].g_entry[1].buffer_word[48]$_DFF_PP0_/CLK
+    off 0.000011  arrival 1.863002  u_part3/u_correlator.g_buffer[0].word[13]$_DFF_PP0_/CLK
+
+The spare stage moved the arrival at every sink by 0.005 to 1.3 ps. Its
+cells and tie nets lie beside clock wires, and in extraction 93 clock nets
+of the partition and 127 of the top gained coupling capacitance (at most
+1.3 and 1.6 fF), and 2 and 8 of them changed in resistance as well. The
+clock reached each partition's input 0.006 ps later. In ``u_part3`` the
+branch of the old reference, below the clock gate of streamer buffer 2,
+entry 1, added 0.058 ps more, because its first net
+(``clknet_0__00306_``) gained 0.05 fF. That register rose by 0.064 ps
+against 0.024 ps for the mean and ended 42 fs from it, while the register
+in ``u_part1`` rose by 0.016 ps and came first.
+
+The launch register ``u_record_pipe3.east_iq[2]`` hangs below
+``clkbuf_13_0_0_clk`` of the top's tree, and so does the clock input of
+``u_part3``. The clock input of ``u_part1`` branches off after
+``clkbuf_2_0_0_clk``. The common point therefore moves from the 14th
+buffer of the tree to the third, and the pessimism removed falls from
+0.0777 to 0.0194 ns. The reference's late arrival and the data path are
+unchanged, so the slack falls by the difference. Shift at the fast corner
+picks the same two registers and gives the same slacks.
+
+The lower figure of 1.2 is thus a new choice among registers that lie
+within femtoseconds of one another, which any change of extraction can
+bring, and not a change of the path. The output meets hold at both
+releases, and nothing was changed. The slow corner and the boundary
+figures of each instance were not traced.
 
 Review of 1.1
 -------------
