@@ -156,28 +156,29 @@ foreach chain $scan_chains {
   lappend on_chains {*}$flops
 }
 
-# segments ahead of the partitions' chains
+# segments behind the partitions' chains
 if {[info exists scan_segments]} {
   foreach {name pins} $scan_segments {
     set partition [$block findInst $name]
-    foreach {scan_in local_in clock} $pins {
-      set target [$partition findITerm $local_in]
-      set net [[$block findBTerm $scan_in] getNet]
+    foreach {scan_out local_out clock} $pins {
+      set net [[$partition findITerm $local_out] getNet]
       set flops {}
       set end ""
       while {$end eq "" && [llength $flops] <= $scan_segment_flops} {
         set hops {}
         foreach load [lindex [follow $net] 0] {
           lassign $load term inverted
-          if {$term eq $target} {
-            lappend hops [list pin $name/$local_in $inverted]
-          } elseif {[string match *ITerm* $term] && [[$term getMTerm] getName] eq "SCD"} {
+          if {[string match *BTerm* $term]} {
+            if {[$term getName] eq $scan_out} {
+              lappend hops [list port $scan_out $inverted]
+            }
+          } elseif {[[$term getMTerm] getName] eq "SCD"} {
             lappend hops [list flop [$term getInst] $inverted]
           }
         }
         if {[llength $hops] != 1 || [lindex $hops 0 2]} {
           set end "a fork, an open end or an inversion after [llength $flops] flops"
-        } elseif {[lindex $hops 0 0] eq "pin"} {
+        } elseif {[lindex $hops 0 0] eq "port"} {
           set end [lindex $hops 0 1]
         } else {
           set inst [lindex $hops 0 1]
@@ -185,8 +186,8 @@ if {[info exists scan_segments]} {
           set net [[$inst findITerm Q] getNet]
         }
       }
-      check [expr {$end eq "$name/$local_in" && [llength $flops] == $scan_segment_flops}] \
-        "segment $scan_in to $name/$local_in: [llength $flops] of $scan_segment_flops flops, ends at $end"
+      check [expr {$end eq $scan_out && [llength $flops] == $scan_segment_flops}] \
+        "segment $name/$local_out to $scan_out: [llength $flops] of $scan_segment_flops flops, ends at $end"
       lappend on_chains {*}$flops
     }
   }

@@ -51,16 +51,17 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
   }
 }
 
-# Top segments ahead of the partitions' chains (release 2.0): each scan_in
-# port that feeds a partition's chain first runs through the given number of
-# the level's own scan flops of that chain's clock, those nearest the
-# partition's pin, and the last of them drives the pin. The segments are taken
-# out of the flops that the level's own chains get below.
+# Top segments behind the partitions' chains (release 2.0): each chain that
+# leaves a partition runs on through the given number of the level's own scan
+# flops of that chain's clock, those nearest the partition's scan output,
+# before it reaches its scan_out port. The partition's inputs stay as the RTL
+# has them. The segments are taken out of the flops that the level's own
+# chains get below.
 if {[info exists scan_segments]} {
   foreach {name pins} $scan_segments {
     set inst [$block findInst $name]
-    foreach {scan_in local_in clock} $pins {
-      set pin [$inst findITerm $local_in]
+    foreach {scan_out local_out clock} $pins {
+      set pin [$inst findITerm $local_out]
       lassign [center $pin] pin_x pin_y
       set pool [lsort -real -index 3 [lmap flop [dict get $by_clock $clock] {
         list {*}$flop [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
@@ -68,9 +69,9 @@ if {[info exists scan_segments]} {
       set segment [lrange $pool 0 [expr {$scan_segment_flops - 1}]]
       dict set by_clock $clock [lmap flop [lrange $pool $scan_segment_flops end] {lrange $flop 0 2}]
 
-      # from the flop farthest from the pin, always on to the nearest left
-      set order [list [lindex $segment end]]
-      set rest [lrange $segment 0 end-1]
+      # from the flop nearest the pin, always on to the nearest left
+      set order [list [lindex $segment 0]]
+      set rest [lrange $segment 1 end]
       while {[llength $rest]} {
         lassign [lindex $order end] last x y
         set best 0
@@ -87,17 +88,24 @@ if {[info exists scan_segments]} {
         lappend order [lindex $rest $best]
         set rest [lreplace $rest $best $best]
       }
-      # the port's net, which fed the partition's pin, now feeds the first
-      # flop; the last flop feeds the pin
+
+      # the pin's net feeds the first flop, and the last flop the port
+      set out_port [$block findBTerm $scan_out]
+      set old_net [$out_port getNet]
+      $out_port disconnect
+      remove_dead_driver $old_net
       set chain_net [$pin getNet]
-      $pin disconnect
       foreach flop $order {
         set flop_inst [lindex $flop 0]
         [$flop_inst findITerm SCD] connect $chain_net
         set chain_net [[$flop_inst findITerm Q] getNet]
       }
-      $pin connect $chain_net
-      puts "scan stitch: $scan_in through [llength $order] flops to $name/$local_in"
+      set out_label [string map {[ _ ] {}} $scan_out]
+      lassign [add_buffer ${out_label}_buffer {*}[center $out_port]] buffer_in out_net
+      $buffer_in connect $chain_net
+      $out_port connect $out_net
+      [$block findInst ${out_label}_buffer] setDoNotTouch 1
+      puts "scan stitch: $name/$local_out through [llength $order] flops to $scan_out"
     }
   }
 }

@@ -92,22 +92,24 @@ foreach port [get_ports $north_pins] {
 }
 check [expr {[llength $misplaced] == 0}] "west pins facing their partitions' pins, east and north pins on their edges: [llength $misplaced] misplaced [lrange $misplaced 0 4]"
 
-# chains through the partitions, behind the level's own segments where the
-# settings give them
+# chains through the partitions, with the level's own segments behind them
+# where the settings give them
 set segment_flops [expr {[info exists scan_segments] ? $scan_segment_flops : 0}]
 foreach {name pins} $scan_passes {
   set inst [$block findInst $name]
   foreach {scan_in scan_out} $pins {
     set local_in [string map [list [regexp -inline {\d+} $scan_in] [expr {[regexp -inline {\d+} $scan_in] % 2}]] $scan_in]
     set local_out [string map {scan_in scan_out} $local_in]
-    set partition_pin [$inst findITerm $local_in]
-    set net [[$block findBTerm $scan_in] getNet]
+    set loads [lindex [follow [[$block findBTerm $scan_in] getNet]] 0]
+    set into [expr {[llength $loads] == 1 && [lindex $loads 0 0] eq [$inst findITerm $local_in] && ![lindex $loads 0 1]}]
+    set net [[$inst findITerm $local_out] getNet]
     set flops 0
-    set into 0
+    set out_of 0
     while {$flops <= $segment_flops} {
       set loads [lindex [follow $net] 0]
-      if {[lsearch -exact [lmap load $loads {lindex $load 0}] $partition_pin] >= 0} {
-        set into [expr {$flops > 0 || [llength $loads] == 1}]
+      set ports [lmap load $loads {expr {[string match *BTerm* [lindex $load 0]] ? [[lindex $load 0] getName] : [continue]}}]
+      if {$scan_out in $ports} {
+        set out_of 1
         break
       }
       set shift_pins [lmap load $loads {
@@ -120,9 +122,6 @@ foreach {name pins} $scan_passes {
       incr flops
       set net [[[[lindex $shift_pins 0] getInst] findITerm Q] getNet]
     }
-    set loads [lindex [follow [[$inst findITerm $local_out] getNet]] 0]
-    set ports [lmap load $loads {expr {[string match *BTerm* [lindex $load 0]] ? [[lindex $load 0] getName] : ""}}]
-    set out_of [expr {$scan_out in $ports}]
-    check [expr {$into && $flops == $segment_flops && $out_of}] "chain $scan_in through $flops of $segment_flops top flops and $name/$local_in to $scan_out"
+    check [expr {$into && $out_of && $flops == $segment_flops}] "chain $scan_in through $name/$local_in and $flops of $segment_flops top flops to $scan_out"
   }
 }
