@@ -1,3 +1,3 @@
-# spare clusters of release 2.0, over the settings of 1.2 (reach from
-# 2.0's own worst slack: implementation manual, Spare cells)
-set spare_reach 255.0
+# spare clusters of release 2.0: reach from the partition's own worst setup
+# slack at 2.0 (implementation manual, Spare cells of release 2.0)
+set spare_reach 355.0
