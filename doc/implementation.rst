@@ -1158,15 +1158,24 @@ Scan chains
 Each partition has two chains of 2,739 and 2,738 flip-flops, and in 1.2
 the top's 4,212 ``clk`` flip-flops made chain 8 alone, so a full scan load
 took 4,212 shift cycles. In 2.0 each of the eight chains that pass through
-a partition first runs through a segment of the top's own ``clk``
-flip-flops. With segments of ``s`` flip-flops, chain 8 keeps 4,212 - 8s and
-the partition chains grow to 2,739 + s, which are equal at s = 164. Chain 8
-then holds 2,900 and the longest chain 2,903. Each segment is made of the
-top flip-flops nearest its partition's scan input, ordered from the
-farthest to the nearest, and its last flip-flop drives the partition's
-pin. The scan ports stay as they are, chain 9 keeps the 158 ``hclk``
-flip-flops, and no chain mixes the two clocks. The spare flip-flops stay
-off the chains as in 1.2.
+a partition continues through a segment of the top's own ``clk``
+flip-flops before it reaches its ``scan_out`` port. With segments of ``s``
+flip-flops, chain 8 keeps 4,212 - 8s and the partition chains grow to
+2,739 + s, which are equal at s = 164. Chain 8 then holds 2,900 and the
+longest chain 2,903. Each segment is made of the top flip-flops nearest its
+partition's scan output, ordered from the nearest outwards, and its last
+flip-flop drives the port through the port's buffer. The scan ports stay as
+they are, chain 9 keeps the 158 ``hclk`` flip-flops, and no chain mixes the
+two clocks. The spare flip-flops stay off the chains as in 1.2.
+
+The segments sit behind the partitions' chains, not ahead of them. Sign-off
+compares every input of a hardened block with the RTL, with ``scan_en``
+low, and takes only top-level ports as rewired by scan. A segment ahead of
+a partition would drive its ``scan_in`` pin from a top flip-flop, which
+the RTL connects to the port, and that comparison fails (tried on the first
+2.0 layout: 8 of 768 block inputs differ). Behind the partition, the block
+keeps its inputs and only the ``scan_out`` ports are rewired. The shift
+length is the same either way.
 
 Status of the figures
 ---------------------

@@ -107,10 +107,10 @@ reason = "the scan path is selected only by scan_en, which is low outside shift"
 
 [[crossing]]
 scheme = "static"
-from = ["u_part*.scan_out", "u_record_pipe0.edge_iq*"]
+from = ["u_ahb_slave.u_response.data[8]", "u_ahb_slave.u_response.data[20]", "u_record_pipe3.edge_rec_data[48]", "u_regression.g_context[*].stored_num", "u_regression.product_low[27]", "u_term_avg.g_queue[14].entry[23]", "u_wave_table.wave_data[31]", "u_wave_table.wave_valid[0]"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan outputs carry no function outside shift"
+reason = "scan outputs carry no function outside shift; these are the last flops of the top's chain segments and of chain 8"
 
 # one cell type taken out of the spare clusters
 [[fault]]
