@@ -224,10 +224,19 @@ foreach inst $partitions {
         if {[regexp {^sg13g2_(buf|dlygate)} [[$sink getMaster] getName]]} {
           lappend nets [[$sink findITerm X] getNet]
         } elseif {[$sink findITerm CLK] ne "NULL" && [[$load getMTerm] getName] eq "D"} {
-          foreach driver [drivers [$sink findITerm CLK]] {
+          set chain [drivers [$sink findITerm CLK]]
+          foreach driver $chain {
             if {$driver in $pin_chain} {
               set output [lindex [lmap term [$driver getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-              lappend branches [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] arrival_max_rise]
+              # the edge there that the port's rising edge makes
+              set inverters 0
+              foreach above [lrange $chain [lsearch -exact $chain $driver] end] {
+                if {[string match *inv* [[$above getMaster] getName]]} {
+                  incr inverters
+                }
+              }
+              set edge [expr {$inverters % 2 ? "fall" : "rise"}]
+              lappend branches [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] arrival_max_$edge]
               break
             }
           }
