@@ -491,11 +491,14 @@ clock-report:
 	done
 	@grep -E '^power' $(CLOCK_LOGS)/$(lastword $(CLOCK_CORNERS)).log
 
-# Hand-off views of release 1.2, the spared partition and top, from their
-# layouts and full sign-off runs, with a manifest. It stops where a sign-off
-# run read another layout.
-handoff: layouts eco1 spares
-	@python3 scripts/handoff.py build/handoff 1.2 baq_top $(SPARE_TOP) $(SIGNOFF_RUN_top_spares) \
-	  baq_part $(SPARE_PART) $(SIGNOFF_RUN_part_spares) "$(baq_part_MACROS)"
+# Hand-off views of release 2.0, the spared 2.0 partition and top, from
+# their layouts and full sign-off runs, with a manifest. It stops where a
+# sign-off run read another layout. HANDOFF_RELEASE=1.2 writes 1.2's set.
+HANDOFF_RELEASE ?= 2.0
+handoff_2.0 = $(V2_SPARE_TOP) $(SIGNOFF_RUN_top_v2) baq_part $(V2_SPARE_PART) $(SIGNOFF_RUN_part_v2)
+handoff_1.2 = $(SPARE_TOP) $(SIGNOFF_RUN_top_spares) baq_part $(SPARE_PART) $(SIGNOFF_RUN_part_spares)
+
+handoff: layouts eco1 spares v2
+	@python3 scripts/handoff.py build/handoff $(HANDOFF_RELEASE) baq_top $(handoff_$(HANDOFF_RELEASE)) "$(baq_part_MACROS)"
 
 .PHONY: layouts signoff handoff clock-report

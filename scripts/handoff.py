@@ -45,7 +45,7 @@ def main():
              f"GDS merge of {top} with its {block} instances and SRAMs (flow/merge_gds.py)", "no")]
     for level in levels:
         folders = build_of[level].split("/")
-        stage = stage_of.get(folders[1], "fill stage (flow/fill.tcl)")
+        stage = next((stage_of[folder] for folder in folders if folder in stage_of), "fill stage (flow/fill.tcl)")
         rows.append((f"{level}.v", f"{build_of[level]}/final.v", "netlist", stage, "no"))
     rows.append((f"{block}.lef", f"{block_build}/views/{block}.lef", "LEF", "abstract stage (flow/abstract_lef.tcl)", "no"))
 
