@@ -1152,6 +1152,48 @@ The top's tree power is the tightest of the targets. Its leaves alone draw
 about 1.3 mW, and the upper levels must cross the full height of the die
 to reach the column of top logic and the four partition pins.
 
+Spare cells of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage of 1.2 runs unchanged on both 2.0 levels, with the reach
+derived again from each level's own worst setup slack (Reach). The 2.0
+partition's sign-off run v2-trial-1 gave +0.913 ns and the 2.0 top's
+v2-trial-4 +1.114 ns at 8.70 ns. Less the 0.29 ns of a drive-1 spare, the
+two legs may take 0.62 and 0.82 ns, which gives ``d`` = 370 um in the
+partition and 480 um at the top. Candidates are kept while every logic cell
+has one within ``d`` less 15 um, as in 1.2.
+
+.. list-table:: Spares of 2.0 as built
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - clusters
+     - spares
+     - with ties
+     - reach
+     - 95th percentile bar
+   * - ``baq_part``
+     - 26,306
+     - 12
+     - 144 (0.5%)
+     - 192 (0.7%)
+     - 370 um
+     - 285 um
+   * - ``baq_top``
+     - 19,658
+     - 17
+     - 204 (1.0%)
+     - 272 (1.4%)
+     - 480 um
+     - 355 um
+
+The counts of the cover check are those of the table, and its 95th
+percentile bars stand some 12 um above what the clusters give (273 and
+341 um at the worst type). The longer reach halves the clusters of 1.2 (23
+and 34). A fix on a path with less slack than the level's worst needs a
+nearer spare or the cluster's buffer to drive the long leg.
+
 Scan chains
 ~~~~~~~~~~~
 
