@@ -33,6 +33,23 @@ baq_part_spares,setup_slack_ns,0.873898
 baq_part_spares,synth_cells,22059
 baq_part_spares,timed_endpoints,28304
 baq_part_spares,wire_length_um,1.61456e+06
+baq_part_v2,bench_ahb_max_wait,13
+baq_part_v2,bench_cycles,43826
+baq_part_v2,bench_lost_samples,0
+baq_part_v2,bench_missed_bursts,0
+baq_part_v2,cell_area_um2,556580
+baq_part_v2,core_area_um2,1.60619e+06
+baq_part_v2,die_area_um2,1.64602e+06
+baq_part_v2,excepted_endpoints,6
+baq_part_v2,exceptions,7
+baq_part_v2,hold_slack_ns,0.053383
+baq_part_v2,max_delays_ns,8.7
+baq_part_v2,period_ns,8.7
+baq_part_v2,power_mw,24.3851
+baq_part_v2,setup_slack_ns,0.912551
+baq_part_v2,synth_cells,22059
+baq_part_v2,timed_endpoints,28304
+baq_part_v2,wire_length_um,1.62065e+06
 baq_top,bench_ahb_max_wait,13
 baq_top,bench_cycles,43826
 baq_top,bench_lost_samples,0
@@ -84,3 +101,20 @@ baq_top_spares,setup_slack_ns,0.735921
 baq_top_spares,synth_cells,13336
 baq_top_spares,timed_endpoints,23374
 baq_top_spares,wire_length_um,1.96301e+06
+baq_top_v2,bench_ahb_max_wait,13
+baq_top_v2,bench_cycles,43826
+baq_top_v2,bench_lost_samples,0
+baq_top_v2,bench_missed_bursts,0
+baq_top_v2,cell_area_um2,439792
+baq_top_v2,core_area_um2,8.24832e+06
+baq_top_v2,die_area_um2,8.27531e+06
+baq_top_v2,excepted_endpoints,280
+baq_top_v2,exceptions,16
+baq_top_v2,hold_slack_ns,0.088354
+baq_top_v2,max_delays_ns,28.7
+baq_top_v2,period_ns,8.7
+baq_top_v2,power_mw,105.974
+baq_top_v2,setup_slack_ns,1.21346
+baq_top_v2,synth_cells,13336
+baq_top_v2,timed_endpoints,23374
+baq_top_v2,wire_length_um,1.88987e+06
