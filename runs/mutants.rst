@@ -52,6 +52,12 @@ partition mutants sit in ``u_part0`` alone.
      - 27 of 30
      - 27 of 30
      - 20 of 20 at both levels
+   * - no change to the benches; the 2.0 configurations read those of 1.2
+       (``baq_part_v2``, ``baq_top_v2``, signoff-7)
+     - e66293e
+     - 27 of 30
+     - 27 of 30
+     - 20 of 20 at both levels
 
 Each step answered survivors with better tests. The exact model caught the
 three table and derotator mutants (a phase bit of a rotation table, a Booth
