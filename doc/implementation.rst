@@ -335,7 +335,8 @@ Top clock tree
 ``make clock-report`` reads the timing inputs of the top's sign-off run at
 each corner and gives the arrival at every clock sink with the late derate
 of the constraints and without it. The figures below are from signoff-5, in
-``func``. The ECO of release 1.1 keeps the tree unchanged.
+``func``. The ECO of release 1.1 keeps the tree unchanged. Release 2.0 replaces
+this tree (Clock trees and scan chains of release 2.0).
 
 .. list-table:: Clock arrival from the port, without derate (ns)
    :header-rows: 1
@@ -1157,10 +1158,12 @@ Spare cells of release 2.0
 
 The spare stage of 1.2 runs unchanged on both 2.0 levels, with the reach
 derived again from each level's own worst setup slack (Reach). The 2.0
-partition's sign-off run v2-trial-1 gave +0.913 ns and the 2.0 top's
-v2-trial-4 +1.114 ns at 8.70 ns. Less the 0.29 ns of a drive-1 spare, the
+partition's sign-off run v2-trial-1 gave +0.913 ns and a 2.0 top
+v2-trial-3 +1.114 ns at 8.70 ns. Less the 0.29 ns of a drive-1 spare, the
 two legs may take 0.62 and 0.82 ns, which gives ``d`` = 370 um in the
-partition and 480 um at the top. Candidates are kept while every logic cell
+partition and 480 um at the top. The top that was released has +1.213 ns
+(signoff-7), for which the same derivation gives 530 um, so its 480 um
+leave some 0.1 ns more for the fix itself. Candidates are kept while every logic cell
 has one within ``d`` less 15 um, as in 1.2.
 
 .. list-table:: Spares of 2.0 as built
