@@ -9,15 +9,18 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is released as 1.2. Release 1.1 is the partition and top of
+The block is released as 2.0. Release 1.1 is the partition and top of
 release 1.0, with the top changed by an ECO on its routed database (the
 miss limit of 0, in the specification under Terminal state). Release 1.2 is
 1.1 with clusters of spare cells added in free sites of both levels, so
-that a later fix can be made in metal alone (Spare cells, below). Neither
-step moves a cell, pin, strap or clock buffer, so the pins, straps, clocks
-and scan chains below hold for all three releases. The figures come from
-signoff-5, in which 1.0 and 1.1 were rebuilt and signed off, except where
-a figure names signoff-6, which rebuilt and signed off all three.
+that a later fix can be made in metal alone (Spare cells, below). Release
+2.0 has the function of 1.2 and the same outline, pins, straps and
+partition pins, and new base layers at both levels: a shallower clock tree
+at each level, the top's scan flip-flops spread over all nine ``clk``
+chains, and its own spare clusters. Pins and straps below hold for every
+release. Clocks and scan chains are given for 2.0, with 1.2's figures
+beside them. The figures come from signoff-7, which rebuilt and signed off
+all four releases, except where a figure names another run.
 
 Pins
 ----
@@ -106,29 +109,30 @@ Clocks
    * - ``clk``
      - 115 MHz (8.70 ns)
      - the tester's 25 MHz scan clock
-     - 4.62 / 2.87 / 1.92 ns
-     - 0.31 ns
+     - 1.96 / 1.23 / 0.81 ns (1.2: 4.62 / 2.87 / 1.92 ns)
+     - 0.27 ns (1.2: 0.31 ns)
    * - ``hclk``
      - 50 MHz, asynchronous to ``clk``
      - the tester's 25 MHz scan clock
-     - 1.34 / 0.84 / 0.56 ns
+     - 1.03 / 0.63 / 0.41 ns (1.2: 1.34 / 0.84 / 0.56 ns)
      - 0.02 ns
 
 The insertion delays are the mean arrival from the clock port at the top's
-registers, without the timing derate, as sign-off gives them (signoff-5).
-The timing reports add the late derate of 5%, so that at the slow corner the
-top's ``clk`` registers are clocked 4.72 to 5.05 ns after the port.
+registers, without the timing derate, from ``make clock-report`` on the
+signoff-7 run of ``baq_top_v2``. The timing reports add the late derate of
+5%, so that at the slow corner the top's ``clk`` registers are clocked 1.93
+to 2.21 ns after the port (1.2: 4.72 to 5.05 ns).
 
 The ``clk`` tree starts at the east pin at mid-height and ends at the top's
 registers, the two SRAMs and the four partition ``clk`` pins. It reaches the
-partition pins after 17 buffer levels, 2.15 to 2.25 ns after the port at the
-slow corner, 1.34 to 1.40 ns at typical and 0.90 to 0.95 ns at fast. Inside a
-partition the tree adds 2.15 ns at the slow corner (2.03 to 2.34 ns over its
-5,477 registers), 1.36 ns at typical and 0.93 ns at fast, from the
-partition's own run. The top's registers are delayed by the same amount
-through 33 to 36 buffer levels, so that the registers on both sides of a
-boundary are clocked together. The ``hclk`` tree serves only the north end of
-the east column, through 10 buffer levels.
+partition pins after 3 cells, 0.58 to 0.66 ns after the port at the slow
+corner, 0.36 to 0.42 ns at typical and 0.24 to 0.29 ns at fast. Inside a
+partition the tree adds 1.21 ns at the slow corner (1.12 to 1.36 ns over its
+5,477 registers, 6 to 7 cells deep), 0.76 ns at typical and 0.50 ns at
+fast, from the partition's own run. The top's registers are clocked
+through 10 to 12 cells, so that the registers on both sides of a boundary
+are clocked within the tree's skew limit. The ``hclk`` tree serves only the
+north end of the east column, through 6 to 8 cells.
 Setup uncertainty is 0.26 ns on ``clk`` and 0.60 ns on ``hclk``, and hold
 uncertainty 0.05 ns on both.
 
@@ -241,24 +245,26 @@ Scan
 high, both resets are held inactive and both clock ports carry the scan
 clock. The chains never mix clock domains and have no lockup latches. The
 lengths were traced in the final netlists and shifted through in
-simulation by ``make scan-shift-baq_top`` and ``make scan-shift-eco1`` in
-signoff-5.
+simulation by ``make scan-shift-v2`` in signoff-7. A full scan load takes
+2,903 shift cycles (1.2: 4,212).
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of 2.0
    :header-rows: 1
 
    * - chain
      - registers
      - route
    * - 0, 2, 4, 6
-     - 2,739 each
-     - chain 0 of ``u_part0`` to ``u_part3``
+     - 2,903 each
+     - chain 0 of ``u_part0`` to ``u_part3`` (2,739), then 164 of the top's
+       ``clk`` registers
    * - 1, 3, 5, 7
-     - 2,738 each
-     - chain 1 of ``u_part0`` to ``u_part3``
+     - 2,902 each
+     - chain 1 of ``u_part0`` to ``u_part3`` (2,738), then 164 of the top's
+       ``clk`` registers
    * - 8
-     - 4,212
-     - the top's ``clk`` registers
+     - 2,900
+     - the rest of the top's ``clk`` registers (4,212 in 1.2)
    * - 9
      - 158
      - the top's ``hclk`` registers
@@ -451,10 +457,11 @@ Spare cells
 Both levels hold clusters of 16 cells: two inverters (``sg13g2_inv_2``),
 two NAND2 and two NOR2 (drive 1), an ``a21oi``, a two-input multiplexer, an
 XOR2, a ``buf_4``, a hold delay cell (``dlygate4sd3_1``), a scan flip-flop
-with reset (``sdfrbpq_1``) and four tie cells. The partition holds 23
-clusters, which serve all four instances, and the top 34 for its own logic.
-Every logic cell has a spare of each type within 270 um (implementation,
-Spare cells).
+with reset (``sdfrbpq_1``) and four tie cells. In 2.0 the partition holds 12
+clusters, which serve all four instances, and the top 17 for its own logic,
+and every logic cell has a spare of each type within 370 um in the
+partition and 480 um at the top (implementation, Spare cells of release
+2.0). In 1.2 they were 23 and 34 clusters within 270 um.
 
 Spare instances are named ``spare_cNN_TYPE_K``, their tie nets
 ``spare_cNN_lo_K`` and ``spare_cNN_hi_K``. Every input is tied through a
@@ -470,11 +477,12 @@ Views
 -----
 
 The hand-off set is built from the layouts and from the extraction of the
-full sign-off runs of both levels. From release 1.2 the set holds the
-spared partition (``build/spares/baq_part``) and the spared top
-(``build/spares/baq_top``), with the SPEF of the sign-off runs of
-``baq_part_spares`` and ``baq_top_spares``. ``make layouts`` and ``make
-eco1`` still rebuild 1.0 and 1.1, which the spare stage starts from.
+full sign-off runs of both levels. From release 2.0 the set holds the
+spared 2.0 partition (``build/v2/spares/baq_part``) and the spared 2.0 top
+(``build/v2/spares/baq_top``), with the SPEF of the sign-off runs of
+``baq_part_v2`` and ``baq_top_v2``. ``make layouts``, ``make eco1`` and
+``make spares`` still rebuild 1.0 to 1.2, and ``make handoff
+HANDOFF_RELEASE=1.2`` writes 1.2's set.
 
 .. list-table:: Hand-off set
    :header-rows: 1

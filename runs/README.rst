@@ -297,3 +297,110 @@ where the row says so.
      - 0 (decks clean)
      - -
      - spares.rst
+   * - trace-1
+     - a7f8fce
+     - baq_part, baq_top_eco1, baq_part_spares, baq_top_spares
+     - ``--only parasitics`` runs and flat timing of 1.1 and 1.2 to trace
+       the flat hold of ``e3_iq[2]``: the output delay's reference register
+       flipped in a near tie
+     - -
+     - -
+     - +0.093 / +0.034 (``e3_iq[2]``)
+     - -
+     - -
+     - -
+     - spares.rst
+   * - v2-cts-1
+     - 49b0838, options given by hand
+     - baq_part
+     - tree stage on 1.0's placement, nine sets of the builder's options
+       judged by depth, cells, insertion and power; leaf slew 150 ps chosen
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - v2.rst
+   * - v2-trial-1
+     - before ede094e
+     - baq_part_v2
+     - first 2.0 partition, full sign-off: open on faults and record only
+     - +0.913
+     - 0
+     - +0.053
+     - 615
+     - 0
+     - 556,580
+     - v2.rst
+   * - v2-trial-2
+     - before ede094e
+     - baq_top_v2
+     - first 2.0 top, segments ahead of the partition chains: ``equiv``
+       and ``rtl`` failed on the partitions' ``scan_in`` pins
+     - +1.135
+     - 0
+     - +0.087
+     - 2,489
+     - 0
+     - 443,265
+     - v2.rst
+   * - v2-cts-2
+     - before 549fe9a, options given by hand
+     - baq_top
+     - tree stage on the 2.0 top's placement, cell lists and cluster sizes
+       (the third attempt on the top's tree)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - v2.rst
+   * - v2-trial-3
+     - before 549fe9a, settings not committed
+     - baq_top_v2
+     - second attempt on the top's tree (leaf slew 180 ps, trunk on Metal4
+       to TopMetal1), ``--only power,slack,clocks``: trees 2.63 mW
+     - +1.114
+     - 0
+     - +0.076
+     - 2,483
+     - -
+     - -
+     - v2.rst
+   * - v2-trial-4
+     - 549fe9a
+     - baq_top_v2
+     - first attempt with segments behind the partitions,
+       ``--only power,slack,clocks``: trees 2.66 mW
+     - +1.217
+     - 0
+     - +0.088
+     - -
+     - -
+     - -
+     - v2.rst
+   * - signoff-7
+     - e66293e
+     - all seven configurations
+     - clean checkout, ``make signoff``: 1.0 to 1.2 rebuilt byte for byte
+       and 2.0 built, SIGNOFF PASS at all seven and every own check
+     - 2.0: +0.913 / +1.213
+     - 0
+     - 2.0: +0.053 / +0.088
+     - -
+     - 0 (decks clean)
+     - 2.0: 556,580 / 439,792
+     - v2.rst
+   * - release-5
+     - e66293e
+     - baq_part_v2, baq_top_v2
+     - ``signoff run --release`` on the layouts of signoff-7, release 2.0
+     - +0.913 / +1.213
+     - 0
+     - +0.053 / +0.088
+     - -
+     - 0 (decks clean)
+     - -
+     - v2.rst
