@@ -491,6 +491,21 @@ clock-report:
 	done
 	@grep -E '^power' $(CLOCK_LOGS)/$(lastword $(CLOCK_CORNERS)).log
 
+# tree of a stage's database at one corner, for judging a clock plan before
+# routing: TREE_DIR the level's folder, STAGE such as 7_cts, CORNER, and
+# TREE_VARIANT=v2 for 2.0's settings
+TREE_DIR ?= build/v2/baq_part
+STAGE ?= 7_cts
+TREE_CORNER ?= slow
+
+clock-tree:
+	@VARIANT=$(TREE_VARIANT) DESIGN=$(notdir $(TREE_DIR)) BUILD_DIR=$(TREE_DIR) STAGE=$(STAGE) CORNER=$(TREE_CORNER) \
+	  $(LAYOUT) flow/clock_tree.tcl > $(TREE_DIR)/clock_tree_$(STAGE)_$(TREE_CORNER).log 2>&1 \
+	  || { tail -n 20 $(TREE_DIR)/clock_tree_$(STAGE)_$(TREE_CORNER).log; exit 1; }
+	@grep -vE '^(\[|read |generated)' $(TREE_DIR)/clock_tree_$(STAGE)_$(TREE_CORNER).log
+
+.PHONY: clock-tree
+
 # Hand-off views of release 2.0, the spared 2.0 partition and top, from
 # their layouts and full sign-off runs, with a manifest. It stops where a
 # sign-off run read another layout. HANDOFF_RELEASE=1.2 writes 1.2's set.

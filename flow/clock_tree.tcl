@@ -69,6 +69,9 @@ foreach clock_port [lsort [lmap c [all_clocks] {get_full_name [get_property $c s
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {$master eq "sg13g2_antennanp"} {
+        continue
+      }
       set through [expr {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master] && [[$iterm getMTerm] getName] in {A CLK}}]
       set out [expr {$through ? [output_of $inst] : ""}]
       if {$out ne ""} {
