@@ -41,11 +41,10 @@ Both 2.0 configurations met their goals (``power_mw`` at most 25.0 and
 workload goals and the die), their frozen ports, pins, pin order and
 outline against 1.2's routed databases, and their spare fault, which takes
 every multiplexer out and fails the cover check. ``equiv`` proved each
-final netlist equal to its synthesized one with ``scan_en`` low; ``rtl``
+final netlist equal to its synthesized one with ``scan_en`` low. ``rtl``
 rests 80 of 17,707 compare points of the partition and 62 of 14,061 of the
-top (multiplier products) on random cycles, as its notes say (78 and 61
-in 1.2). The project's own checks on the 2.0 top
-all passed: ten chains shifted, four-state reset on the spared netlists
+top (multiplier products) on random cycles, as its notes say (78 and 61 in
+1.2). The project's own checks on the 2.0 top all passed: ten chains shifted, four-state reset on the spared netlists
 (1,747 edges), flat timing in both modes, latency 9 cycles on every
 instance, floorplan check with 0 failures on the routed database, and the
 boundary antenna deck on the 2.0 top's GDS (870 s, 0 markers). All 37
@@ -101,7 +100,7 @@ same, and its 726 leaves drive 7.6 registers each).
 Trees
 -----
 
-.. list-table:: ``clk`` trees of 1.2 and 2.0 (signoff-6 layouts in signoff-7, and signoff-7)
+.. list-table:: ``clk`` trees of 1.2 and 2.0 (signoff-7)
    :header-rows: 1
 
    * - figure
