@@ -404,3 +404,15 @@ where the row says so.
      - 0 (decks clean)
      - -
      - v2.rst
+   * - release-6
+     - 79c79bb
+     - baq_part_v2, baq_top_v2
+     - ``signoff run --release`` again on the layouts of signoff-7, with the
+       pending list of the two missed tree targets in place
+     - +0.913 / +1.213
+     - 0
+     - +0.053 / +0.088
+     - -
+     - 0 (decks clean)
+     - -
+     - v2.rst

@@ -36,6 +36,9 @@ on the same layouts::
   SIGNOFF PASS baq_part_v2: 32 passed; not applicable: rebuilt, levels
   SIGNOFF PASS baq_top_v2: 33 passed; not applicable: rebuilt
 
+release-6 repeated them at 79c79bb, on the same layouts with the pending
+list of the two missed tree targets in place, with the same verdicts.
+
 Both 2.0 configurations met their goals (``power_mw`` at most 25.0 and
 110.0 mW, the partition's ``clock_power_mw`` at most 5.10 mW, the bench's
 workload goals and the die), their frozen ports, pins, pin order and
