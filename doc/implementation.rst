@@ -508,34 +508,47 @@ above are free, since the macro blocks Metal1 to Metal4.
 Power estimate
 ~~~~~~~~~~~~~~
 
-The figures below are estimates at the typical corner (1.20 V, 25 C) for
-all four carriers at 10 Msymbol/s with the shortest bursts back to back.
-The SRAM energies are the macros' typical Liberty figures. The cell counts,
-activities and capacitances are assumed.
+The figures below are at the typical corner (1.20 V, 25 C) for all four
+carriers at 10 Msymbol/s with the shortest bursts back to back. The plan's
+estimate took the SRAM energies from the macros' typical Liberty and
+assumed the cell counts and activities. The measured column is the 2.0
+partition in the sustained workload (release-6, the layout of signoff-7),
+with the register activity of partition 0 (Register power of release 3.0).
 
-.. list-table:: Estimated power of one partition
+.. list-table:: Power of one partition, planned and measured
    :header-rows: 1
 
    * - part
-     - basis
-     - power
-   * - ring writes
-     - 20 M words/s x 80.0 pJ
-     - 1.6 mW
-   * - ring reads
-     - 48 M words/s (stream 21 M, correlator 19 M, pilots 8 M) x
-       68.9 pJ
-     - 3.3 mW
-   * - clock and flip-flops
-     - 4,500 flip-flops x 13.6 fJ a cycle x 115 MHz, half of them gated
-       off
-     - 3.5 mW
+     - plan
+     - measured basis
+     - plan
+     - measured
+   * - SRAMs
+     - 20 M writes/s x 80.0 pJ and 48 M reads/s x 68.9 pJ
+     - four macros, the workload's own accesses
+     - 4.9 mW
+     - 1.1 mW
+   * - flip-flops
+     - 4,500 x 13.6 fJ a cycle x 115 MHz, half gated off
+     - 5,477 x 23 fJ a cycle, 46% clocked in an average cycle and 17%
+       changing
+     - 3.5 mW (with the clock)
+     - 14.6 mW
+   * - clock network
+     - with the flip-flops
+     - 926 tree cells and 58 gates
+     -
+     - 4.4 mW
    * - other logic
      - 16,000 cells x 0.1 activity x 10 fF x (1.2 V)^2 x 115 MHz
+     - the remaining cells
      - 2.7 mW
+     - 4.2 mW
    * - total
      -
+     -
      - 11.1 mW
+     - 24.4 mW
 
 The grid is planned for 20 mW a partition, or 16.7 mA at 1.20 V, and 10 mW
 for the top's own cells, which gives 90 mW and 75 mA for the die.
@@ -1221,6 +1234,239 @@ the RTL connects to the port, and that comparison fails (tried on the first
 2.0 layout: 8 of 768 block inputs differ). Behind the partition, the block
 keeps its inputs and only the ``scan_out`` ports are rewired. The shift
 length is the same either way.
+
+Register power of release 3.0
+-----------------------------
+
+Release 3.0 keeps the function, outline, ports, partition pins and the top
+layout of release 2.0 and lowers the partition's power at the RTL. In the
+sustained workload at the typical corner the 2.0 partition draws
+24.385 mW (signoff-7), and the plan's grid allows 20 mW. Release 3.0 aims
+at most 20.0 mW for the partition and at most 90.0 mW for the die.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The measurement joins two runs. The instance power of sign-off's power
+check on the 2.0 partition (release-6, the layout of signoff-7, identical
+figures) gives each cell's power. A monitor bound into the bench counts,
+for every register group of partition 0 in the workload, the cycles in
+which its clock is enabled and the cycles in which any of its bits
+changes, over 44,462 cycles from the release of reset
+(``scripts/register_activity.py``, ``make register-power``). A group is the
+registers behind one clock gate, or an ungated bus. Ungated buses are
+*hold* buses, whose synthesized flip-flops keep their value under a
+condition through a feedback multiplexer, or *load* buses, which take a new
+value every cycle. Only registers keep their unit's name in the flat
+netlist, so power by unit is given for registers. The full tables are in
+the run records (Register power by unit and group).
+
+.. list-table:: 2.0 partition, power by class (release-6)
+   :header-rows: 1
+
+   * - class
+     - power
+   * - registers (5,477)
+     - 14.587 mW
+   * - clock tree buffers and inverters
+     - 4.321 mW
+   * - clock gates (58)
+     - 0.128 mW
+   * - other logic
+     - 4.231 mW
+   * - SRAMs (4)
+     - 1.119 mW
+   * - total
+     - 24.386 mW
+
+.. list-table:: 2.0 partition registers by unit
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - behind gates
+     - hold
+     - load
+     - power
+     - clocked
+     - changed
+     - clocked and unchanged
+   * - ring controllers (4)
+     - 600
+     - 0
+     - 548
+     - 52
+     - 2.759 mW
+     - 1.000
+     - 0.135
+     - 2.387 mW
+   * - ``u_bin_combiner``
+     - 1,781
+     - 1,388
+     - 116
+     - 277
+     - 5.787 mW
+     - 0.496
+     - 0.309
+     - 1.645 mW
+   * - ``u_correlator``
+     - 751
+     - 464
+     - 110
+     - 177
+     - 2.305 mW
+     - 0.491
+     - 0.227
+     - 1.000 mW
+   * - ``u_streamer``
+     - 843
+     - 636
+     - 172
+     - 35
+     - 1.133 mW
+     - 0.256
+     - 0.028
+     - 0.827 mW
+   * - ``u_pilot_extractor``
+     - 673
+     - 513
+     - 85
+     - 75
+     - 1.042 mW
+     - 0.261
+     - 0.081
+     - 0.553 mW
+   * - ``u_part_ctrl``
+     - 531
+     - 409
+     - 47
+     - 75
+     - 0.543 mW
+     - 0.230
+     - 0.000
+     - 0.538 mW
+   * - ``u_ingress``
+     - 296
+     - 192
+     - 69
+     - 35
+     - 1.009 mW
+     - 0.464
+     - 0.215
+     - 0.318 mW
+
+Clocked and changed are shares of cycles, averaged over the unit's
+registers. The last column is each group's power times the share of its
+clocked cycles in which it keeps its value. A register that is clocked
+every cycle draws 35 to 48 fJ a cycle at the typical corner, most of it on
+the clock edge whether its value changes or not, and a register behind a
+closed gate draws under 3 fJ. The 1,875 ungated registers are a third of
+the count and draw 9.2 of the 14.6 mW. Across all registers, 28.5% of the
+register-cycles clock a register that keeps its value, and the 2,505
+register clock edges of an average cycle are 46% of the count. The plan's
+estimate assumed 4,500 registers at 13.6 fJ with half of them gated off.
+
+The largest item is the rings' memory wrappers. Their write address and
+data (73 bits each) are clocked every cycle and change in 15% of cycles,
+and their read data (64 bits) is clocked every cycle and changes in 11%.
+The bin combiner's four 256-bit rings are gated and change whenever
+clocked, so they are real work (3.53 mW). Its pipeline of energies and
+products takes a new value every cycle and changes in 17 to 24% of cycles.
+
+The top's own cells draw 8.36 mW in the 2.0 top (signoff-7), 4.98 mW of it
+in registers, of which 979 registers clocked every cycle draw 4.65 mW. At
+the partition figure planned below, the die comes to about 4 x 18 + 8.4 =
+80 mW, under the 90 mW target. The top's RTL and layout are therefore kept
+as in 2.0, with the 3.0 partition's views and GDS.
+
+Changes
+~~~~~~~
+
+Every change moves registers behind a clock gate of the existing wrapper
+``baq_clock_gate``, whose test enable opens it in scan shift and test mode
+as before. No register is added or removed, and each keeps its name, width
+and reset.
+
+Hold gating
+   A hold bus goes onto a gated clock whose enable is the condition under
+   which it takes a new value now, and the feedback multiplexer goes. The
+   next state is the same in every cycle, so the function is unchanged.
+
+Data-driven gating
+   A load bus that seldom changes goes onto a gated clock enabled when its
+   next value differs from its present one. Clocking it in the other cycles
+   would load the value it holds, so the function is unchanged. The
+   comparison adds a path to the gate's enable, which is used only where
+   the next value comes through short logic.
+
+Operand isolation
+   Only where it adds no register and changes no register's next state.
+
+Groups of fewer than four bits, and groups that would stay clocked in more
+than about 70% of cycles, are left as they are. In test mode every gate is
+open, so the chains shift as in 2.0 and every register stays scanned.
+
+.. list-table:: Changes and expected savings by unit
+   :header-rows: 1
+
+   * - unit
+     - change
+     - expected saving
+   * - ring controllers
+     - write address and data gated by the request, read data by the
+       read's return
+     - 1.9 mW
+   * - ``u_bin_combiner``
+     - hold buses gated, pipeline buses gated where they keep their value
+     - 1.1 mW
+   * - ``u_correlator``
+     - hold buses gated, window and pair buses gated where they keep
+       their value
+     - 0.7 mW
+   * - ``u_streamer``
+     - counters and word registers gated by their load and count enables
+     - 0.7 mW
+   * - ``u_pilot_extractor``
+     - hold buses gated
+     - 0.45 mW
+   * - ``u_part_ctrl``
+     - boundary registers (header word, threshold) gated by a change of
+       the port, hold buses gated
+     - 0.45 mW
+   * - ``u_ingress``
+     - hold buses gated
+     - 0.25 mW
+   * - clock tree
+     - the leaves of some 1,500 registers stop with their gates, about
+       half of the root-clocked leaves
+     - 1.2 mW
+   * - new cells
+     - about 40 gates and the comparators of the data-driven gates
+     - -0.3 mW
+
+The expected savings take 85% of each unit's clocked-and-unchanged power.
+Together they give about 6.5 mW, or 17.9 mW for the partition and about
+80 mW for the die.
+
+Proof of function
+~~~~~~~~~~~~~~~~~
+
+The equivalence check proves the synthesized 3.0 partition equal to the
+2.0 RTL register by register, reading each library clock gate as the
+enable of its flip-flops (``make equivalence-v3``). What the proof assumes
+is stated in its last line, which the run records keep. The bench and model
+run unchanged on 3.0, and the latency probe is run on every instance.
+
+Clock tree below the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the 2.0 partition every one of the 58 clock gates drives a single buffer
+of its own, and the gate stands wherever placement put it. In 3.0 each gate
+is moved to the centre of the register clock pins it drives before the tree
+is built. After the tree, a gate drives its leaf cells directly where its
+drive meets the leaf slew of 150 ps at the slow corner and the fanout
+limit of 8, and the single buffer behind it goes. Each tree trial runs from
+the settings by ``make clock-tree``.
 
 Status of the figures
 ---------------------
