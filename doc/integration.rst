@@ -561,23 +561,78 @@ sign-off and flat timing read the real views.
 A layout or view rebuilt after its sign-off run therefore needs ``make
 signoff`` again before the hand-off.
 
-The views are rebuilt from a clean checkout with three targets, in this
-order.
+The views are rebuilt from a clean checkout by ``make signoff`` and then
+``make handoff`` (Building and signing off).
 
-.. list-table:: Rebuilding the views
+Building and signing off
+------------------------
+
+The kit, the tools and the sign-off command that the build needs are
+listed in the README. ``build/`` holds every output. It is never committed
+and may be a link to a cache folder.
+
+.. list-table:: Make targets
    :header-rows: 1
 
-   * - target
-     - builds
+   * - command
+     - what it does
+   * - ``bash .ci/run``
+     - the test command, which runs ``make ci``: the checks of every
+       landing
+   * - ``make place-part``
+     - synthesis to placement of the partition
    * - ``make layouts``
-     - both levels from the RTL to DEF and GDS, the partition's LEF and
+     - both 1.0 levels from the RTL to DEF and GDS, the partition's LEF and
        Liberty first, and the layout pictures
+   * - ``make eco1``
+     - the ECO of release 1.1: the patched copy in ``build/eco1/src``, its
+       synthesis, the patch and the ECO stage on 1.0's routed top, GDS and
+       pictures
+   * - ``make spares``
+     - the spare cells of release 1.2: the spare stage on 1.0's routed
+       partition and on 1.1's routed top, the spared partition's views, GDS
+       and pictures
+   * - ``make v2``
+     - release 2.0: the partition's clock tree and all after it on 1.0's
+       placement, the top laid out anew from the patched RTL's synthesized
+       netlist with balanced chains, the spare stage on both, views, GDS and
+       pictures, in ``build/v2``
    * - ``make signoff``
-     - the layouts and the ECO'd top, then sign-off of the partition, the
-       top and the ECO'd top, which extracts the SPEF of every corner, and
-       the project's own checks on the top and on the ECO'd top (scan shift,
-       four-state reset, flat timing, the floorplan checks, the latency
-       probe and the boundary antenna check)
+     - ``make layouts``, ``make eco1``, ``make spares`` and ``make v2``,
+       then sign-off of ``baq_part``, ``baq_top``, ``baq_top_eco1``,
+       ``baq_part_spares``, ``baq_top_spares``, ``baq_part_v2`` and
+       ``baq_top_v2``, the partitions and then the tops side by side, which
+       extracts the SPEF of every corner, and the project's own checks on
+       the four tops and the spare cover of the four spared levels
    * - ``make handoff``
-     - the hand-off set and its manifest, copied from the layouts and the
-       sign-off runs into ``build/handoff``
+     - after ``make signoff``: the release 2.0 set (``HANDOFF_RELEASE=1.2``
+       for 1.2's), the assembled GDS of the spared top, netlists, LEF,
+       Liberty by corner, SPEF of each level and corner, SDC of each mode
+       and a manifest in ``build/handoff``
+   * - ``make clock-report CLOCK_RUN=build/signoff/NAME``
+     - clock arrival at every sink, the trees' cells, depth, skew and power
+       at each corner, from a sign-off run of either level
+   * - ``make clock-tree TREE_DIR=FOLDER STAGE=7_cts``
+     - the tree of a stage's database at one corner (``TREE_CORNER``), by
+       level: depth, cells by type, single-load cells, delay by level, for
+       judging a clock plan before routing (``TREE_VARIANT=v2`` for 2.0)
+   * - ``make clock-pictures``
+     - the clock trees of 1.2 and 2.0 drawn over their layouts
+   * - ``make probe``
+     - the latency and correlator probe
+   * - ``make scan-shift-baq_part``, ``make scan-shift-baq_top``,
+       ``make xprop``, ``make flat-timing``, ``make check-floorplan``,
+       ``make antenna-boundary``, the same with ``-eco1``, ``-spares`` and
+       ``-v2``, and ``make spare-cover-baq_part``, ``make
+       spare-cover-baq_top`` and their ``spare-cover-v2-`` forms
+     - the project's own checks (Project checks)
+
+``make signoff`` passes ``SIGNOFF_FLAGS`` to every sign-off run.
+``SIGNOFF_FLAGS=--record`` writes the figures to ``runs/signoff.csv``, and
+``--release`` applies the release bars. Sign-off refuses both in one run,
+so the release runs are made after the record run, on the same layouts and
+each in a folder of their own. The project's own checks are scan shift,
+the four-state reset, flat timing, the floorplan checks, the latency probe,
+the boundary antenna check and the spare cover, and each step of ``make
+signoff`` runs even when an earlier one failed. The sign-off runs of every
+release are given in Elmira-BAQ releases.

@@ -8,6 +8,9 @@ corner for hold, both modes. Overflow is in tracks over the adjusted
 capacity of global routing. DRC counts router markers, or the decks' markers
 where the row says so.
 
+Elmira-BAQ releases, beside this file, gives each release with its sign-off
+and release runs, results and checks.
+
 .. list-table::
    :header-rows: 1
 

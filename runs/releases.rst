@@ -1,0 +1,415 @@
+Elmira-BAQ releases
+===================
+
+Elmira-BAQ is released as one hard block, the top ``baq_top`` with four
+instances of the partition ``baq_part``. Release 1.1 is 1.0 with an ECO of
+the top's miss limit of 0, 1.2 is 1.1 with spare cells at both levels, and
+2.0 keeps the function, outline, ports and partition pins of 1.2 with new
+base layers at both levels. Every release is still built. ``make layouts``,
+``make eco1`` and ``make spares`` rebuild 1.0, 1.1 and 1.2 byte for byte, and
+``make v2`` builds 2.0 beside them in ``build/v2``. The integration manual
+(Building and signing off) gives every target.
+
+A release is signed off by ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout with an empty build folder, which rebuilds every release so
+far and signs off each configuration with the project's own checks, and then
+by
+``signoff run --release`` on the same layouts for the configurations of the
+release. At the release ``record`` compares each level's figures with those
+that the first run wrote to ``runs/signoff.csv``. The release runs leave out
+the kit's extra DRC rules, as sign-off does at a release of over 10,000
+cells, and the full runs include them. ``make handoff`` then writes the
+release's 17 files with their manifest from the full runs.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release of the partition and the top. The RTL of both
+levels was frozen at 6f749f4 and is held in the lock. The testbench has a
+bit-exact model and eleven runs, and the latency probe measures the
+descriptor latency of every instance. Synthesis, scan, floorplan, power
+grid, placement, clock trees, routing, antennas, fill, GDS and the
+partition's views by corner are closed at both levels.
+``doc/pictures/baq_part.png`` shows the routed partition, with the ring
+column on the west and the logic to the east, and ``doc/pictures/baq_top.png``
+the routed top, with the four partitions stacked and the top column on the
+east side.
+
+The first closing run, signoff-3, ran ``make signoff`` in a clean clone of
+d7ef899 and ended in SIGNOFF PASS at both levels, and its release runs
+(release-1) passed. Release 1.0 was then signed off at 8aba9cb, which adds
+the overrun run to the testbench and the boundary antenna check's fault to
+the top's configuration. ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of 8aba9cb with an empty build folder (signoff-4) gave::
+
+  SIGNOFF PASS baq_part: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS baq_top: 31 passed; not applicable: frozen, rebuilt, record
+  10 passed, 0 failed
+
+The release runs of the same layouts (release-2, in the clone at 8221335)
+passed at both levels with nothing open. The project's own checks passed:
+scan shift through all 2 and 10 chains, the four-state reset, flat timing in
+both modes, the latency probe, the floorplan checks and the boundary antenna
+check. ``make handoff`` wrote the hand-off set from signoff-4. The verdict
+lines of signoff-3 and release-1 are in the run record Closing sign-off and
+release, and those of signoff-4 and release-2 in the run record Closing run
+with the overrun run, and release.
+
+.. list-table:: Results of 1.0 (signoff-4)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - main clock, setup at the slow corner
+     - 8.70 ns, slack at least 0
+     - partition +0.874 ns, top +0.736 ns
+   * - hold at every corner, both modes
+     - slack at least 0
+     - partition +0.074 ns, top +0.094 ns
+   * - flat timing across both levels, both modes
+     - slack at least 0
+     - func setup +0.734 ns, hold +0.074 ns, shift setup +24.962 ns, hold
+       +0.074 ns
+   * - partition budget set, in-context slack
+     - 3.0 ns inside, top share at most 5.44 ns
+     - inside at most 1.964 ns, top share at most 4.785 ns (``u_part3``)
+   * - descriptor latency, every instance
+     - at most 10 cycles, equal
+     - 9 cycles on ``u_part0`` to ``u_part3`` in all four grant phases
+   * - correlator cycles a burst at 4 lanes
+     - 1,150 (specification), 1,550 allowed
+     - 1,087 worst
+   * - static drop
+     - 2.0% partition, 1.0% top
+     - 0.09% partition at 26.9 mW, 0.06% top at 118.1 mW
+   * - synthesized cells
+     - about 22,100 a partition, 13,400 top
+     - 22,059 and 13,361
+   * - mutants caught over all modules
+     - 26 of 30
+     - 27 of 30 at both levels
+
+The overrun run closed the overruns of the specification (Streams). It
+drives slot starts closer than the slot spacing, and a single burst longer
+than the ring bound cannot be set up, since the header check makes such a
+waveform invalid (the run record Mutants). The same record lists the
+limits of the testbench's checks. The overrun run leaves the refined
+frequency of its 16 second bursts unchecked, and the acquisition order is
+checked only where the pilot engine is idle. The four-state reset check has
+a known weakness. A register whose reset is
+removed can still pass, since the simulator resolves X optimistically
+(Project checks, Limits).
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the terminal state. An ``AVERAGING`` miss
+limit of 0 keeps a terminal through its missed bursts, where 1.0 treated it
+as 1 (specification, Terminal state). The documents give the limit of 1.1
+with 1.0's rule beside it. The RTL is 1.0's with ``eco/rtl.patch``, and the
+testbench gains ``miss_hold`` with ``eco/bench.patch``, for twelve runs. The
+patched testbench fails on 1.0's RTL, which every sign-off run of the ECO
+plants as a fault. ``make eco1`` applies both patches to a copy in
+``build/eco1/src``.
+
+The ECO is a scripted stage on 1.0's routed top. It added 26 cells and
+removed 24, resized and moved none, and rerouted 84 nets, with ports, pins,
+pin order, outline, clock tree and placement frozen. Its netlist was proved
+equal to the resynthesized netlist of the patched RTL. The partition is
+1.0's. ``doc/pictures/baq_top_eco1_patch.png`` shows the 26 cells. The run
+record First top ECO: miss limit 0, release 1.1 gives the patch, the goals
+and their derivation.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 035666c with an
+empty build folder (signoff-5) rebuilt 1.0 and the ECO and gave::
+
+  SIGNOFF PASS baq_part: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS baq_top: 31 passed; not applicable: frozen, rebuilt, record
+  SIGNOFF PASS baq_top_eco1: 32 passed; not applicable: rebuilt, record
+  17 passed, 0 failed
+
+The 17 steps, the project's own checks on the 1.0 top and on the ECO'd top
+among them, took 92 minutes. The release runs on the same layouts
+(release-3) passed at ``baq_part`` and ``baq_top_eco1`` with nothing open,
+and ``make handoff`` wrote the set of 1.1 with the top from the ECO.
+
+.. list-table:: Results of the top of 1.1 (``baq_top_eco1``, signoff-5)
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - setup at the slow corner, func
+     - slack at least 0
+     - +0.736 ns
+   * - hold at the fast corner, func
+     - slack at least 0
+     - +0.094 ns
+   * - flat timing, func setup / hold
+     - slack at least 0
+     - +0.735 / +0.074 ns
+   * - flat timing, shift setup / hold
+     - slack at least 0
+     - +24.961 / +0.074 ns
+   * - ECO cells added, removed, resized, moved
+     - at most 26, 24, 0, 0 (the patch)
+     - 26, 24, 0, 0
+   * - ECO nets rerouted
+     - at most 108 (the 54 changed nets and as many neighbours)
+     - 84
+   * - frozen ports, pins, pin order, outline, clock tree, placement
+     - no change but the 24 listed removals
+     - 0 changes
+   * - mutants caught over all modules
+     - 26 of 30
+     - 27 of 30
+
+With 1.1 the clock insertion delay in the documents was corrected from
+sign-off's figures at every corner, with the tree's depth, cells, power and
+cost in slack (implementation, Top clock tree). The worst top path of the
+1.0 layout passes seven buffers in series on one net. It was recorded with
+the step to try (the run record Worst paths of each level and mode), and
+the 1.0 layout is left as it is. ``miss_hold`` leaves out a present but
+undetected burst as the miss and a limit changed under traffic (the ECO's
+run record, Not checked).
+
+Release 1.2
+-----------
+
+Release 1.2 is 1.1 with clusters of spare cells in free sites of both
+levels, so that a fix found after the base layers are made can be wired in
+metal alone. The partition holds 23 clusters (368 cells), which serve all
+four instances, and the top 34 (544 cells). Every logic cell has a spare of
+each type within 270 um (implementation, Spare cells). The spare stage ran
+on 1.0's routed partition and 1.1's routed top with every start cell
+locked, so nothing was removed, resized or moved, and ports, pins, pin
+order, outline, clock tree, placement and logic stayed frozen. The cover
+check passed at both levels and was seen to fail on a level without one
+cell type. The RTL is 1.1's. From 1.2 ``miss_hold`` also makes six updates
+through the terminal-state bypass (``eco/bench.patch``), which the ECO's
+configuration runs as well, and the four-state reset check also runs on
+the final netlists. ``doc/pictures/baq_part_spares.png`` and
+``doc/pictures/baq_top_spares.png`` mark the spares. The run record
+Spare cells at both levels, release 1.2 gives the stage and its figures.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ad5c62f with an
+empty build folder (signoff-6) rebuilt 1.0, the ECO of 1.1 and the spares
+of 1.2 and gave::
+
+  SIGNOFF PASS baq_part: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS baq_part_spares: 31 passed; not applicable: rebuilt, levels, record
+  SIGNOFF PASS baq_top: 31 passed; not applicable: frozen, rebuilt, record
+  SIGNOFF PASS baq_top_eco1: 32 passed; not applicable: rebuilt, record
+  SIGNOFF PASS baq_top_spares: 32 passed; not applicable: rebuilt, record
+  27 passed, 0 failed
+
+The 27 steps, the project's own checks on the three tops and the spare
+cover of both spared levels among them, took 62 minutes. The release runs
+on the same layouts (release-4) passed at ``baq_part_spares`` and
+``baq_top_spares`` with nothing open, and ``make handoff`` wrote the set of
+1.2 from the spare stage. The landing checks passed 13 of 13 in 13 minutes
+on a clean clone of 8d3aa29 with an empty home folder, the lock and design
+checks of both spared configurations among them.
+
+The figures of 1.2 against the targets of 2.0, from signoff-7, are in the
+table under Release 2.0. Flat hold at the fast corner is +0.034 ns in 1.2,
+on ``e3_iq[2]``. The reference register of that output's delay moved in a
+near tie that extraction flipped, as trace-1 showed (the run record of
+1.2, Reference of the output delay). The top's spares are 2.4% of its logic
+cells with the ties (1.8% without), above the 1 to 2% aimed at, because the
+west strip needs eight clusters.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps the function, outline, ports and partition pins of 1.2
+and rebuilds both levels' base layers with a planned clock tree at each
+level and balanced scan chains, for power and test time (implementation,
+Clock trees and scan chains of release 2.0). The partition's tree is 6 to 7
+cells deep instead of 25 to 29, and its clock network draws 4.45 mW instead
+of 6.81 mW. The top's registers are clocked 1.84 to 2.10 ns after the port
+at the slow corner instead of 4.50 to 4.81 ns. The top's ``clk``
+flip-flops are spread over chain 8 and a segment of 164 behind each
+partition chain, so the longest chain holds 2,903 flip-flops instead of
+4,212. The spare stage of 1.2 ran on both levels with a reach derived from
+2.0's own slack (implementation, Spare cells of release 2.0). The RTL and
+testbench are those of 1.2.
+
+``doc/pictures/baq_part_v2.png`` and ``doc/pictures/baq_top_v2.png`` show
+the 2.0 layouts, and ``baq_part_v2_spares.png`` and ``baq_top_v2_spares.png``
+their spares. ``baq_part_v2_clock.png`` and ``baq_top_v2_clock.png`` draw
+the clock trees over the layouts, beside ``baq_part_spares_clock.png`` and
+``baq_top_spares_clock.png`` for 1.2. The run record Release 2.0: clock
+trees and scan chains gives the plan against the run, the trees, the
+chains, the trials and the before-and-after tables.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of e66293e
+with an empty build folder (signoff-7) rebuilt all four releases and gave::
+
+  SIGNOFF PASS baq_part: 30 passed; not applicable: frozen, rebuilt, levels, record
+  SIGNOFF PASS baq_top: 31 passed; not applicable: frozen, rebuilt, record
+  SIGNOFF PASS baq_top_eco1: 32 passed; not applicable: rebuilt, record
+  SIGNOFF PASS baq_part_spares: 31 passed; not applicable: rebuilt, levels, record
+  SIGNOFF PASS baq_top_spares: 32 passed; not applicable: rebuilt, record
+  SIGNOFF PASS baq_part_v2: 31 passed; not applicable: rebuilt, levels, record
+  SIGNOFF PASS baq_top_v2: 32 passed; not applicable: rebuilt, record
+
+Goals and faults were included, and all 37 steps passed, the project's own
+checks on the four tops and the spare cover of the four spared levels among
+them, in 95 minutes, with the landing checks and the release runs beside it
+for most of them. The release runs on the same layouts (release-5) passed
+at ``baq_part_v2`` and ``baq_top_v2`` with nothing open, and again at
+79c79bb with the pending list in place (release-6). The spare stage of 1.2
+and the ECO of 1.1 kept their goals in signoff-7. Nothing was removed,
+resized or moved, the spares rerouted 163 and 262 nets, and the ECO added
+26 cells and removed 24.
+
+The landing checks (``bash .ci/run``) passed 15 of 15 in 21 minutes on a
+clean clone of 79c79bb with an empty home folder, beside the release-6
+runs, the lock and design checks of the spared and 2.0 configurations among
+them. A run alone at dae0126 took 14 minutes and failed only the lock and
+design check of ``baq_top_v2``, on the pending list's first keys, which
+79c79bb mends. ``make handoff`` writes the 17 files of 2.0 with the
+manifest, the spared 2.0 partition and top, from signoff-7
+(``HANDOFF_RELEASE=1.2`` gives 1.2's set).
+
+The commits after e66293e change no RTL, testbench, constraint, flow stage
+or sign-off configuration of the seven configurations. They change
+documents, pictures, records, the pending list, the report scripts and
+targets (clock report, stage tree report, path excerpts, release table) and
+the hand-off target.
+
+Targets against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The figures are those of 2.0 (``baq_part_v2`` and ``baq_top_v2``) in
+signoff-7, against 1.2 (``baq_part_spares`` and ``baq_top_spares``) in the
+same run where the target compares them. Tree figures come from ``make
+clock-report`` on the signoff-7 runs, without derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.2
+     - 2.0
+   * - partition ``clk`` insertion at slow, mean over its sinks
+     - at most 1.40 ns
+     - 2.150 ns
+     - 1.209 ns
+   * - top ``clk`` register arrival at slow, latest
+     - at most 3.00 ns
+     - 4.805 ns
+     - 2.102 ns
+   * - top ``clk`` tree buffers (inverters counted)
+     - at most 800
+     - 1,360
+     - 884, open (``tb/pending``)
+   * - clock network power of the partition
+     - at most 75% of 1.2's
+     - 6.812 mW
+     - 4.448 mW (65%)
+   * - clock tree power of the top, ``clk`` and ``hclk``
+     - at most 2.5 mW
+     - 4.54 mW
+     - 2.66 mW, open (``tb/pending``)
+   * - ``power_mw``, partition (goal of ``baq_part_v2``)
+     - at most 25.0 mW
+     - 26.891 mW
+     - 24.385 mW
+   * - ``power_mw``, top (goal of ``baq_top_v2``)
+     - at most 110.0 mW
+     - 118.125 mW
+     - 105.974 mW
+   * - longest scan chain, ten chains, same ports
+     - at most 2,950 flip-flops
+     - 4,212
+     - 2,903
+   * - main clock, setup at the slow corner
+     - 8.70 ns, slack at least 0
+     - partition +0.874 ns, top +0.736 ns
+     - partition +0.913 ns, top +1.213 ns
+   * - hold at every corner, both modes
+     - slack at least 0
+     - partition +0.074 ns, top +0.094 ns
+     - partition +0.053 ns, top +0.088 ns
+   * - flat timing across both levels, both modes
+     - slack at least 0
+     - func setup +0.735 ns, hold +0.034 ns, shift +24.961 ns, +0.034 ns
+     - func setup +1.005 ns, hold +0.063 ns, shift +27.418 ns, +0.063 ns
+   * - partition budget set, in-context slack
+     - 3.0 ns inside, top share at most 5.44 ns
+     - inside at most 1.964 ns, top share at most 4.786 ns
+     - inside at most 1.914 ns, top share at most 4.343 ns
+   * - outline, die area, channels, ports, partition pins
+     - unchanged from 1.2
+     - 1,646,024 and 8,275,306 um2, channels 26.46 um
+     - the same, and 0 changes of the frozen ports, pins, pin order and
+       outline against 1.2's routed databases at both levels
+   * - descriptor latency, every instance
+     - at most 10 cycles, equal
+     - 9 cycles
+     - 9 cycles on ``u_part0`` to ``u_part3`` in all four grant phases
+       (probe, same RTL)
+   * - correlator cycles a burst at 4 lanes
+     - 1,150 (specification), 1,550 allowed
+     - 1,087 worst
+     - 1,087 worst (probe, same RTL)
+   * - lost samples and missed bursts, sustained workload
+     - 0
+     - 0
+     - 0
+   * - static drop
+     - 2.0% partition, 1.0% top
+     - 0.085%, 0.064%
+     - 0.089%, 0.062%
+   * - cells (specification, Planned size)
+     - about 22,100 a partition, 13,400 top
+     - 22,059 and 13,336 synthesized, 28,891 and 24,635 placed
+     - the same netlists, 27,345 and 21,754 placed
+   * - mutants caught over all modules
+     - 26 of 30
+     - 27 of 30
+     - 27 of 30
+   * - spare cover (implementation, Spare cells of release 2.0)
+     - every type within 370 um (partition) and 480 um (top), 95% within
+       285 and 355 um
+     - 1.2's bars of 270 and 210 um met
+     - worst 347.8 and 457.0 um, 95% within 272.9 and 340.7 um, in 12 and
+       17 clusters
+
+The first size estimates in the requirements were 16,000 cells for a
+partition and 12,000 for the top. The specification's Planned size section
+corrects them to the synthesized counts and gives the partition's excess by
+unit. The locked ``cells`` figures (32,000 and 24,000) are the base of
+sign-off's size check, not the estimate.
+
+The top's power counts each partition at the power of its own run's
+workload. The top is laid out against a budget view of the partition, and
+sign-off and flat timing read the partition's real views, each written from
+its own corner's extraction (the run record Partition views from each
+corner's extraction).
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Partition insertion, top register arrival, both power goals, the clock
+network power of the partition, the chain lengths, timing in both modes at
+every corner and flat, and the frozen boundary against 1.2 are met. The
+worst top path of 1.2, with seven buffers in series on one net, is gone in
+2.0. The repair on the new placement left two buffers on that path, which
+has +1.545 ns, and the top's worst setup path is now logic inside the
+regression (the run record of 2.0, The seven-buffer chain). Flat hold at
+the fast corner is +0.063 ns, and ``e3_iq[2]`` has +0.225 ns. The top's
+spares are 1.4% of its logic cells with the longer reach.
+
+Two targets of the top's tree are missed after three attempts and stand in
+``tb/pending`` with their figures: 884 buffers and inverters against at
+most 800, and 2.66 mW for both top trees against at most 2.5 mW, where 1.2
+drew 4.54 mW (the run record of 2.0, Top tree: three attempts). The top's
+scan segments were planned ahead of the partition chains and are built
+behind them. Ahead, the partitions' ``scan_in`` pins differ from the RTL
+and sign-off's equivalence checks fail on them, while behind gives the same
+lengths (the run record of 2.0, Scan chains).
