@@ -530,7 +530,7 @@ with the register activity of partition 0 (Register power of release 3.0).
      - 1.1 mW
    * - flip-flops
      - 4,500 x 13.6 fJ a cycle x 115 MHz, half gated off
-     - 5,477 x 23 fJ a cycle, 46% clocked in an average cycle and 17%
+     - 5,477 x 23 fJ a cycle, 46% clocked in an average cycle and 19%
        changing
      - 3.5 mW (with the clock)
      - 14.6 mW
@@ -1325,8 +1325,8 @@ the run records (Register power by unit and group).
      - 35
      - 1.133 mW
      - 0.256
-     - 0.028
-     - 0.827 mW
+     - 0.081
+     - 0.642 mW
    * - ``u_pilot_extractor``
      - 673
      - 513
@@ -1334,8 +1334,8 @@ the run records (Register power by unit and group).
      - 75
      - 1.042 mW
      - 0.261
-     - 0.081
-     - 0.553 mW
+     - 0.082
+     - 0.552 mW
    * - ``u_part_ctrl``
      - 531
      - 409
@@ -1352,8 +1352,8 @@ the run records (Register power by unit and group).
      - 35
      - 1.009 mW
      - 0.464
-     - 0.215
-     - 0.318 mW
+     - 0.318
+     - 0.197 mW
 
 Clocked and changed are shares of cycles, averaged over the unit's
 registers. The last column is each group's power times the share of its
@@ -1361,7 +1361,7 @@ clocked cycles in which it keeps its value. A register that is clocked
 every cycle draws 35 to 48 fJ a cycle at the typical corner, most of it on
 the clock edge whether its value changes or not, and a register behind a
 closed gate draws under 3 fJ. The 1,875 ungated registers are a third of
-the count and draw 9.2 of the 14.6 mW. Across all registers, 28.5% of the
+the count and draw 9.2 of the 14.6 mW. Across all registers, 27.1% of the
 register-cycles clock a register that keeps its value, and the 2,505
 register clock edges of an average cycle are 46% of the count. The plan's
 estimate assumed 4,500 registers at 13.6 fJ with half of them gated off.
@@ -1375,8 +1375,8 @@ products takes a new value every cycle and changes in 17 to 24% of cycles.
 
 The top's own cells draw 8.36 mW in the 2.0 top (signoff-7), 4.98 mW of it
 in registers, of which 979 registers clocked every cycle draw 4.65 mW. At
-the partition figure planned below, the die comes to about 4 x 18 + 8.4 =
-80 mW, under the 90 mW target. The top's RTL and layout are therefore kept
+the partition figure planned below, the die comes to about 4 x 18.2 + 8.4 =
+81 mW, under the 90 mW target. The top's RTL and layout are therefore kept
 as in 2.0, with the 3.0 partition's views and GDS.
 
 Changes
@@ -1425,7 +1425,7 @@ open, so the chains shift as in 2.0 and every register stays scanned.
      - 0.7 mW
    * - ``u_streamer``
      - counters and word registers gated by their load and count enables
-     - 0.7 mW
+     - 0.55 mW
    * - ``u_pilot_extractor``
      - hold buses gated
      - 0.45 mW
@@ -1435,7 +1435,7 @@ open, so the chains shift as in 2.0 and every register stays scanned.
      - 0.45 mW
    * - ``u_ingress``
      - hold buses gated
-     - 0.25 mW
+     - 0.15 mW
    * - clock tree
      - the leaves of some 1,500 registers stop with their gates, about
        half of the root-clocked leaves
@@ -1445,8 +1445,8 @@ open, so the chains shift as in 2.0 and every register stays scanned.
      - -0.3 mW
 
 The expected savings take 85% of each unit's clocked-and-unchanged power.
-Together they give about 6.5 mW, or 17.9 mW for the partition and about
-80 mW for the die.
+Together they give about 6.2 mW, or 18.2 mW for the partition and about
+81 mW for the die.
 
 Proof of function
 ~~~~~~~~~~~~~~~~~

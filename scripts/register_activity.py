@@ -72,8 +72,86 @@ def reference(scope, name):
     return f'{scope}.{name}'
 
 
+DECLARATION = re.compile(r'^\s*(?:logic|wire|reg|\w+_t)\b\s*(?:signed\s*)?((?:\[[^\]]*\]\s*)*)(.*)$', re.S)
+
+
+PORT = re.compile(r'\b(?:input|output|inout)\s+(?:logic|wire|reg|\w+_t)?\s*(?:signed\s*)?(?:\[[^\]]*\]\s*)*'
+                  r'(\w+)\s*((?:\[[^\]]*\]\s*)*)')
+
+
+INSTANCE = re.compile(r'^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?(\w+)\s*(?:\[[^\]]*\]\s*)?\(', re.M | re.S)
+KEYWORDS = {'module', 'if', 'for', 'case', 'always', 'always_ff', 'always_comb', 'assign', 'function',
+            'task', 'return', 'else', 'begin', 'end', 'generate', 'initial', 'final'}
+
+
+def record(dimensions, key, count):
+    if dimensions.setdefault(key, count) != count:
+        dimensions[key] = None
+
+
+def read_modules(files):
+    """Unpacked dimensions of each module's variables, and each module's instances."""
+    dimensions = {}
+    instances = collections.defaultdict(dict)
+    for path in files:
+        text = re.sub(r'//[^\n]*', '', open(path).read())
+        for module, body in re.findall(r'\bmodule\s+(\w+)(.*?)\bendmodule\b', text, re.S):
+            for statement in re.split(r';|\bbegin\b(?:\s*:\s*\w+)?|\bend\b(?:\s*:\s*\w+)?', body):
+                match = DECLARATION.match(statement)
+                if not match or '(' in match.group(2):
+                    continue
+                for declarator in match.group(2).split(','):
+                    found = re.match(r'\s*(\w+)\s*((?:\[[^\]]*\]\s*)*)\s*(?:=.*)?$', declarator, re.S)
+                    if found:
+                        record(dimensions, (module, found.group(1)), found.group(2).count('['))
+            for name, ranges in PORT.findall(body):
+                record(dimensions, (module, name), ranges.count('['))
+            for kind, name in INSTANCE.findall(body):
+                if kind not in KEYWORDS:
+                    instances[module][name] = kind
+    return dimensions, instances
+
+
+def declared_in(top, path, instances):
+    """The module that declares the last name of a hierarchical path."""
+    module = top
+    for part in path.split('.')[:-1]:
+        name = re.sub(r'\[\d+\]$', '', part)
+        module = instances[module].get(name, module)
+    return module
+
+
+def bit_expressions(scope, members, design):
+    """An expression for each register bit, and the wires that flatten packed elements.
+
+    Synthesis names a bit by the variable's unpacked indices and one index
+    into its packed bits, however many packed dimensions it has."""
+    wires = collections.OrderedDict()
+    expressions = []
+    for member in members:
+        base = re.sub(r'(\[\d+\])+$', '', member)
+        indices = re.findall(r'\[(\d+)\]', member[len(base):])
+        dimensions, instances, top = design
+        unpacked = dimensions.get((declared_in(top, base, instances), base.split('.')[-1]))
+        if unpacked is None:
+            sys.exit(f'register_activity: no single declaration of {base}')
+        if len(indices) not in (unpacked, unpacked + 1):
+            sys.exit(f'register_activity: {member} does not fit {unpacked} unpacked dimensions')
+        element = base + ''.join(f'[{index}]' for index in indices[:unpacked])
+        if len(indices) == unpacked:
+            expressions.append(reference(scope, element))
+            continue
+        bit = int(indices[unpacked])
+        wires[element] = max(wires.get(element, 0), bit + 1)
+        expressions.append((element, bit))
+    names = {element: f'flat_{index}' for index, element in enumerate(wires)}
+    return wires, names, expressions
+
+
 def write_monitor(args):
     groups = groups_of(read_netlist(args.netlist))
+    dimensions, instances = read_modules(args.rtl)
+    design = (dimensions, instances, args.top)
     lines = [
         f'module {args.module};',
         '',
@@ -84,8 +162,14 @@ def write_monitor(args):
         '  integer report;',
         '',
     ]
+    flattened = 0
     for index, (key, members) in enumerate(groups.items()):
-        bits = ', '.join(reference(args.scope, member) for member in members)
+        wires, names, expressions = bit_expressions(args.scope, members, design)
+        for element, width in wires.items():
+            lines.append(f'  wire [{width - 1}:0] group_{index}_{names[element]} = {reference(args.scope, element)};')
+        flattened += len(wires)
+        bits = ', '.join(expression if isinstance(expression, str) else
+                         f'group_{index}_{names[expression[0]]}[{expression[1]}]' for expression in expressions)
         lines.append(f'  wire [{len(members) - 1}:0] group_{index} = {{{bits}}};')
         lines.append(f'  logic [{len(members) - 1}:0] group_{index}_q;')
     lines += [
@@ -344,6 +428,8 @@ def main():
     monitor.add_argument('--module', default='register_activity')
     monitor.add_argument('--counts', required=True, help='file the simulation writes')
     monitor.add_argument('--out', required=True)
+    monitor.add_argument('--rtl', nargs='+', required=True, help='the partition\'s RTL, for its declarations')
+    monitor.add_argument('--top', default='baq_part')
     report = commands.add_parser('report')
     report.add_argument('--netlist', required=True)
     report.add_argument('--counts', required=True)
