@@ -46,3 +46,35 @@ define prove
 	@tail -n 1 build/$(1)/equivalence/check.log
 endef
 
+
+# Equivalence of a release's netlist with an earlier release's RTL, register
+# by register, each library clock gate read as its registers' enable: $(1)
+# folder, $(2) netlist, $(3) top, $(4) RTL files of the earlier release, $(5)
+# Liberty of the cells and macros. No hints, since the synthesis stages
+# relate the netlist to its own RTL. The failing pairs go to check.log.
+define prove_release
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@gatesyn ref --top $(3) $(foreach lib,$(5),--lib $(lib)) --findings $(1)/in/ref.found -o $(1)/in/ref.v $(4) \
+	  > $(1)/ref.log 2>&1 || { tail -n 30 $(1)/ref.log; exit 1; }
+	@cp $(2) $(1)/in/net.v
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(3)'" \
+	  "verilog_design2_top: '$(3)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(5),'$(lib)'))]" \
+	  "registers: paired" \
+	  "clock_gates: as_enables" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "clock: ['clk']" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" \
+	  > $(1)/job.yaml
+	@cd $$(realpath $(1)) && eqcheck --config job.yaml > check.log 2>&1 \
+	  || { tail -n 8 check.log; exit 1; }
+	@tail -n 1 $(1)/check.log
+endef
