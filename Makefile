@@ -423,6 +423,156 @@ v2: v2-part v2-top v2-spares v2-pictures
 
 .PHONY: v2-part v2-top v2-spares v2-pictures v2
 
+# Release 3.0: the partition's register power lowered at the RTL
+# (implementation manual, Register power of release 3.0). Its RTL is 2.0's
+# with one more patch, applied to a copy as 1.1's is. The partition is
+# synthesized and laid out anew with 2.0's settings and its own; the top
+# keeps 2.0's routed layout with the 3.0 partition's views. The spare stage
+# then runs on both.
+V3 = build/v3
+V3_PATCHES = eco/rtl.patch eco/power.patch eco/bench.patch
+V3_PART = $(V3)/baq_part
+V3_SPARE_PART = $(V3)/spares/baq_part
+V3_SPARE_TOP = $(V3)/spares/baq_top
+v3_baq_part_SETTINGS = $(baq_part_SETTINGS) flow/baq_part/v2.tcl flow/baq_part/v3.tcl $(LAYOUT_HOOKS)
+v3_baq_top_SETTINGS = $(baq_top_SETTINGS) flow/baq_top/v2.tcl flow/baq_top/v3.tcl $(LAYOUT_HOOKS)
+baq_part_v3_RTL = $(addprefix $(V3)/src/,$(baq_part_RTL))
+V3_CTS_SCRIPTS = $(wildcard flow/clock_gate_place.tcl flow/clock_gate_leaves.tcl)
+v3_part_BLOCK_VIEWS = $(V3_SPARE_PART)/views/baq_part.lef $(V3_SPARE_PART)/views/baq_part_budget.lib
+
+$(V3)/src/patched: $(call stamp,$(V3_PATCHES) $(ECO_SOURCES))
+	@echo "v3: patched sources"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl tb $(@D)/
+	@for patch in $(V3_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+$(addprefix $(V3)/src/,$(sort $(baq_part_RTL) $(baq_top_RTL)) tb/baq_model.sv tb/baq_tb.sv): $(V3)/src/patched ;
+
+$(V3_PART)/synth.v: $(call stamp,tools/synth.tcl constraints/baq_part.sdc $(baq_part_v3_RTL))
+	@mkdir -p $(@D)
+	@echo "$(V3_PART): synthesis"
+	@DESIGN=baq_part OUT_DIR=$(@D) SDC=constraints/baq_part.sdc RTL_FILES="$(baq_part_v3_RTL)" \
+	  MACRO_LIBS="$(foreach m,$(baq_part_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)" \
+	  MACRO_LEFS="$(foreach m,$(baq_part_MACROS),$(SRAM_VIEWS)/lef/$(m).lef)" \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+# a stage of 3.0: $(1) level, $(2) folder, $(3) database made, $(4) script,
+# $(5) inputs
+define v3_stage
+$(2)/$(3): $$(call stamp,$(5) flow/$(4).tcl $$(v3_$(1)_SETTINGS))
+	@mkdir -p $$(@D)
+	@echo "$(2): $(4)"
+	@VARIANT=v3 DESIGN=$(1) BUILD_DIR=$(2) $$(LAYOUT) flow/$(4).tcl > $(2)/$(4).log 2>&1 \
+	  || { tail -n 30 $(2)/$(4).log; exit 1; }
+endef
+
+$(eval $(call v3_stage,baq_part,$(V3_PART),1_floorplan.odb,floorplan,$(V3_PART)/synth.v flow/tracks.tcl flow/pins.tcl flow/baq_part/floorplan.tcl))
+$(eval $(call v3_stage,baq_part,$(V3_PART),2_scan_swap.odb,scan_swap,$(V3_PART)/1_floorplan.odb))
+$(eval $(call v3_stage,baq_part,$(V3_PART),3_pdn.odb,pdn,$(V3_PART)/2_scan_swap.odb flow/baq_part/pdn.tcl))
+$(eval $(call v3_stage,baq_part,$(V3_PART),4_global_place.odb,place,$(V3_PART)/3_pdn.odb))
+$(eval $(call v3_stage,baq_part,$(V3_PART),5_scan_stitch.odb,scan_stitch,$(V3_PART)/4_global_place.odb))
+$(eval $(call v3_stage,baq_part,$(V3_PART),6_place.odb,legalize,$(V3_PART)/5_scan_stitch.odb))
+$(eval $(call v3_stage,baq_part,$(V3_PART),7_cts.odb,cts,$(V3_PART)/6_place.odb $(V3_CTS_SCRIPTS)))
+$(eval $(call v3_stage,baq_part,$(V3_PART),8_cts_repair.odb,cts_repair,$(V3_PART)/7_cts.odb))
+$(eval $(call v3_stage,baq_part,$(V3_PART),9_global_route.odb,global_route,$(V3_PART)/8_cts_repair.odb flow/block_antennas.tcl))
+$(eval $(call v3_stage,baq_part,$(V3_PART),10_route.odb,detailed_route,$(V3_PART)/9_global_route.odb))
+$(eval $(call v3_stage,baq_part,$(V3_PART),final.def,fill,$(V3_PART)/10_route.odb))
+
+$(V3_PART)/11_fill.odb $(V3_PART)/final.v: $(V3_PART)/final.def ;
+$(V3_PART)/place.def: $(V3_PART)/6_place.odb ;
+
+$(V3_PART)/views/baq_part.lef: $(call stamp,$(V3_PART)/$(VIEW_DB) flow/abstract_lef.tcl $(v3_baq_part_SETTINGS))
+	@mkdir -p $(@D)
+	$(call layout,baq_part,abstract_lef,$(V3_PART))
+
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,baq_part,$(corner),$(V3_PART))))
+$(V3_PART)/views/baq_part_budget.lib: $(V3_PART)/views/baq_part_slow.lib ;
+
+# spares, on the routed 3.0 partition and on 2.0's routed top
+$(V3_SPARE_PART)/final.def: export START_DB = $(V3_PART)/11_fill.odb
+$(eval $(call v3_stage,baq_part,$(V3_SPARE_PART),final.def,spares,$(V3_PART)/11_fill.odb flow/baq_part/spares.tcl flow/baq_part/v3_spares.tcl))
+$(V3_SPARE_TOP)/final.def: export START_DB = $(V2_TOP)/11_fill.odb
+$(eval $(call v3_stage,baq_top,$(V3_SPARE_TOP),final.def,spares,$(V2_TOP)/11_fill.odb flow/baq_top/spares.tcl flow/baq_top/v3_spares.tcl $(v3_part_BLOCK_VIEWS)))
+$(V3_SPARE_PART)/11_fill.odb $(V3_SPARE_PART)/final.v: $(V3_SPARE_PART)/final.def ;
+$(V3_SPARE_TOP)/11_fill.odb $(V3_SPARE_TOP)/final.v: $(V3_SPARE_TOP)/final.def ;
+
+$(V3_SPARE_PART)/views/baq_part.lef: $(call stamp,$(V3_SPARE_PART)/$(VIEW_DB) flow/abstract_lef.tcl $(v3_baq_part_SETTINGS))
+	@mkdir -p $(@D)
+	$(call layout,baq_part,abstract_lef,$(V3_SPARE_PART))
+
+$(foreach corner,$(CORNERS),$(eval $(call timing_view,baq_part,$(corner),$(V3_SPARE_PART))))
+$(V3_SPARE_PART)/views/baq_part_budget.lib: $(V3_SPARE_PART)/views/baq_part_slow.lib ;
+
+$(eval $(call v2_gds,$(V3_PART),baq_part,,))
+$(eval $(call v2_gds,$(V3_SPARE_PART),baq_part,,))
+$(eval $(call v2_gds,$(V3_SPARE_TOP),baq_top,$(V3_SPARE_PART)/final.gds,$(V3_SPARE_PART)/views/baq_part.lef))
+
+$(V3)/%/final.png: $(call stamp,$(V3)/%/final.def flow/picture.tcl)
+	@echo "$(V3)/$*: picture of final"
+	@STAGE=final DESIGN=$(notdir $*) BUILD_DIR=$(V3)/$* QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(V3)/$*/picture_final.log 2>&1 \
+	  || { tail -n 30 $(V3)/$*/picture_final.log; exit 1; }
+
+$(V3)/spares/%/spares.png: $(call stamp,$(V3)/spares/%/final.gds flow/patch_picture.py)
+	@echo "$(V3)/spares/$*: picture of the spares"
+	@DESIGN=$* BUILD_DIR=$(V3)/spares/$* PATCH_PREFIX=spare_ PICTURE=spares.png MARK_GROW=8 klayout -zz -r flow/patch_picture.py > $(V3)/spares/$*/spares_picture.log 2>&1 \
+	  || { tail -n 30 $(V3)/spares/$*/spares_picture.log; exit 1; }
+
+# equivalence of the 3.0 partition's synthesized netlist with 2.0's RTL,
+# register by register, with each clock gate read as its registers' enable
+equivalence-v3: $(V3_PART)/synth.v
+	@echo "v3: equivalence with 2.0"
+	$(call prove_release,$(V3)/equivalence,$(V3_PART)/synth.v,baq_part,$(baq_part_RTL),$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(baq_part_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib))
+
+v3-sources: $(V3)/src/patched
+v3-synth: $(V3_PART)/synth.v
+v3-part: $(V3_PART)/final.gds $(V3_PART)/views/baq_part.lef $(foreach corner,$(CORNERS),$(V3_PART)/views/baq_part_$(corner).lib)
+v3-spares: $(V3_SPARE_PART)/final.gds $(V3_SPARE_PART)/views/baq_part.lef $(foreach corner,$(CORNERS),$(V3_SPARE_PART)/views/baq_part_$(corner).lib) \
+  $(V3_SPARE_TOP)/final.gds
+v3-pictures: $(V3_SPARE_PART)/final.png $(V3_SPARE_TOP)/final.png $(V3_SPARE_PART)/spares.png $(V3_SPARE_TOP)/spares.png
+v3: v3-part v3-spares v3-pictures
+
+.PHONY: equivalence-v3 v3-sources v3-synth v3-part v3-spares v3-pictures v3
+
+# Register activity of partition 0 in the sustained workload and the
+# register power tables of the run records (implementation manual, Register
+# power of release 3.0): $(1) release, $(2) synthesized partition, $(3)
+# patched sources, $(4) sign-off run of the partition
+ACTIVITY = build/activity
+define register_activity
+$(ACTIVITY)/$(1)/counts.tsv: $$(call stamp,scripts/register_activity.py $(2)) $(3)/patched
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	@echo "$(1): register activity"
+	@python3 scripts/register_activity.py monitor --netlist $(2) --scope baq_tb.dut.u_part0 --bind baq_tb \
+	  --rtl $(addprefix $(3)/,$(baq_part_RTL)) \
+	  --counts $$(@D)/counts.tsv.new --out $$(@D)/monitor.sv
+	@printf '%s\n' $(addprefix $(3)/,$(baq_part_RTL) $(baq_top_RTL)) $$(call memory_models,$$(baq_part_MACROS) $$(baq_top_MACROS)) \
+	  tests/models/sg13g2_slgcp_1.v $(3)/tb/baq_model.sv $(3)/tb/baq_tb.sv $$(@D)/monitor.sv > $$(@D)/files.f
+	@timeout $$(CHECK_TIME_LIMIT) $$(call simulate,$$(@D)/files.f,baq_tb) +test=workload > $$(@D)/workload.log 2>&1 \
+	  || { tail -n 20 $$(@D)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $$(@D)/workload.log || { tail -n 20 $$(@D)/workload.log; exit 1; }
+	@mv $$(@D)/counts.tsv.new $$@
+endef
+
+$(eval $(call register_activity,2.0,build/baq_part/synth.v,$(ECO)/src,build/signoff/baq_part_v2))
+$(eval $(call register_activity,3.0,$(V3_PART)/synth.v,$(V3)/src,build/signoff/baq_part_v3))
+
+REGISTER_POWER_RELEASES ?= 2.0 3.0
+register_power_netlist_2.0 = build/baq_part/synth.v
+register_power_netlist_3.0 = $(V3_PART)/synth.v
+register_power_run_2.0 = $(SIGNOFF_RUN_part_v2)
+register_power_run_3.0 = $(SIGNOFF_RUN_part_v3)
+
+register-power: $(foreach release,$(REGISTER_POWER_RELEASES),$(ACTIVITY)/$(release)/counts.tsv)
+	@$(call require_files,$(foreach release,$(REGISTER_POWER_RELEASES),$(register_power_run_$(release))/power/instances.tsv),register-power)
+	@python3 scripts/register_activity.py table $(foreach release,$(REGISTER_POWER_RELEASES),--label "Release $(release)" \
+	  --netlist $(register_power_netlist_$(release)) --counts $(ACTIVITY)/$(release)/counts.tsv \
+	  --instances $(register_power_run_$(release))/power/instances.tsv) --out runs/register_power.rst
+
+.PHONY: register-power
+
 check-floorplan: check-floorplan-baq_part
 place-part: legalize-baq_part
 synth-top: synth-baq_top
@@ -474,7 +624,7 @@ antenna-boundary:
 # every level to GDS, then sign-off and the project's own checks
 layouts: gds-baq_part abstract-baq_part gds-baq_top picture-baq_part picture-baq_top
 
-signoff: layouts eco1 spares v2
+signoff: layouts eco1 spares v2 v3
 	@bash scripts/signoff.sh
 
 # clock arrival at each corner, from a sign-off run of either level

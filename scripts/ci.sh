@@ -60,6 +60,14 @@ signoff_step lock-design-top-spares signoff/baq_top_spares.toml --only lock,desi
 # lock-design-bench-eco1.
 signoff_step lock-design-part-v2 signoff/baq_part_v2.toml --only lock,design
 signoff_step lock-design-top-v2 signoff/baq_top_v2.toml --only lock,design
+
+# Release 3.0 reads the RTL with the power patch. Its bench, coverage and
+# mutants run in the full sign-off; here its sources are patched, checked,
+# and its synthesized partition is proven equal to 2.0's RTL.
+step v3-sources make v3-sources
+signoff_step lock-design-part-v3 signoff/baq_part_v3.toml --only lock,design
+signoff_step lock-design-top-v3 signoff/baq_top_v3.toml --only lock,design
+step equivalence-v3 make equivalence-v3
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan

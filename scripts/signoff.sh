@@ -34,6 +34,7 @@ antenna_lane() {
   step antenna-boundary-eco1 make --no-print-directory antenna-boundary-eco1
   step antenna-boundary-spares make --no-print-directory antenna-boundary-spares
   step antenna-boundary-v2 make --no-print-directory antenna-boundary-v2
+  step antenna-boundary-v3 make --no-print-directory antenna-boundary-v3
 }
 
 # the simulations and database checks, which read no sign-off run
@@ -43,23 +44,30 @@ check_lane() {
   step scan-shift-eco1 make --no-print-directory scan-shift-eco1
   step scan-shift-spares make --no-print-directory scan-shift-spares
   step scan-shift-v2 make --no-print-directory scan-shift-v2
+  step scan-shift-v3 make --no-print-directory scan-shift-v3
   step xprop make --no-print-directory xprop
   step xprop-eco1 make --no-print-directory xprop-eco1
   step xprop-spares make --no-print-directory xprop-spares
   step xprop-v2 make --no-print-directory xprop-v2
+  step xprop-v3 make --no-print-directory xprop-v3
   step check-floorplan-baq_part make --no-print-directory check-floorplan-baq_part
   step check-floorplan-baq_top make --no-print-directory check-floorplan-baq_top
   step check-floorplan-eco1 make --no-print-directory check-floorplan-eco1
   step check-floorplan-spares make --no-print-directory check-floorplan-spares
   step check-floorplan-v2 make --no-print-directory check-floorplan-v2
+  step check-floorplan-v3 make --no-print-directory check-floorplan-v3
   step spare-cover-baq_part make --no-print-directory spare-cover-baq_part
   step spare-cover-baq_top make --no-print-directory spare-cover-baq_top
   step spare-cover-v2-baq_part make --no-print-directory spare-cover-v2-baq_part
   step spare-cover-v2-baq_top make --no-print-directory spare-cover-v2-baq_top
+  step spare-cover-v3-baq_part make --no-print-directory spare-cover-v3-baq_part
+  step spare-cover-v3-baq_top make --no-print-directory spare-cover-v3-baq_top
+  step equivalence-v3 make --no-print-directory equivalence-v3
   step probe make --no-print-directory probe
   step probe-eco1 make --no-print-directory probe-eco1
   step probe-spares make --no-print-directory probe-spares
   step probe-v2 make --no-print-directory probe-v2
+  step probe-v3 make --no-print-directory probe-v3
 }
 
 # The three partitions go first, side by side, since each top reads the
@@ -69,16 +77,19 @@ signoff_lane() {
   step baq_part level baq_part &
   step baq_part_spares level baq_part_spares &
   step baq_part_v2 level baq_part_v2 &
+  step baq_part_v3 level baq_part_v3 &
   wait
   step baq_top level baq_top &
   step baq_top_eco1 level baq_top_eco1 &
   step baq_top_spares level baq_top_spares &
   step baq_top_v2 level baq_top_v2 &
+  step baq_top_v3 level baq_top_v3 &
   wait
   step flat-timing make --no-print-directory flat-timing
   step flat-timing-eco1 make --no-print-directory flat-timing-eco1
   step flat-timing-spares make --no-print-directory flat-timing-spares
   step flat-timing-v2 make --no-print-directory flat-timing-v2
+  step flat-timing-v3 make --no-print-directory flat-timing-v3
 }
 
 antenna_lane &
@@ -86,13 +97,13 @@ check_lane &
 signoff_lane &
 wait
 
-steps="baq_part baq_part_spares baq_part_v2 baq_top baq_top_eco1 baq_top_spares baq_top_v2
-  scan-shift-baq_part scan-shift-baq_top scan-shift-eco1 scan-shift-spares scan-shift-v2
-  xprop xprop-eco1 xprop-spares xprop-v2 flat-timing flat-timing-eco1 flat-timing-spares flat-timing-v2
-  check-floorplan-baq_part check-floorplan-baq_top check-floorplan-eco1 check-floorplan-spares check-floorplan-v2
-  spare-cover-baq_part spare-cover-baq_top spare-cover-v2-baq_part spare-cover-v2-baq_top
-  probe probe-eco1 probe-spares probe-v2
-  antenna-boundary antenna-boundary-eco1 antenna-boundary-spares antenna-boundary-v2"
+steps="baq_part baq_part_spares baq_part_v2 baq_part_v3 baq_top baq_top_eco1 baq_top_spares baq_top_v2 baq_top_v3
+  scan-shift-baq_part scan-shift-baq_top scan-shift-eco1 scan-shift-spares scan-shift-v2 scan-shift-v3
+  xprop xprop-eco1 xprop-spares xprop-v2 xprop-v3 flat-timing flat-timing-eco1 flat-timing-spares flat-timing-v2 flat-timing-v3
+  check-floorplan-baq_part check-floorplan-baq_top check-floorplan-eco1 check-floorplan-spares check-floorplan-v2 check-floorplan-v3
+  spare-cover-baq_part spare-cover-baq_top spare-cover-v2-baq_part spare-cover-v2-baq_top spare-cover-v3-baq_part spare-cover-v3-baq_top
+  equivalence-v3 probe probe-eco1 probe-spares probe-v2 probe-v3
+  antenna-boundary antenna-boundary-eco1 antenna-boundary-spares antenna-boundary-v2 antenna-boundary-v3"
 passed=0
 failed=0
 failures=()
@@ -109,7 +120,7 @@ for name in $steps; do
 done
 
 echo
-for name in baq_part baq_part_spares baq_part_v2 baq_top baq_top_eco1 baq_top_spares baq_top_v2; do
+for name in baq_part baq_part_spares baq_part_v2 baq_part_v3 baq_top baq_top_eco1 baq_top_spares baq_top_v2 baq_top_v3; do
   grep -h '^SIGNOFF' "build/signoff/$name.log" 2>/dev/null || echo "$name: no verdict"
 done
 if [ "$failed" -gt 0 ]; then

@@ -201,5 +201,47 @@ spare-cover-v2-baq_top:
 
 .PHONY: spare-cover-v2-baq_part spare-cover-v2-baq_top
 
+# The same checks on the spared top of release 3.0, which is 2.0's routed top
+# with new spares, and the spared 3.0 partition
+V3_CHECKS = build/checks/v3
+SIGNOFF_RUN_part_v3 ?= build/signoff/baq_part_v3
+SIGNOFF_RUN_top_v3 ?= build/signoff/baq_top_v3
+
+scan-shift-v3:
+	@$(MAKE) --no-print-directory scan-shift-baq_top CHECKS=$(V3_CHECKS) \
+	  SCAN_NETLISTS_baq_top="$(V3_SPARE_TOP)/final.v $(V3_SPARE_PART)/final.v"
+
+xprop-v3:
+	@$(MAKE) --no-print-directory xprop CHECKS=$(V3_CHECKS) \
+	  XPROP_RTL="$(V3_SPARE_TOP)/final.v $(V3_SPARE_PART)/final.v"
+
+flat-timing-v3:
+	@$(MAKE) --no-print-directory flat-timing CHECKS=$(V3_CHECKS) \
+	  SIGNOFF_RUN_baq_part=$(SIGNOFF_RUN_part_v3) SIGNOFF_RUN_baq_top=$(SIGNOFF_RUN_top_v3)
+
+probe-v3: $(V3)/src/patched
+	@PROBE_OUT=$(V3_CHECKS)/probe PROBE_DESIGN=designs/baq_top_v3.json bash tests/probe/run.sh
+
+check-floorplan-v3: $(call stamp,$(V3_SPARE_TOP)/11_fill.odb flow/check_floorplan.tcl flow/baq_top/check.tcl signoff/baq_top_v3.limits.toml $(v3_baq_top_SETTINGS))
+	@echo "baq_top: check_floorplan of the spared 3.0 top"
+	@CHECK_DB=$(V3_SPARE_TOP)/11_fill.odb LIMITS=signoff/baq_top_v3.limits.toml VARIANT=v3 DESIGN=baq_top BUILD_DIR=$(V3_SPARE_TOP) $(LAYOUT) flow/check_floorplan.tcl > $(V3_SPARE_TOP)/check_floorplan.log 2>&1 \
+	  || { tail -n 30 $(V3_SPARE_TOP)/check_floorplan.log; exit 1; }
+	@tail -n 1 $(V3_SPARE_TOP)/check_floorplan.log
+
+antenna-boundary-v3:
+	@$(MAKE) --no-print-directory antenna-boundary ANTENNA_GDS=$(V3_SPARE_TOP)/final.gds ANTENNA_OUT=$(V3_CHECKS)/antenna
+
+spare-cover-v3-baq_part:
+	@$(call require_files,$(V3_SPARE_PART)/final.def tests/spares/baq_part_v3.toml,spare-cover-v3-baq_part)
+	@python3 tests/spares/cover.py --def $(V3_SPARE_PART)/final.def $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+	  --limits tests/spares/baq_part_v3.toml
+
+spare-cover-v3-baq_top:
+	@$(call require_files,$(V3_SPARE_TOP)/final.def $(V3_SPARE_PART)/views/baq_part.lef tests/spares/baq_top_v3.toml,spare-cover-v3-baq_top)
+	@python3 tests/spares/cover.py --def $(V3_SPARE_TOP)/final.def $(foreach lef,$(SPARE_LEFS) $(V3_SPARE_PART)/views/baq_part.lef,--lef $(lef)) \
+	  --limits tests/spares/baq_top_v3.toml
+
+.PHONY: scan-shift-v3 xprop-v3 flat-timing-v3 probe-v3 check-floorplan-v3 antenna-boundary-v3 spare-cover-v3-baq_part spare-cover-v3-baq_top
+
 .PHONY: scan-shift-spares xprop-spares flat-timing-spares probe-spares check-floorplan-spares antenna-boundary-spares \
   spare-cover-baq_part spare-cover-baq_top

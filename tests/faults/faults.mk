@@ -10,6 +10,11 @@ scan-enable-tied:
 scan-data-tied:
 	tclsh tests/faults/tie_pin.tcl build/baq_top/final.v 'u_ahb_slave.state[1]' SCD
 
+# a gated register of the 3.0 partition's synthesized netlist, for the
+# equivalence with 2.0's RTL
+gated-data-tied-v3:
+	tclsh tests/faults/tie_pin.tcl build/v3/baq_part/synth.v 'g_ring[0].u_ring_ctrl.u_ring.rdata[5]' D
+
 # parasitics of the partition's layout
 capacitance-doubled:
 	tclsh tests/faults/scale_spef.tcl build/baq_part/route.spef 2
@@ -33,6 +38,12 @@ spare-type-removed-v2:
 
 spare-type-removed-v2-top:
 	python3 tests/spares/damage.py build/v2/spares/baq_top/final.def build/v2/spares/baq_top/final.def sg13g2_mux2_1
+
+spare-type-removed-v3:
+	python3 tests/spares/damage.py build/v3/spares/baq_part/final.def build/v3/spares/baq_part/final.def sg13g2_mux2_1
+
+spare-type-removed-v3-top:
+	python3 tests/spares/damage.py build/v3/spares/baq_top/final.def build/v3/spares/baq_top/final.def sg13g2_mux2_1
 
 # Flat timing on the netlist and extraction of each layout, laid out as a
 # sign-off run lays out its own. A copy of the project carries only the
