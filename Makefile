@@ -656,14 +656,16 @@ clock-tree:
 
 .PHONY: clock-tree
 
-# Hand-off views of release 2.0, the spared 2.0 partition and top, from
+# Hand-off views of release 3.0, the spared 3.0 partition and top, from
 # their layouts and full sign-off runs, with a manifest. It stops where a
-# sign-off run read another layout. HANDOFF_RELEASE=1.2 writes 1.2's set.
-HANDOFF_RELEASE ?= 2.0
+# sign-off run read another layout. HANDOFF_RELEASE=2.0 or 1.2 writes that
+# release's set.
+HANDOFF_RELEASE ?= 3.0
+handoff_3.0 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_2.0 = $(V2_SPARE_TOP) $(SIGNOFF_RUN_top_v2) baq_part $(V2_SPARE_PART) $(SIGNOFF_RUN_part_v2)
 handoff_1.2 = $(SPARE_TOP) $(SIGNOFF_RUN_top_spares) baq_part $(SPARE_PART) $(SIGNOFF_RUN_part_spares)
 
-handoff: layouts eco1 spares v2
+handoff: layouts eco1 spares v2 v3
 	@python3 scripts/handoff.py build/handoff $(HANDOFF_RELEASE) baq_top $(handoff_$(HANDOFF_RELEASE)) "$(baq_part_MACROS)"
 
 .PHONY: layouts signoff handoff clock-report

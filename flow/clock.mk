@@ -1,5 +1,5 @@
-# clock trees over the layouts of release 1.2 and 2.0
-CLOCK_PICTURES = $(foreach folder,build/spares build/v2/spares,$(folder)/baq_part/clock.png $(folder)/baq_top/clock.png)
+# clock trees over the layouts of releases 1.2, 2.0 and 3.0
+CLOCK_PICTURES = $(foreach folder,build/spares build/v2/spares build/v3/spares,$(folder)/baq_part/clock.png $(folder)/baq_top/clock.png)
 
 $(CLOCK_PICTURES): %/clock.png: $(call stamp,%/final.def flow/clock_picture.tcl flow/kit.tcl flow/baq_part/settings.tcl flow/baq_top/settings.tcl)
 	@echo "$*: picture of the clock trees"

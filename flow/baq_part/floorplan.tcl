@@ -49,6 +49,13 @@ set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# a release that keeps an earlier release's outline gives it whole
+if {[info exists die_size]} {
+  lassign $die_size die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -9,3 +9,8 @@ source flow/baq_part/v2.tcl
 # Clock tree below the gates).
 set cts_place_gates 1
 set cts_gate_leaves 1
+
+# Outline. The floorplan keeps 2.0's die, which 1.0's cell area sized, so
+# that ports, pins and pin order stay those of 2.0. The gates and
+# comparators of 3.0 raise the utilization by about a point.
+set die_size {1612.8 1020.6}
