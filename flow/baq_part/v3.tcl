@@ -7,7 +7,7 @@ source flow/baq_part/v2.tcl
 # tree is built, and after it a gate drives its leaf cells directly where
 # its drive meets the leaf slew and the fanout limit (implementation manual,
 # Clock tree below the gates).
-set cts_place_gates 0
+set cts_place_gates 1
 set cts_gate_leaves 1
 
 # Outline. The floorplan keeps 2.0's die, which 1.0's cell area sized, so
