@@ -1468,6 +1468,56 @@ drive meets the leaf slew of 150 ps at the slow corner and the fanout
 limit of 8, and the single buffer behind it goes. Each tree trial runs from
 the settings by ``make clock-tree``.
 
+``sg13g2_slgcp_1``, the only clock gate of the kit with a test enable,
+reaches the leaf slew at about 21 fF at the slow corner. A gate's single
+buffer drives two to eight leaf cells spread over 100 to 200 um, which the
+gate alone would drive at 170 to 1,160 ps, so on 2.0's placement no gate
+could take over its leaves. The step is kept for the smaller and tighter
+groups of 3.0, and each gate's decision is in the tree stage's log.
+
+Spare cells of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage of 1.2 runs on the routed 3.0 partition and on 2.0's routed
+top, with the reach derived again from each level's own worst setup slack
+(Reach). The 3.0 partition has +0.611 ns at 8.70 ns (sign-off's timing
+check on the unspared layout, run v3-trial-2), which leaves 0.32 ns for the
+legs and gives ``d`` = 200 um. The top keeps 2.0's layout, whose worst path
+lies in the regression and does not cross a partition, so its +1.213 ns of
+signoff-7 stands and gives ``d`` = 530 um. Candidates are kept while every
+logic cell has one within ``d`` less 15 um, as in 1.2.
+
+.. list-table:: Spares of 3.0 as built
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - clusters
+     - spares
+     - with ties
+     - reach
+     - 95th percentile bar
+   * - ``baq_part``
+     - 27,014
+     - 36
+     - 432 (1.6%)
+     - 576 (2.1%)
+     - 200 um
+     - 160 um
+   * - ``baq_top``
+     - 19,658
+     - 15
+     - 180 (0.9%)
+     - 240 (1.2%)
+     - 530 um
+     - 380 um
+
+The bars of the cover check are the table's counts and reach, and its
+95th percentile bars stand some 12 um above what the clusters give (146 and
+367 um at the worst type). The partition's shorter reach comes from its
+worst path, which a gated register launches late, and triples its clusters
+against 2.0's 12.
+
 Status of the figures
 ---------------------
 
