@@ -48,7 +48,8 @@
       "build/v3/src/rtl/top/term_avg.sv",
       "build/v3/src/rtl/top/wave_table.sv",
       "build/v3/src/tb/baq_model.sv",
-      "build/v3/src/tb/baq_tb.sv"
+      "build/v3/src/tb/baq_tb.sv",
+      "tests/bench/baq_gate_check.sv"
     ],
     "inc": [],
     "data": [
@@ -67,7 +68,9 @@
       "+test=threshold",
       "+test=arbitration",
       "+test=overrun",
-      "+test=miss_hold"
+      "+test=miss_hold",
+      "+test=workload +gates_open",
+      "+test=arbitration +gates_open"
     ],
     "instance": "dut.u_part0"
   },

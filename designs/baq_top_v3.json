@@ -60,7 +60,8 @@
     "top": "baq_tb",
     "files": [
       "build/v3/src/tb/baq_model.sv",
-      "build/v3/src/tb/baq_tb.sv"
+      "build/v3/src/tb/baq_tb.sv",
+      "tests/bench/baq_gate_check.sv"
     ],
     "inc": [],
     "data": [
@@ -79,7 +80,9 @@
       "+test=threshold",
       "+test=arbitration",
       "+test=overrun",
-      "+test=miss_hold"
+      "+test=miss_hold",
+      "+test=workload +gates_open",
+      "+test=arbitration +gates_open"
     ]
   },
   "spec": "doc/specification.rst",

@@ -597,16 +597,30 @@ and may be a link to a cache folder.
        placement, the top laid out anew from the patched RTL's synthesized
        netlist with balanced chains, the spare stage on both, views, GDS and
        pictures, in ``build/v2``
+   * - ``make v3``
+     - release 3.0: the power patch applied to a copy of the sources in
+       ``build/v3/src``, the partition synthesized and laid out anew inside
+       2.0's outline, the spare stage on it and on 2.0's routed top, views,
+       GDS and pictures, in ``build/v3``
+   * - ``make equivalence-v3``
+     - the 3.0 partition's synthesized netlist proven equal to 2.0's RTL,
+       register by register, with clock gates read as enables
+   * - ``make register-power``
+     - after ``make signoff``: the register activity of partition 0 in the
+       workload for 2.0 and 3.0, joined with the instance power of their
+       sign-off runs, into the run record of register power
    * - ``make signoff``
-     - ``make layouts``, ``make eco1``, ``make spares`` and ``make v2``,
-       then sign-off of ``baq_part``, ``baq_top``, ``baq_top_eco1``,
-       ``baq_part_spares``, ``baq_top_spares``, ``baq_part_v2`` and
-       ``baq_top_v2``, the partitions and then the tops side by side, which
-       extracts the SPEF of every corner, and the project's own checks on
-       the four tops and the spare cover of the four spared levels
+     - ``make layouts``, ``make eco1``, ``make spares``, ``make v2`` and
+       ``make v3``, then sign-off of ``baq_part``, ``baq_top``,
+       ``baq_top_eco1``, ``baq_part_spares``, ``baq_top_spares``,
+       ``baq_part_v2``, ``baq_top_v2``, ``baq_part_v3`` and ``baq_top_v3``,
+       the partitions and then the tops side by side, which extracts the
+       SPEF of every corner, and the project's own checks on the five tops,
+       the spare cover of the six spared levels and the equivalence of 3.0
+       with 2.0
    * - ``make handoff``
-     - after ``make signoff``: the release 2.0 set (``HANDOFF_RELEASE=1.2``
-       for 1.2's), the assembled GDS of the spared top, netlists, LEF,
+     - after ``make signoff``: the release 3.0 set (``HANDOFF_RELEASE=2.0``
+       or ``1.2`` for theirs), the assembled GDS of the spared top, netlists, LEF,
        Liberty by corner, SPEF of each level and corner, SDC of each mode
        and a manifest in ``build/handoff``
    * - ``make clock-report CLOCK_RUN=build/signoff/NAME``
@@ -615,16 +629,18 @@ and may be a link to a cache folder.
    * - ``make clock-tree TREE_DIR=FOLDER STAGE=7_cts``
      - the tree of a stage's database at one corner (``TREE_CORNER``), by
        level: depth, cells by type, single-load cells, delay by level, for
-       judging a clock plan before routing (``TREE_VARIANT=v2`` for 2.0)
+       judging a clock plan before routing (``TREE_VARIANT=v2`` or ``v3``
+       for a release's settings)
    * - ``make clock-pictures``
-     - the clock trees of 1.2 and 2.0 drawn over their layouts
+     - the clock trees of 1.2, 2.0 and 3.0 drawn over their layouts
    * - ``make probe``
      - the latency and correlator probe
    * - ``make scan-shift-baq_part``, ``make scan-shift-baq_top``,
        ``make xprop``, ``make flat-timing``, ``make check-floorplan``,
-       ``make antenna-boundary``, the same with ``-eco1``, ``-spares`` and
-       ``-v2``, and ``make spare-cover-baq_part``, ``make
-       spare-cover-baq_top`` and their ``spare-cover-v2-`` forms
+       ``make antenna-boundary``, the same with ``-eco1``, ``-spares``,
+       ``-v2`` and ``-v3``, and ``make spare-cover-baq_part``, ``make
+       spare-cover-baq_top`` and their ``spare-cover-v2-`` and
+       ``spare-cover-v3-`` forms
      - the project's own checks (Project checks)
 
 ``make signoff`` passes ``SIGNOFF_FLAGS`` to every sign-off run.
