@@ -3,12 +3,11 @@
 
 usage: gates_open.py EARLIER_NETLIST NETLIST OUT
 
-The checker is bound to every instance of the clock gate cell and finds by
-its path whether the gate is one that NETLIST has and EARLIER_NETLIST lacks.
-Such a gate must close at least once in every run, so that an enable held
-high stands out, and a run with +gates_open holds it open through its test
-enable, as test mode does, where its registers must act exactly as with
-the gate closing.
+The checker is bound to every instance of the clock gate cell. Every gate
+must close at least once in every run, so that an enable held high stands
+out. A gate that NETLIST has and EARLIER_NETLIST lacks, found by its path,
+is held open through its test enable in a run with +gates_open, as test
+mode does, where its registers must act exactly as with the gate closing.
 """
 
 import re
@@ -87,7 +86,7 @@ module baq_gate_check (
   end
 
   final begin
-    if (added && !closed) begin
+    if (!closed) begin
       $error("clock gate %s never closed", path);
     end
   end

@@ -120,7 +120,7 @@ module baq_gate_check (
   end
 
   final begin
-    if (added && !closed) begin
+    if (!closed) begin
       $error("clock gate %s never closed", path);
     end
   end
