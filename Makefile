@@ -519,9 +519,12 @@ $(V3)/spares/%/spares.png: $(call stamp,$(V3)/spares/%/final.gds flow/patch_pict
 	@DESIGN=$* BUILD_DIR=$(V3)/spares/$* PATCH_PREFIX=spare_ PICTURE=spares.png MARK_GROW=8 klayout -zz -r flow/patch_picture.py > $(V3)/spares/$*/spares_picture.log 2>&1 \
 	  || { tail -n 30 $(V3)/spares/$*/spares_picture.log; exit 1; }
 
-# equivalence of the 3.0 partition's synthesized netlist with 2.0's RTL,
-# register by register, with each clock gate read as its registers' enable
-equivalence-v3: $(V3_PART)/synth.v
+# Equivalence of the 3.0 partition's synthesized netlist with 2.0's RTL,
+# register by register, with each clock gate read as its registers' enable.
+# It proves the netlist that is there and never synthesizes, so that a
+# damaged copy is judged as it stands.
+equivalence-v3:
+	@$(call require_files,$(V3_PART)/synth.v,equivalence-v3)
 	@echo "v3: equivalence with 2.0"
 	$(call prove_release,$(V3)/equivalence,$(V3_PART)/synth.v,baq_part,$(baq_part_RTL),$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(baq_part_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib))
 

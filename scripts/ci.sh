@@ -67,7 +67,7 @@ signoff_step lock-design-top-v2 signoff/baq_top_v2.toml --only lock,design
 step v3-sources make v3-sources
 signoff_step lock-design-part-v3 signoff/baq_part_v3.toml --only lock,design
 signoff_step lock-design-top-v3 signoff/baq_top_v3.toml --only lock,design
-step equivalence-v3 make equivalence-v3
+step equivalence-v3 make v3-synth equivalence-v3
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan
