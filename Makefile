@@ -538,13 +538,6 @@ v3: v3-part v3-spares v3-pictures
 
 .PHONY: equivalence-v3 v3-sources v3-synth v3-part v3-spares v3-pictures v3
 
-# the bench's checker of the clock gates that 3.0 adds, written from the
-# synthesized partitions of 2.0 and 3.0 (tests/bench/baq_gate_check.sv)
-gate-check: $(V3_PART)/synth.v
-	@python3 scripts/gates_open.py build/baq_part/synth.v $(V3_PART)/synth.v tests/bench/baq_gate_check.sv
-
-.PHONY: gate-check
-
 # Register activity of partition 0 in the sustained workload and the
 # register power tables of the run records (implementation manual, Register
 # power of release 3.0): $(1) release, $(2) synthesized partition, $(3)

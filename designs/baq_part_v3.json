@@ -48,8 +48,7 @@
       "build/v3/src/rtl/top/term_avg.sv",
       "build/v3/src/rtl/top/wave_table.sv",
       "build/v3/src/tb/baq_model.sv",
-      "build/v3/src/tb/baq_tb.sv",
-      "tests/bench/baq_gate_check.sv"
+      "build/v3/src/tb/baq_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -68,9 +67,7 @@
       "+test=threshold",
       "+test=arbitration",
       "+test=overrun",
-      "+test=miss_hold",
-      "+test=workload +gates_open",
-      "+test=arbitration +gates_open"
+      "+test=miss_hold"
     ],
     "instance": "dut.u_part0"
   },

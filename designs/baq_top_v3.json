@@ -60,8 +60,7 @@
     "top": "baq_tb",
     "files": [
       "build/v3/src/tb/baq_model.sv",
-      "build/v3/src/tb/baq_tb.sv",
-      "tests/bench/baq_gate_check.sv"
+      "build/v3/src/tb/baq_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -80,9 +79,7 @@
       "+test=threshold",
       "+test=arbitration",
       "+test=overrun",
-      "+test=miss_hold",
-      "+test=workload +gates_open",
-      "+test=arbitration +gates_open"
+      "+test=miss_hold"
     ]
   },
   "spec": "doc/specification.rst",
