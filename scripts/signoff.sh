@@ -70,9 +70,10 @@ check_lane() {
   step probe-v3 make --no-print-directory probe-v3
 }
 
-# The three partitions go first, side by side, since each top reads the
-# report of its partition's run; then the four tops side by side, and flat
-# timing of each top on its own and its partition's runs.
+# The partitions go first, side by side, since each top reads the report of
+# its partition's run; then the tops, three and then two side by side, since
+# five at once ran out of memory beside the antenna decks; then flat timing
+# of each top on its own and its partition's runs.
 signoff_lane() {
   step baq_part level baq_part &
   step baq_part_spares level baq_part_spares &
@@ -82,6 +83,7 @@ signoff_lane() {
   step baq_top level baq_top &
   step baq_top_eco1 level baq_top_eco1 &
   step baq_top_spares level baq_top_spares &
+  wait
   step baq_top_v2 level baq_top_v2 &
   step baq_top_v3 level baq_top_v3 &
   wait
