@@ -50,6 +50,23 @@ baq_part_v2,setup_slack_ns,0.912551
 baq_part_v2,synth_cells,22059
 baq_part_v2,timed_endpoints,28304
 baq_part_v2,wire_length_um,1.62065e+06
+baq_part_v3,bench_ahb_max_wait,13
+baq_part_v3,bench_cycles,43826
+baq_part_v3,bench_lost_samples,0
+baq_part_v3,bench_missed_bursts,0
+baq_part_v3,cell_area_um2,571509
+baq_part_v3,core_area_um2,1.60619e+06
+baq_part_v3,die_area_um2,1.64602e+06
+baq_part_v3,excepted_endpoints,6
+baq_part_v3,exceptions,7
+baq_part_v3,hold_slack_ns,0.062274
+baq_part_v3,max_delays_ns,8.7
+baq_part_v3,period_ns,8.7
+baq_part_v3,power_mw,17.9217
+baq_part_v3,setup_slack_ns,0.608875
+baq_part_v3,synth_cells,22693
+baq_part_v3,timed_endpoints,28444
+baq_part_v3,wire_length_um,1.6984e+06
 baq_top,bench_ahb_max_wait,13
 baq_top,bench_cycles,43826
 baq_top,bench_lost_samples,0
@@ -118,3 +135,20 @@ baq_top_v2,setup_slack_ns,1.21346
 baq_top_v2,synth_cells,13336
 baq_top_v2,timed_endpoints,23374
 baq_top_v2,wire_length_um,1.88987e+06
+baq_top_v3,bench_ahb_max_wait,13
+baq_top_v3,bench_cycles,43826
+baq_top_v3,bench_lost_samples,0
+baq_top_v3,bench_missed_bursts,0
+baq_top_v3,cell_area_um2,439375
+baq_top_v3,core_area_um2,8.24832e+06
+baq_top_v3,die_area_um2,8.27531e+06
+baq_top_v3,excepted_endpoints,280
+baq_top_v3,exceptions,16
+baq_top_v3,hold_slack_ns,0.027329
+baq_top_v3,max_delays_ns,28.7
+baq_top_v3,period_ns,8.7
+baq_top_v3,power_mw,80.2255
+baq_top_v3,setup_slack_ns,1.21795
+baq_top_v3,synth_cells,13336
+baq_top_v3,timed_endpoints,23374
+baq_top_v3,wire_length_um,1.88978e+06
