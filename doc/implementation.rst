@@ -1533,7 +1533,9 @@ which only the timing part of sign-off ran on the top laid out again. The
 figures of the top clock tree come from the clock report on signoff-5,
 which signed off both releases. The spare figures come from the spare
 stage and the spare cover check of signoff-6, which rebuilt and signed off
-1.0, 1.1 and 1.2 from commit ad5c62f. The table of runs lists each of them with
+1.0, 1.1 and 1.2 from commit ad5c62f. The register power figures of 3.0 come from
+measure-1 and from the register activity and sign-off runs of signoff-8, the
+3.0 spare reach from v3-trial-2. The table of runs lists each of them with
 its record.
 
 The following figures are estimates or were not checked:

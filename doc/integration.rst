@@ -9,7 +9,7 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is released as 2.0. Release 1.1 is the partition and top of
+The block is released as 3.0. Release 1.1 is the partition and top of
 release 1.0, with the top changed by an ECO on its routed database (the
 miss limit of 0, in the specification under Terminal state). Release 1.2 is
 1.1 with clusters of spare cells added in free sites of both levels, so
@@ -17,10 +17,14 @@ that a later fix can be made in metal alone (Spare cells, below). Release
 2.0 has the function of 1.2 and the same outline, pins, straps and
 partition pins, and new base layers at both levels: a shallower clock tree
 at each level, the top's scan flip-flops spread over all nine ``clk``
-chains, and its own spare clusters. Pins and straps below hold for every
-release. Clocks and scan chains are given for 2.0, with 1.2's figures
-beside them. The figures come from signoff-7, which rebuilt and signed off
-all four releases, except where a figure names another run.
+chains, and its own spare clusters. Release 3.0 has the function of 2.0 and
+the same outline, pins and top layout, with a partition whose registers
+are gated by 128 clock gates instead of 58, laid out anew, and new spare
+clusters at both levels. It draws 18 mW a partition instead of 24 in the
+sustained workload. Pins and straps below hold for every release. Clocks
+and scan chains are given for 3.0, with 2.0's figures beside them where
+they differ. The figures come from signoff-8, which rebuilt and signed off
+all five releases, except where a figure names another run.
 
 Pins
 ----
@@ -119,7 +123,7 @@ Clocks
 
 The insertion delays are the mean arrival from the clock port at the top's
 registers, without the timing derate, from ``make clock-report`` on the
-signoff-7 run of ``baq_top_v2``. The timing reports add the late derate of
+signoff-7 run of ``baq_top_v2``, whose trees 3.0 keeps. The timing reports add the late derate of
 5%, so that at the slow corner the top's ``clk`` registers are clocked 1.93
 to 2.21 ns after the port (1.2: 4.72 to 5.05 ns).
 
@@ -127,9 +131,12 @@ The ``clk`` tree starts at the east pin at mid-height and ends at the top's
 registers, the two SRAMs and the four partition ``clk`` pins. It reaches the
 partition pins after 3 cells, 0.58 to 0.66 ns after the port at the slow
 corner, 0.36 to 0.42 ns at typical and 0.24 to 0.29 ns at fast. Inside a
-partition the tree adds 1.21 ns at the slow corner (1.12 to 1.36 ns over its
-5,477 registers, 6 to 7 cells deep), 0.76 ns at typical and 0.50 ns at
-fast, from the partition's own run. The top's registers are clocked
+3.0 partition the tree adds 1.53 ns at the slow corner (1.40 to 1.65 ns over
+its 5,477 registers, 7 to 8 cells deep), 0.96 ns at typical and 0.63 ns at
+fast, from the partition's own run (2.0: 1.21, 0.76 and 0.50 ns). The top's
+tree is 2.0's, balanced against 2.0's partition, so in 3.0 the partitions'
+registers are clocked about 0.3 ns later than the top's at the slow corner,
+which the partition's timing views carry into the top's timing. The top's registers are clocked
 through 10 to 12 cells, so that the registers on both sides of a boundary
 are clocked within the tree's skew limit. The ``hclk`` tree serves only the
 north end of the east column, through 6 to 8 cells.
@@ -245,10 +252,11 @@ Scan
 high, both resets are held inactive and both clock ports carry the scan
 clock. The chains never mix clock domains and have no lockup latches. The
 lengths were traced in the final netlists and shifted through in
-simulation by ``make scan-shift-v2`` in signoff-7. A full scan load takes
-2,903 shift cycles (1.2: 4,212).
+simulation by ``make scan-shift-v3`` in signoff-8. A full scan load takes
+2,903 shift cycles (1.2: 4,212). Release 3.0 keeps 2.0's chains, with the
+partition chains stitched anew in the same lengths.
 
-.. list-table:: Scan chains of 2.0
+.. list-table:: Scan chains of 2.0 and 3.0
    :header-rows: 1
 
    * - chain
@@ -457,11 +465,12 @@ Spare cells
 Both levels hold clusters of 16 cells: two inverters (``sg13g2_inv_2``),
 two NAND2 and two NOR2 (drive 1), an ``a21oi``, a two-input multiplexer, an
 XOR2, a ``buf_4``, a hold delay cell (``dlygate4sd3_1``), a scan flip-flop
-with reset (``sdfrbpq_1``) and four tie cells. In 2.0 the partition holds 12
-clusters, which serve all four instances, and the top 17 for its own logic,
-and every logic cell has a spare of each type within 370 um in the
-partition and 480 um at the top (implementation, Spare cells of release
-2.0). In 1.2 they were 23 and 34 clusters within 270 um.
+with reset (``sdfrbpq_1``) and four tie cells. In 3.0 the partition holds 36
+clusters, which serve all four instances, and the top 15 for its own logic,
+and every logic cell has a spare of each type within 200 um in the
+partition and 530 um at the top (implementation, Spare cells of release
+3.0). In 2.0 they were 12 and 17 clusters within 370 and 480 um, and in 1.2
+23 and 34 within 270 um.
 
 Spare instances are named ``spare_cNN_TYPE_K``, their tie nets
 ``spare_cNN_lo_K`` and ``spare_cNN_hi_K``. Every input is tied through a
@@ -477,12 +486,12 @@ Views
 -----
 
 The hand-off set is built from the layouts and from the extraction of the
-full sign-off runs of both levels. From release 2.0 the set holds the
-spared 2.0 partition (``build/v2/spares/baq_part``) and the spared 2.0 top
-(``build/v2/spares/baq_top``), with the SPEF of the sign-off runs of
-``baq_part_v2`` and ``baq_top_v2``. ``make layouts``, ``make eco1`` and
-``make spares`` still rebuild 1.0 to 1.2, and ``make handoff
-HANDOFF_RELEASE=1.2`` writes 1.2's set.
+full sign-off runs of both levels. From release 3.0 the set holds the
+spared 3.0 partition (``build/v3/spares/baq_part``) and the spared 3.0 top
+(``build/v3/spares/baq_top``), with the SPEF of the sign-off runs of
+``baq_part_v3`` and ``baq_top_v3``. ``make layouts``, ``make eco1``,
+``make spares`` and ``make v2`` still rebuild 1.0 to 2.0, and ``make handoff
+HANDOFF_RELEASE=2.0`` (or ``1.2``) writes that release's set.
 
 .. list-table:: Hand-off set
    :header-rows: 1

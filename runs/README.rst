@@ -419,3 +419,102 @@ and release runs, results and checks.
      - 0 (decks clean)
      - -
      - v2.rst
+   * - measure-1
+     - 3905d25
+     - baq_part_v2
+     - register activity of partition 0 in the workload, joined with the
+       instance power of release-6 (the layout of signoff-7): 2,505 register
+       clock edges a cycle, 27.1% of register-cycles with no new value
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - v3.rst
+   * - v3-trial-1
+     - e898c67
+     - baq_part_v3
+     - first 3.0 partition, ``--only power,slack,clocks``: 18.012 mW; its
+       own die moved every pin, and the top's extraction failed on 229 nets
+     - +0.802
+     - 0
+     - +0.077
+     - -
+     - -
+     - 563,317
+     - v3.rst
+   * - v3-trial-2
+     - 9a9617c
+     - baq_part_v3
+     - 3.0 partition inside 2.0's outline, ``--only power,slack,clocks``:
+       17.919 mW
+     - +0.611
+     - 0
+     - +0.062
+     - -
+     - -
+     - 563,997
+     - v3.rst
+   * - v3-cts-1
+     - 68e5adc
+     - baq_part_v3
+     - tree stage with the gates where placement put them, ``make
+       clock-tree``: 1,217 cells, 1.629 ns mean insertion; undone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - v3.rst
+   * - v3-top-1
+     - 855b6b2
+     - baq_top_v3
+     - the spared 2.0 top with the spared 3.0 partition,
+       ``--only slack,clocks``
+     - +1.218
+     - 0
+     - +0.027
+     - -
+     - -
+     - -
+     - v3.rst
+   * - release-7a
+     - 855b6b2
+     - baq_part_v3
+     - ``signoff run --release`` before the record run: 24 of 30 mutants
+       caught, and no row in the table of sign-off figures
+     - +0.609
+     - 0
+     - +0.062
+     - -
+     - 0
+     - 571,509
+     - v3.rst
+   * - signoff-8
+     - a5a1cb1
+     - all nine configurations
+     - clean checkout, ``make signoff``: 1.0 to 2.0 rebuilt byte for byte
+       and 3.0 built; SIGNOFF PASS at six, ``baq_top_spares`` killed out of
+       memory and repeated (PASS), the 3.0 pair repeated with the bench as
+       released (SIGNOFF OPEN on mutants); 46 of 48 steps passed
+     - 3.0: +0.609 / +1.218
+     - 0
+     - 3.0: +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - 3.0: 571,509 / 439,375
+     - v3.rst
+   * - release-7
+     - 80dcd22
+     - baq_part_v3, baq_top_v3
+     - ``signoff run --release`` on the layouts of signoff-8: 30 checks
+       passed at each, mutants (and the top's ``levels``) refused as open
+     - +0.609 / +1.218
+     - 0
+     - +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - -
+     - v3.rst

@@ -58,6 +58,12 @@ partition mutants sit in ``u_part0`` alone.
      - 27 of 30
      - 27 of 30
      - 20 of 20 at both levels
+   * - no change to the benches; the 3.0 configurations read the RTL with
+       the power patch (``baq_part_v3``, ``baq_top_v3``, signoff-8), open
+     - 556e2b2
+     - 24 of 30
+     - 24 of 30
+     - 17 and 19 of 20
 
 Each step answered survivors with better tests. The exact model caught the
 three table and derotator mutants (a phase bit of a rotation table, a Booth
@@ -248,3 +254,8 @@ found no difference in 5 to 7 frames and stopped at their frame or conflict
 limit, and at the top the proofs of 3, 21 and 27 printed nothing within the
 limit. They therefore stay survivors rather than being replaced. The design
 was not changed to remove a mutant.
+
+The 3.0 draw takes in the patch's expressions, whose gate enables and kept
+load conditions the bench's outputs do not show, and the bench stays as
+released. The three attempts on the test side and the survivors are in the
+run record of 3.0 (Mutants); the figures stand in the pending list.

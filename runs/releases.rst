@@ -413,3 +413,85 @@ scan segments were planned ahead of the partition chains and are built
 behind them. Ahead, the partitions' ``scan_in`` pins differ from the RTL
 and sign-off's equivalence checks fail on them, while behind gives the same
 lengths (the run record of 2.0, Scan chains).
+
+Release 3.0
+-----------
+
+Release 3.0 keeps the function, outline, ports, partition pins and top
+layout of 2.0 and lowers the partition's power at the RTL (implementation,
+Register power of release 3.0). A patch over 2.0's RTL puts 70 more
+register groups behind clock gates of the existing wrapper, by their load
+conditions or by a change of their next value, so that the partition's
+registers are clocked 1,165 times in an average cycle of the workload
+instead of 2,505, with every register taking the same values. The
+partition is synthesized and laid out anew inside 2.0's outline, the top
+keeps 2.0's routed layout with the 3.0 partition's views, and the spare
+stage ran on both with a reach from each level's own slack.
+
+``doc/pictures/baq_part_v3.png`` and ``doc/pictures/baq_top_v3.png`` show
+the 3.0 layouts, ``baq_part_v3_spares.png`` and ``baq_top_v3_spares.png``
+their spares, and ``baq_part_v3_clock.png`` the partition's clock tree. The
+run record Release 3.0: register power of the partition gives the plan
+against the run, the proof, the tree, the mutants, the trials and the
+before-and-after tables, and Register power by unit and group the activity
+and power of every register group of 2.0 and 3.0.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of a5a1cb1
+with an empty build folder (signoff-8) rebuilt all five releases, 1.0 to
+2.0 byte for byte, and signed off the seven configurations of 1.0 to 2.0
+but ``baq_top_spares``, which the system killed when five tops ran side by
+side and memory ran out. That run and the two 3.0 configurations, whose
+first bench the design check refused, were repeated in the same checkout
+(Release 3.0: register power of the partition, Sign-off). 46 of the 48
+steps passed in the first run, the project's own checks on the 3.0 top
+among them. release-7 at 80dcd22 passed 30 checks at each 3.0 configuration
+and refused the open mutants. ``make handoff`` wrote the 3.0 set (17 files,
+manifest at 80dcd22), and the landing checks passed, 19 of 19.
+
+.. list-table:: Release 3.0 against 2.0 (signoff-8)
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 3.0
+   * - partition ``power_mw``
+     - 24.385 mW
+     - 17.922 mW (at most 20.0)
+   * - top ``power_mw``
+     - 105.974 mW
+     - 80.226 mW (at most 90.0)
+   * - partition registers, clock network
+     - 14.587, 4.448 mW
+     - 9.301, 3.219 mW
+   * - setup and hold, partition
+     - +0.913 / +0.053 ns
+     - +0.609 / +0.062 ns
+   * - setup and hold, top
+     - +1.213 / +0.088 ns
+     - +1.218 / +0.027 ns
+   * - flat, func and shift hold
+     - +0.063 / +0.063 ns
+     - +0.062 / +0.043 ns
+   * - longest chain
+     - 2,903
+     - 2,903
+   * - partition tree, cells and mean insertion
+     - 984, 1.217 ns
+     - 1,147, 1.558 ns
+   * - mutants caught
+     - 27 and 27 of 30
+     - 24 and 24 of 30, open
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+Both power goals, timing at every corner and flat, the chains, the frozen
+boundary against 2.0, the proof against 2.0's RTL, the bench and probe on
+the new RTL, the spares and the project's own checks are met. The
+partition draws 6.5 mW less and the die 25.7 mW less. The mutants of both
+3.0 configurations stay at 24 of 30 with the bench as released, after
+three attempts, and stand in ``tb/pending``, so both end in SIGNOFF OPEN
+and 3.0 is not signed off (the run record of 3.0, Mutants). The partition's
+tree is deeper than 2.0's, which takes the top's hold margin into the
+partitions down to +0.027 ns, and the top's two tree targets of 2.0 stay
+open with the top's trees.
