@@ -2,6 +2,7 @@
 """Writes runs/paths.rst from the timing reports of both levels' sign-off runs."""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -83,6 +84,14 @@ def parse_path(entry):
 
     entry["end_cell"] = arrival[-1].group(8) or ""
 
+    # a port's input delay counts from the clock at its reference pin
+    entry["input_delay"] = None
+    for line in lines[:split]:
+        adjust = ADJUST.match(line)
+        if adjust and adjust.group(3).endswith("input external delay"):
+            entry["input_delay"] = float(adjust.group(1))
+            entry["input_reference"] = float(adjust.group(2)) - float(adjust.group(1))
+
     # the capture clock is the last clock pin of the required part
     required = lines[split + 1:]
     entry["capture"] = None
@@ -131,7 +140,19 @@ def buffer_chain(entry):
     return longest if len(longest) >= CHAIN_LENGTH else []
 
 
-def next_step(mode, check, entry):
+def partition_latency(folder):
+    """Sign-off's clock latency of a partition run, in ns."""
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise ReportError(f"missing report {path}")
+    with open(path) as stream:
+        figures = json.load(stream)["checks"]["clocks"]["figures"]
+    if "clock_latency_ns" not in figures:
+        raise ReportError(f"no clock_latency_ns in {path}")
+    return figures["clock_latency_ns"]["value"]
+
+
+def next_step(mode, check, entry, latencies=None):
     stages = entry["stages"]
     data = sum(stage["delay"] for stage in stages)
     buffers = sum(stage["delay"] for stage in stages if is_buffer(stage))
@@ -144,6 +165,18 @@ def next_step(mode, check, entry):
             return ("The end is a memory input, whose hold time and later clock take up most of the "
                     "path's delay, so the next step is a hold margin of its own for the memory "
                     "inputs in the repair on the extracted routes.")
+        if is_port(entry["start"]) and entry["end_cell"] == "baq_part" and entry["input_delay"] is not None:
+            text = (f"The port's minimum input delay is {entry['input_delay']:.3f} ns from the clock at its "
+                    f"reference register, which arrives at {entry['input_reference']:.3f} ns. The partition's "
+                    f"timing view asks {entry['library']:.3f} ns of hold at its pin, behind its clock pin at "
+                    f"{entry['capture']:.3f} ns, and that hold time carries the partition's own clock tree "
+                    "up to its input register.")
+            if latencies:
+                text += (f" Sign-off reads a partition clock latency of {latencies[0]:.3f} ns at the slow "
+                         f"corner, against {latencies[1]:.3f} ns in {latencies[2]}, so the deeper "
+                         "tree sets this margin together with the port's minimum delay.")
+            return text + (" The next step is a hold margin at the partition's input pins in the top's "
+                           "last repair stage, or a larger minimum input delay granted by the chip.")
         if is_port(entry["start"]) or is_port(entry["end"]):
             return ("The path runs through a port with a zero minimum delay, so the next step is a "
                     "larger hold margin at the port buffer in the last repair stage.")
@@ -185,6 +218,9 @@ def describe(check, entry):
         rows.append((f"``{stage['pin']}``{cell}", f"{stage['delay']:.3f}"))
     if not is_port(entry["start"]):
         rows.append(("launch clock at the start point", f"{entry['launch']:.3f}"))
+    elif entry["input_delay"] is not None:
+        rows.append(("clock at the input's reference register", f"{entry['input_reference']:.3f}"))
+        rows.append(("input external delay", f"{entry['input_delay']:.3f}"))
     if entry["capture"] is not None:
         rows.append(("capture clock", f"{entry['capture']:.3f}"))
     if entry["library"]:
@@ -207,7 +243,7 @@ def table(title, rows):
     return out
 
 
-def level_sections(folders, release, underline):
+def level_sections(folders, release, underline, latencies=None):
     out = []
     for level in LEVELS:
         heading = f"``{level}``" + (f" of release {release}" if release else "")
@@ -235,7 +271,7 @@ def level_sections(folders, release, underline):
                 elif check == "setup" and mode == "func" and release:
                     out += ["", wrap(f"No {CHAIN_LENGTH} or more buffers in series carry one net "
                                      "on this path.")]
-                out += ["", wrap(next_step(mode, check, entry))]
+                out += ["", wrap(next_step(mode, check, entry, latencies if level == "baq_top" else None))]
     return out
 
 
@@ -247,6 +283,9 @@ def main():
     parser.add_argument("--release", help="a later release whose runs follow, as NAME")
     parser.add_argument("--release-part", help="that release's partition run")
     parser.add_argument("--release-top", help="that release's top run")
+    parser.add_argument("--name", help="the release of --part and --top, as NAME")
+    parser.add_argument("--previous-part", help="an earlier release's partition run, for its clock latency")
+    parser.add_argument("--previous-name", default="the earlier release", help="that release, as NAME")
     parser.add_argument("-o", "--output", default="runs/paths.rst")
     args = parser.parse_args()
 
@@ -258,7 +297,11 @@ def main():
                 "from the clock port, and the capture clock of a setup path includes the "
                 "period of the mode.")]
     try:
-        out += level_sections({"baq_part": args.part, "baq_top": args.top}, "", "-")
+        latencies = None
+        if args.previous_part:
+            latencies = (partition_latency(args.part), partition_latency(args.previous_part),
+                         f"release {args.previous_name}" if args.previous_name[0].isdigit() else args.previous_name)
+        out += level_sections({"baq_part": args.part, "baq_top": args.top}, args.name or "", "-", latencies)
         if args.release:
             heading = f"Release {args.release}"
             out += ["", heading, "-" * len(heading), "",
