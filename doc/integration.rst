@@ -9,7 +9,7 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is released as 3.0. Release 1.1 is the partition and top of
+The block is released as 3.1. Release 1.1 is the partition and top of
 release 1.0, with the top changed by an ECO on its routed database (the
 miss limit of 0, in the specification under Terminal state). Release 1.2 is
 1.1 with clusters of spare cells added in free sites of both levels, so
@@ -21,10 +21,12 @@ chains, and its own spare clusters. Release 3.0 has the function of 2.0 and
 the same outline, pins and top layout, with a partition whose registers
 are gated by 128 clock gates instead of 58, laid out anew, and new spare
 clusters at both levels. It draws 18 mW a partition instead of 24 in the
-sustained workload. Pins and straps below hold for every release. Clocks
-and scan chains are given for 3.0, with 2.0's figures beside them where
-they differ. The figures come from signoff-8, which rebuilt and signed off
-all five releases, except where a figure names another run.
+sustained workload. Release 3.1 is 3.0's layout, GDS and views, signed off
+with a bench that adds checks to the released one. Pins and straps below
+hold for every release. Clocks and scan chains are given for 3.0, with
+2.0's figures beside them where they differ. The figures come from
+signoff-8, which rebuilt and signed off all five releases, except where a
+figure names another run.
 
 Pins
 ----
@@ -244,6 +246,19 @@ Port timing
      - 9.0 ns input and output
 
 Every port is modelled as driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+
+The minimum delay of every input is 0 ns, counted from the clock at the
+register inside the block that takes the input, so the chip must hold each
+input until that register's clock edge has passed. In 3.0 the tightest such
+path runs from a west sample port into a partition. At the fast corner
+``w1_terminal[4]`` reaches ``u_part1`` with 0.027 ns of hold slack, against
+0.088 ns in 2.0, because the 3.0 partition's deeper tree raises the hold
+time that its timing view asks at its input pins. There the reference
+register is clocked 0.771 ns after the ``clk`` pin, and the partition's
+view asks 0.459 ns of hold behind its clock pin at 0.301 ns (run
+``baq_top_v3`` of signoff-9; Worst paths of each level and mode). A chip whose ``wP_*`` drivers can change earlier
+than that reference clock must add the difference as delay on those wires,
+since the block keeps only 0.027 ns beyond it.
 
 Scan
 ----
@@ -489,9 +504,10 @@ The hand-off set is built from the layouts and from the extraction of the
 full sign-off runs of both levels. From release 3.0 the set holds the
 spared 3.0 partition (``build/v3/spares/baq_part``) and the spared 3.0 top
 (``build/v3/spares/baq_top``), with the SPEF of the sign-off runs of
-``baq_part_v3`` and ``baq_top_v3``. ``make layouts``, ``make eco1``,
-``make spares`` and ``make v2`` still rebuild 1.0 to 2.0, and ``make handoff
-HANDOFF_RELEASE=2.0`` (or ``1.2``) writes that release's set.
+``baq_part_v3`` and ``baq_top_v3``, and release 3.1 holds the same files.
+``make layouts``, ``make eco1``, ``make spares`` and ``make v2`` still
+rebuild 1.0 to 2.0, and ``make handoff HANDOFF_RELEASE=3.0`` (or ``2.0``,
+``1.2``) writes that release's set.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -607,10 +623,13 @@ and may be a link to a cache folder.
        netlist with balanced chains, the spare stage on both, views, GDS and
        pictures, in ``build/v2``
    * - ``make v3``
-     - release 3.0: the power patch applied to a copy of the sources in
-       ``build/v3/src``, the partition synthesized and laid out anew inside
+     - release 3.0: the power patch and the bench of 3.1 applied to a copy
+       of the sources in ``build/v3/src``, the partition synthesized and laid out anew inside
        2.0's outline, the spare stage on it and on 2.0's routed top, views,
        GDS and pictures, in ``build/v3``
+   * - ``make bench-v3-on-v2``
+     - the bench of 3.1 on 2.0's RTL, through sign-off's design and bench
+       checks, from a copy of the 2.0 top's configuration
    * - ``make equivalence-v3``
      - the 3.0 partition's synthesized netlist proven equal to 2.0's RTL,
        register by register, with clock gates read as enables
@@ -628,8 +647,8 @@ and may be a link to a cache folder.
        the spare cover of the six spared levels and the equivalence of 3.0
        with 2.0
    * - ``make handoff``
-     - after ``make signoff``: the release 3.0 set (``HANDOFF_RELEASE=2.0``
-       or ``1.2`` for theirs), the assembled GDS of the spared top, netlists, LEF,
+     - after ``make signoff``: the release 3.1 set (``HANDOFF_RELEASE=3.0``,
+       ``2.0`` or ``1.2`` for theirs), the assembled GDS of the spared top, netlists, LEF,
        Liberty by corner, SPEF of each level and corner, SDC of each mode
        and a manifest in ``build/handoff``
    * - ``make clock-report CLOCK_RUN=build/signoff/NAME``

@@ -64,6 +64,13 @@ partition mutants sit in ``u_part0`` alone.
      - 24 of 30
      - 24 of 30
      - 17 and 19 of 20
+   * - 3.1's added checks: abandoned read, resets behind drops, order with
+       the pilot engine busy, limits changed under traffic, lapped pilot
+       blocks (``baq_part_v3``, ``baq_top_v3``, signoff-9), open
+     - 7de30a2
+     - 24 of 30
+     - 25 of 30
+     - 17 and 19 of 20
 
 Each step answered survivors with better tests. The exact model caught the
 three table and derotator mutants (a phase bit of a rotation table, a Booth
@@ -259,3 +266,130 @@ The 3.0 draw takes in the patch's expressions, whose gate enables and kept
 load conditions the bench's outputs do not show, and the bench stays as
 released. The three attempts on the test side and the survivors are in the
 run record of 3.0 (Mutants); the figures stand in the pending list.
+
+Release 3.1
+-----------
+
+Release 3.1 keeps 3.0's RTL and layouts and extends the bench of the 3.x
+configurations by ``eco/bench_v3.patch``, applied after the released bench
+patch. The patch only adds: every run, stimulus and check of the released
+bench stays, and the workload run is unchanged (``bench_cycles`` 43,826, as
+in 3.0). ``make bench-v3-on-v2`` runs the extended bench on 2.0's RTL by
+sign-off's design and bench checks, since 3.0 keeps 2.0's function.
+
+.. list-table:: Checks added in 3.1
+   :header-rows: 1
+
+   * - run
+     - check
+     - specification
+   * - ``reset_min``
+     - a terminal read waits through the sweep after a main reset and is
+       abandoned by a fabric reset while the ``clk`` domain still serves
+       it; a read of ``SLOTS`` at the fifth ``hclk`` edge after the release
+       must wait for it and then be served
+     - interface, Register map; specification, Resets
+   * - ``reset_main``
+     - twelve main resets, 2 to 13 cycles behind a slot start that the
+       cleared enable drops, with every counter and ``STATUS`` read after
+       each
+     - interface, Register map (counters cleared by the main reset only)
+   * - ``arbitration``
+     - the acquisition order while the pilot engine is busy: an invalid
+       slot's descriptor must follow its pick within the header check and
+       the record path, on four partitions where the order puts it before
+       or after a valid job
+     - specification, Slots and waveforms (Acquisition order), Records
+   * - ``miss_hold``
+     - a valid terminal misses five slots while ``AVERAGING`` changes
+       under traffic (limits 3, 3, 0, 0 and 5), two of them with a burst
+       present but below the threshold, and its word is read after each
+     - specification, Terminal state (Update); interface, ``AVERAGING``
+   * - ``overrun``
+     - the refined frequency of the 16 second bursts, whose last pilot
+       blocks are read a ring lap later, against the model's blocks of
+       that lap
+     - specification, Streams (Overruns)
+
+The abandoned read catches the top's handshake mutant, whose pending edge
+lasts one cycle, so that the read after the fabric reset is never taken::
+
+    [28742] ERROR transfer at 100 never ends
+
+Each check was also seen to fail on a bad input outside the repository: the
+resets behind drops on event counters without reset (``read of 110 gave
+00000001, expected 00000000``), the busy-engine order on a model that scans
+the carriers backwards (``u_part3 took carrier 0 seq 2 after cycle 23675,
+past its pick``), the changed limits on expected words computed with the
+old limit and on a burst at full amplitude (``weak burst 1 of terminal 129
+was detected``), and the lapped blocks on the burst's own samples (14 of 16
+refined frequencies outside the model's tolerance).
+
+The busy-engine order allows 200 cycles of pilot work behind an invalid
+slot's record. That allowance is the design's and not a figure of the
+specification, which leaves the pilot engine's order across carriers open,
+so two invalid slots swapped with the engine busy, 6 to 40 cycles apart, do
+not show. The lapped blocks hold noise alone, so the refined frequency of
+those 16 bursts is checked within about 57 units of 2^-18 cycle per symbol,
+against 8.9 for a block of the burst's own samples, and 2 of the 16 would
+also match the burst's own samples. The overrun run still prints the
+released line that leaves 16 refined frequencies unchecked, before the new
+line that checks them.
+
+.. list-table:: Survivors of 3.0 and what became of them in 3.1
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - 3.1
+   * - baq_part
+     - 2, ``streamer.sv``: a buffer word of carrier 1 without reset
+     - survives. By a reading of the RTL the word is written after each
+       reset before it is read, as in 1.0 (Survivors above)
+   * - baq_part
+     - 3, ``part_ctrl.sv``: ``evt_dropped`` without reset
+     - survives the resets behind drops. By a reading of the RTL the
+       register is clocked during the reset, since both clocks run then
+       (integration manual, Resets), and takes the cleared ingress's 0 at
+       the first edge, while the top's counters are still in reset
+   * - baq_part
+     - 15, ``correlator.sv``: ``busy`` cleared by a stuck result
+     - survives. By a reading of the RTL the control leaves its run state
+       only on the result, so the flag is redundant with that state
+   * - baq_part
+     - 25, ``correlator.sv``: ``issue_word`` kept under its gate
+     - survives. By a reading of the RTL the kept value is loaded only in a
+       cycle where the gate is open without its load condition, which only
+       the gate's test pin brings about
+   * - baq_part
+     - 26, ``part_ctrl.sv``: ``rotation`` kept under its gate
+     - survives the busy-engine order, for the same reason as 25
+   * - baq_part
+     - 29, ``bin_combiner.sv``: a power gate enable held high
+     - survives. Power only, and sign-off's proof is undecided
+   * - baq_top
+     - 2, ``event_counters.sv``: a counter gate enable held high
+     - survives. Power only, since the increment is 0 without events
+   * - baq_top
+     - 6, ``bin_combiner.sv``: an energy gate enable held high
+     - survives. Power only
+   * - baq_top
+     - 20, ``baq_ring_ram.sv``: the read flag also set by a write
+     - survives. By a reading of the RTL and the SRAM model the owner
+       pipeline gives the flag to no reader, and the read data register
+       reloads the word that the SRAM still holds from its last read
+   * - baq_top
+     - 22, ``config_copy.sv``: ``cfg_enable`` without reset
+     - survives the resets behind drops, as in 1.0 (Survivors above)
+   * - baq_top
+     - 27, ``baq_top.sv``: ``scan_en`` stuck at 0 in a gate's test enable
+     - survives. It shows only with ``scan_en`` high
+   * - baq_top
+     - 30, ``handshake_response.sv``: the pending edge lost
+     - caught by ``reset_min``, the abandoned read
+
+With the bench of 3.1 the mutants stand at 24 of 30 at ``baq_part_v3`` and
+25 of 30 at ``baq_top_v3`` (signoff-9, at 825317e). Every
+survivor left either needs a test pin high, changes only power, or by the
+reading above cannot reach a port, so no check at the ports can answer it,
+and both configurations keep their pending rows.

@@ -495,3 +495,56 @@ and 3.0 is not signed off (the run record of 3.0, Mutants). The partition's
 tree is deeper than 2.0's, which takes the top's hold margin into the
 partitions down to +0.027 ns, and the top's two tree targets of 2.0 stay
 open with the top's trees.
+
+Release 3.1
+-----------
+
+Release 3.1 is 3.0's RTL, layouts, GDS and views, signed off with a bench
+that adds checks to the released one for the 3.x configurations
+(``eco/bench_v3.patch``, 7de30a2). The added checks are an abandoned
+terminal read across a fabric reset, main resets behind dropped slot
+starts, the acquisition order while the pilot engine is busy, miss limits
+changed under traffic with a present but undetected burst, and the refined
+frequency of the 16 overrun bursts. The bench keeps twelve runs, and every
+run and check of the released bench stays as written. It passes on 3.0's
+RTL and on 2.0's (``make bench-v3-on-v2``). The run record of 3.0 (Release
+3.1) and the run record Mutants (Release 3.1) give the checks, the mutants
+before and after, and what became of each survivor.
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 825317e
+with an empty build folder (signoff-9) rebuilt 1.0 to 3.0 byte for byte,
+signed off the seven configurations of 1.0 to 2.0 and passed every project
+check. The 3.0 pair ended in SIGNOFF OPEN on the mutants, 24 of 30 at the
+partition and 25 of 30 at the top against 26. release-8 in the same
+checkout passed 30 checks at each 3.0 configuration and refused the open
+mutants. ``make handoff`` wrote the 3.1 set (17 files, manifest at
+825317e), and the landing checks passed, 19 of 19.
+
+.. list-table:: Release 3.1 against 3.0
+   :header-rows: 1
+
+   * - figure
+     - 3.0 (signoff-8)
+     - 3.1 (signoff-9)
+   * - layouts, GDS and views
+     - built
+     - equal to 3.0's, byte for byte
+   * - bench
+     - released, 12 runs
+     - 5 checks added, 12 runs
+   * - ``bench_cycles``, ``power_mw``
+     - 43,826, 17.922 and 80.226 mW
+     - unchanged
+   * - mutants caught
+     - 24 and 24 of 30
+     - 24 and 25 of 30, open
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+The added checks, the bench on 2.0's RTL, the paths of both 3.0 levels and
+the hold margin for the chip are closed, and all of 3.0 that was closed
+stays so. The mutants stay below the bar at both configurations. No check
+at the ports can see the eleven survivors left, by a reading of the RTL
+given for each in the run record Mutants (Release 3.1), so the pending rows
+stay and 3.1 is not signed off.

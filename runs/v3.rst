@@ -509,3 +509,81 @@ Not checked
 - Mutants of the load conditions kept in blocks behind 2.0's gates, such
   as the ingress sample pointer, are reached only in test mode, which the
   bench does not run (a control mutant survived there).
+
+Release 3.1
+-----------
+
+Release 3.1 signs off 3.0's layouts with a bench that answers the
+mutants' survivors where the ports can see them. The RTL, layouts, GDS and
+views are 3.0's. The bench of the 3.x configurations gains
+``eco/bench_v3.patch`` (7de30a2), applied by make after the released bench
+patch, which adds five checks to five existing runs and changes none: an
+abandoned terminal read across a fabric reset, main resets behind dropped
+slot starts, the acquisition order while the pilot engine is busy, miss
+limits changed under traffic with a present but undetected burst, and the
+refined frequency of the 16 overrun bursts (the run record Mutants, Release
+3.1). The runs stay at twelve, and the workload run and its figures repeat.
+1.0 to 2.0 keep the released bench.
+
+The extended bench also passes on 2.0's RTL: ``make bench-v3-on-v2`` in
+the clean clone of 825317e ran sign-off's design and bench checks on a copy
+of the ``baq_top_v2`` configuration pointed at it (run ``bench-v3-on-v2``)::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 62 s
+    figures: bench_cycles=43826 bench_lost_samples=0 bench_missed_bursts=0 bench_ahb_max_wait=13
+
+.. list-table:: Mutants caught with the bench of 3.0 and of 3.1
+   :header-rows: 1
+
+   * - configuration
+     - 3.0 (signoff-8)
+     - 3.1 (signoff-9)
+   * - ``baq_part_v3``, all modules
+     - 24 of 30
+     - 24 of 30
+   * - ``baq_top_v3``, all modules
+     - 24 of 30
+     - 25 of 30
+   * - control logic
+     - 17 and 19 of 20
+     - 17 and 19 of 20
+
+The abandoned read catches the top's handshake mutant. The other checks
+catch no survivor of the draw, and by a reading of the RTL none of the
+eleven that are left can reach a port in functional use: three gate enables
+held high change only power, two load conditions kept under gates and one
+scan-enable term show only with a test pin high, and the lost resets of
+``evt_dropped``, ``cfg_enable`` and a buffer word, the busy flag and the
+ring's read flag are each reloaded or redundant before any output reads
+them. Each is given in the run record Mutants (Release 3.1). Both configurations therefore keep their pending
+rows, and 3.1 is not signed off.
+
+signoff-9, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+825317e with an empty build folder, rebuilt 1.0 to 3.0 byte for byte. The
+DEF and GDS of every level and the 3.0 partition's Liberty views equal
+signoff-8's, so 3.1's layouts are 3.0's, and the record of sign-off figures
+came out unchanged. 46 of its 48 steps passed, every project check among
+them. The seven configurations of 1.0 to 2.0 ended in SIGNOFF PASS and the
+3.0 pair in SIGNOFF OPEN::
+
+    SIGNOFF OPEN baq_part_v3 (not signed off): 29 passed; open: mutants; not applicable: lock, rebuilt, levels, record
+    SIGNOFF OPEN baq_top_v3 (not signed off): 29 passed; open: mutants, levels; not applicable: lock, rebuilt, record
+
+release-8, ``signoff run --release`` at both 3.0 configurations in the same
+clone, passed 30 checks at each and refused the open mutants (and, at the
+top, ``levels``, which follows the partition)::
+
+    SIGNOFF FAIL baq_part_v3 (not signed off): 30 passed; failed: mutants; not applicable: lock, rebuilt, levels
+    SIGNOFF FAIL baq_top_v3 (not signed off): 30 passed; failed: mutants, levels; not applicable: lock, rebuilt
+
+The figures repeat those of 3.0: 17.922 and 80.226 mW, +0.609 / +0.062 ns at
+the partition and +1.218 / +0.027 ns at the top, flat timing and the ten
+chains passed, and the boundary antenna deck gave 0 markers on the top's GDS
+(857 s). ``make handoff`` in the same clone wrote the 3.1 set, 17 files with
+a manifest at 825317e. The landing checks of 825317e passed in a clean clone
+with an empty home folder, 19 of 19 in 1,417 s beside the sign-off runs.
+Worst paths of each level and mode now holds both 3.0 levels from
+signoff-9, among them the top's hold of +0.027 ns from ``w1_terminal[4]``
+into ``u_part1``, which the integration manual (Port timing) gives to the
+chip.
