@@ -228,7 +228,8 @@ address that is not listed, ends with an ERROR response and has no effect.
 Registers at 0x000 to 0x0FF are in the ``hclk`` domain and answer with no
 wait state. The rest are ``clk``-domain resources: they are reached through
 a handshake with wait states, and end with ERROR while the ``clk`` domain
-is in reset.
+is in reset, as ``STATUS`` bit 0 shows it in their address phase
+(specification, Resets).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -263,8 +264,8 @@ is in reset.
      - ``STATUS``
      - RO
      - 0x0
-     - bit 0: ``clk`` domain in reset; bit 1: configuration copy current;
-       bit 2: terminal sweep done
+     - bit 0: ``clk`` domain in reset, as it is in the read's data phase;
+       bit 1: configuration copy current; bit 2: terminal sweep done
    * - 0x100
      - ``SLOTS``
      - RO

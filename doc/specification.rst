@@ -459,29 +459,49 @@ discarded. A partition accepts samples from the fifth rising edge of
 ``clk`` after ``rst_n`` rises, or the sixth when ``rst_n`` rises too close
 to an edge to meet the synchronizer's recovery time.
 
-AHB accesses to ``clk``-domain resources end with an ERROR response while
-``STATUS`` bit 0 is set. That bit is the main reset seen through a
-synchronizer in the ``hclk`` domain, so it rises within three ``hclk``
-cycles of ``rst_n`` falling and falls within three ``hclk`` cycles of it
-rising. A transfer to a ``clk``-domain resource that is pending when the
-bit rises ends with ERROR. A write that had already reached the ``clk``
-domain may or may not have taken effect, and a word is never written in
-part.
+``STATUS`` bit 0 is the main reset seen through a two-stage synchronizer in
+the ``hclk`` domain, and it changes at a rising edge of ``hclk``. A read of
+``STATUS`` returns the bit as it is in the read's data phase. An access to a
+``clk``-domain resource is decided by the bit as it is in the access's
+address phase, and it ends with an ERROR response if the bit is set then. A
+read whose address phase is at one edge therefore returns the value that
+decides an access whose address phase is at the next edge. At the edge where
+the bit changes, a read returns the new value and an access is still decided
+by the old one.
+
+Reads return the bit set from the second rising edge of ``hclk`` after
+``rst_n`` falls, which is at most 40 ns after the fall. They return it clear
+from the second rising edge of ``hclk`` after the third rising edge of
+``clk`` after ``rst_n`` rises, which is at most 66.1 ns after the rise. The
+three ``clk`` edges are the two of the main reset synchronizer and the one
+that sets the flag, and the two ``hclk`` edges are those of the flag's
+synchronizer. An edge that comes within the recovery or setup time of a
+first synchronizer stage may miss a change, and the next edge then takes
+it. That adds the window to the bound and not a whole cycle, because the
+change came just before the edge that missed it.
+
+A transfer to a ``clk``-domain resource that has not ended by the edge
+after the bit is set ends with ERROR. A write that had already reached the
+``clk`` domain may or may not have taken effect, and a word is never written
+in part. After a read of ``STATUS`` that returns bit 0 clear, the next
+access to a ``clk``-domain resource is served, unless ``rst_n`` falls again
+before it ends.
 
 While ``hresetn`` is asserted ``hreadyout`` is high and ``hresp`` is OKAY,
 and no transfer is taken. The slave leaves reset two ``hclk`` cycles after
 ``hresetn`` rises, through its synchronizer: a transfer whose address phase
 is at the first or second rising edge of ``hclk`` after the rise is ignored
 (OKAY, read data 0, no effect), and one at the third edge or later is
-served. The main-reset flag of ``STATUS`` bit 0 passes through its own
-synchronizer after the slave's, so it reads 1 at the third and fourth edge
-and accesses to ``clk``-domain resources whose address phase is there end
-with ERROR. They are served from the fifth edge. A fabric master must therefore leave two idle cycles after reset,
-as it does after any reset that the system releases through a
-synchronizer. An access that the ``clk`` domain had already
-received when ``hresetn`` asserts is completed there, and its answer is
-dropped. The handshake returns to idle before the first transfer after
-``hresetn`` rises.
+served. The slave's reset also holds the synchronizer of ``STATUS`` bit 0
+with the bit set. With the main reset released, a read of ``STATUS`` at the
+third edge returns bit 0 set and one at the fourth edge or later returns it
+clear. Accesses to ``clk``-domain resources whose address phase is at the
+third or fourth edge end with ERROR, and they are served from the fifth
+edge. A fabric master must therefore leave two idle cycles after reset, as
+it does after any reset that the system releases through a synchronizer. An
+access that the ``clk`` domain had already received when ``hresetn``
+asserts is completed there, and its answer is dropped. The handshake returns
+to idle before the first transfer after ``hresetn`` rises.
 
 In ``test_mode`` every reset synchronizer passes its reset input straight
 through, so a shifted 0 in a synchronizer never clears the chains (the
