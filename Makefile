@@ -430,7 +430,8 @@ v2: v2-part v2-top v2-spares v2-pictures
 # keeps 2.0's routed layout with the 3.0 partition's views. The spare stage
 # then runs on both.
 V3 = build/v3
-V3_PATCHES = eco/rtl.patch eco/power.patch eco/bench.patch eco/bench_v3.patch
+V3_BENCH_PATCHES = eco/bench.patch eco/bench_v3.patch eco/bench_v3_2.patch
+V3_PATCHES = eco/rtl.patch eco/power.patch $(V3_BENCH_PATCHES)
 V3_PART = $(V3)/baq_part
 V3_SPARE_PART = $(V3)/spares/baq_part
 V3_SPARE_TOP = $(V3)/spares/baq_top
@@ -528,17 +529,18 @@ equivalence-v3:
 	@echo "v3: equivalence with 2.0"
 	$(call prove_release,$(V3)/equivalence,$(V3_PART)/synth.v,baq_part,$(baq_part_RTL),$(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(baq_part_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib))
 
-# The bench of 3.1 adds checks to the released bench, which 3.0 keeps in
-# function. It must pass on 2.0's RTL too, so it is run there by sign-off's
-# design and bench checks, from a copy of the 2.0 top's configuration.
+# The benches of 3.1 and 3.2 add checks to the released bench, which 3.0
+# keeps in function. They must pass on 2.0's RTL too, so they are run there
+# by sign-off's design and bench checks, from a copy of the 2.0 top's
+# configuration.
 V3_ON_V2 = $(V3)/bench_on_v2
 
-$(V3_ON_V2)/src/patched: $(call stamp,eco/rtl.patch eco/bench.patch eco/bench_v3.patch $(ECO_SOURCES))
+$(V3_ON_V2)/src/patched: $(call stamp,eco/rtl.patch $(V3_BENCH_PATCHES) $(ECO_SOURCES))
 	@echo "v3: extended bench on 2.0's RTL"
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@cp -r rtl tb $(@D)/
-	@for patch in eco/rtl.patch eco/bench.patch eco/bench_v3.patch; do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@for patch in eco/rtl.patch $(V3_BENCH_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
 	@touch $@
 
 bench-v3-on-v2: $(V3_ON_V2)/src/patched
@@ -678,11 +680,12 @@ clock-tree:
 
 .PHONY: clock-tree
 
-# Hand-off views of release 3.1, the spared 3.0 partition and top signed
-# off with 3.1's bench, from their layouts and full sign-off runs, with a
+# Hand-off views of release 3.2, the spared 3.0 partition and top signed
+# off with 3.2's bench, from their layouts and full sign-off runs, with a
 # manifest. It stops where a sign-off run read another layout.
-# HANDOFF_RELEASE=3.0, 2.0 or 1.2 writes that release's set.
-HANDOFF_RELEASE ?= 3.1
+# HANDOFF_RELEASE=3.1, 3.0, 2.0 or 1.2 writes that release's set.
+HANDOFF_RELEASE ?= 3.2
+handoff_3.2 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.1 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.0 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_2.0 = $(V2_SPARE_TOP) $(SIGNOFF_RUN_top_v2) baq_part $(V2_SPARE_PART) $(SIGNOFF_RUN_part_v2)
