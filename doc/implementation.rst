@@ -1455,8 +1455,8 @@ The equivalence check proves the synthesized 3.0 partition equal to the
 2.0 RTL register by register, reading each library clock gate as the
 enable of its flip-flops (``make equivalence-v3``). What the proof assumes
 is stated in its last line, which the run records keep. The released bench
-and model pass on 3.0 unchanged, as does the bench of 3.1, which only adds
-checks, and the latency probe is run on every instance.
+and model pass on 3.0 unchanged, as do the benches of 3.1 and 3.2, which
+only add checks, and the latency probe is run on every instance.
 
 Clock tree below the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is released as 3.1. Release 1.1 is the partition and top of
+The block is released as 3.2. Release 1.1 is the partition and top of
 release 1.0, with the top changed by an ECO on its routed database (the
 miss limit of 0, in the specification under Terminal state). Release 1.2 is
 1.1 with clusters of spare cells added in free sites of both levels, so
@@ -22,7 +22,10 @@ the same outline, pins and top layout, with a partition whose registers
 are gated by 128 clock gates instead of 58, laid out anew, and new spare
 clusters at both levels. It draws 18 mW a partition instead of 24 in the
 sustained workload. Release 3.1 is 3.0's layout, GDS and views, signed off
-with a bench that adds checks to the released one. Pins and straps below
+with a bench that adds checks to the released one, and release 3.2 is the
+same layout with the specification's statements on ``STATUS`` bit 0 around
+the resets corrected to what every release does (specification, Resets),
+and a bench that checks them. Pins and straps below
 hold for every release. Clocks and scan chains are given for 3.0, with
 2.0's figures beside them where they differ. The figures come from
 signoff-8, which rebuilt and signed off all five releases, except where a
@@ -176,8 +179,10 @@ Start-up
 
 1. Release both resets and leave two idle ``hclk`` cycles before the first
    transfer.
-2. Wait until ``STATUS`` shows the configuration copy current (bit 1) and
-   the terminal sweep done (bit 2).
+2. Wait until ``STATUS`` shows the ``clk`` domain out of reset (bit 0
+   clear), the configuration copy current (bit 1) and the terminal sweep
+   done (bit 2). The access after that read is served unless ``rst_n``
+   falls again (specification, Resets).
 3. Write each waveform, with word 0 last. The write of word 0 makes the
    waveform valid, and a slot that starts before the other words are
    written would use the old ones.
@@ -504,10 +509,11 @@ The hand-off set is built from the layouts and from the extraction of the
 full sign-off runs of both levels. From release 3.0 the set holds the
 spared 3.0 partition (``build/v3/spares/baq_part``) and the spared 3.0 top
 (``build/v3/spares/baq_top``), with the SPEF of the sign-off runs of
-``baq_part_v3`` and ``baq_top_v3``, and release 3.1 holds the same files.
+``baq_part_v3`` and ``baq_top_v3``, and releases 3.1 and 3.2 hold the same
+files.
 ``make layouts``, ``make eco1``, ``make spares`` and ``make v2`` still
-rebuild 1.0 to 2.0, and ``make handoff HANDOFF_RELEASE=3.0`` (or ``2.0``,
-``1.2``) writes that release's set.
+rebuild 1.0 to 2.0, and ``make handoff HANDOFF_RELEASE=3.1`` (or ``3.0``,
+``2.0``, ``1.2``) writes that release's set.
 
 .. list-table:: Hand-off set
    :header-rows: 1
@@ -623,12 +629,12 @@ and may be a link to a cache folder.
        netlist with balanced chains, the spare stage on both, views, GDS and
        pictures, in ``build/v2``
    * - ``make v3``
-     - release 3.0: the power patch and the bench of 3.1 applied to a copy
+     - release 3.0: the power patch and the benches of 3.1 and 3.2 applied to a copy
        of the sources in ``build/v3/src``, the partition synthesized and laid out anew inside
        2.0's outline, the spare stage on it and on 2.0's routed top, views,
        GDS and pictures, in ``build/v3``
    * - ``make bench-v3-on-v2``
-     - the bench of 3.1 on 2.0's RTL, through sign-off's design and bench
+     - the bench of 3.2 on 2.0's RTL, through sign-off's design and bench
        checks, from a copy of the 2.0 top's configuration
    * - ``make equivalence-v3``
      - the 3.0 partition's synthesized netlist proven equal to 2.0's RTL,
@@ -647,8 +653,8 @@ and may be a link to a cache folder.
        the spare cover of the six spared levels and the equivalence of 3.0
        with 2.0
    * - ``make handoff``
-     - after ``make signoff``: the release 3.1 set (``HANDOFF_RELEASE=3.0``,
-       ``2.0`` or ``1.2`` for theirs), the assembled GDS of the spared top, netlists, LEF,
+     - after ``make signoff``: the release 3.2 set (``HANDOFF_RELEASE=3.1``,
+       ``3.0``, ``2.0`` or ``1.2`` for theirs), the assembled GDS of the spared top, netlists, LEF,
        Liberty by corner, SPEF of each level and corner, SDC of each mode
        and a manifest in ``build/handoff``
    * - ``make clock-report CLOCK_RUN=build/signoff/NAME``

@@ -556,3 +556,41 @@ and release runs, results and checks.
      - 0 (decks clean)
      - -
      - v3.rst
+   * - bench-v3-on-v2
+     - b9fd462
+     - baq_top_v2
+     - ``make bench-v3-on-v2`` in the clean clone of signoff-10: the bench of
+       3.2 on 2.0's RTL, design and bench checks, 12 runs passed, 43,826
+       workload cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - v3.rst
+   * - signoff-10
+     - b9fd462
+     - all nine configurations
+     - clean checkout, ``make signoff``: 1.0 to 3.1 rebuilt byte for byte;
+       SIGNOFF PASS at seven, the 3.x pair SIGNOFF OPEN on mutants with the
+       bench of 3.2 (24 and 25 of 30); 46 of 48 steps passed
+     - 3.0: +0.609 / +1.218
+     - 0
+     - 3.0: +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - 3.0: 571,509 / 439,375
+     - v3.rst
+   * - release-9
+     - b9fd462
+     - baq_part_v3, baq_top_v3
+     - ``signoff run --release`` on the layouts of signoff-10: 31 checks
+       passed at each, mutants (and the top's ``levels``) refused as open
+     - +0.609 / +1.218
+     - 0
+     - +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - -
+     - v3.rst

@@ -393,3 +393,41 @@ With the bench of 3.1 the mutants stand at 24 of 30 at ``baq_part_v3`` and
 survivor left either needs a test pin high, changes only power, or by the
 reading above cannot reach a port, so no check at the ports can answer it,
 and both configurations keep their pending rows.
+
+Release 3.2
+-----------
+
+Release 3.2 extends the bench of the 3.x configurations again, by
+``eco/bench_v3_2.patch`` after the patch of 3.1, with checks of ``STATUS``
+bit 0 and of the other rules of the specification (Resets) at their exact
+edges. The run record of 3.0 (Release 3.2) lists them, the bad inputs on
+which each was seen to fail, and each rule of that section with the run
+that checks it.
+
+.. list-table:: Mutants with the benches of 3.1 and 3.2
+   :header-rows: 1
+
+   * - configuration
+     - 3.1 (signoff-9, release-8)
+     - 3.2 (signoff-10, release-9)
+   * - ``baq_part_v3``, all modules
+     - 24 of 30
+     - 24 of 30
+   * - ``baq_top_v3``, all modules
+     - 25 of 30
+     - 25 of 30
+   * - control logic
+     - 17 and 19 of 20
+     - 17 and 19 of 20
+
+Every mutant has the verdict of 3.1 at both configurations, with one
+change of kind: the top's mutant 30 (the handshake's pending edge lost),
+which the abandoned read of 3.1 caught, now ends as hung, which sign-off
+counts as caught. A build of the extended bench on sign-off's mutated
+netlist, outside the repository, shows why: the abandoned read still fails
+(``transfer at 100 never ends``), and the slave then holds every later
+transfer, so the checks that 3.2 adds after it wait out their limits until
+the bench's watchdog stops the run at 2 ms. None of the eleven survivors is caught. The added checks
+look at the slave's edges, the synchronizers and the reset's assertion, and
+none of the survivors lies on those paths, so the survivors table of 3.1
+stands and the pending rows keep their figures and causes.

@@ -548,3 +548,93 @@ stays so. The mutants stay below the bar at both configurations. No check
 at the ports can see the eleven survivors left, by a reading of the RTL
 given for each in the run record Mutants (Release 3.1), so the pending rows
 stay and 3.1 is not signed off.
+
+Release 3.2
+-----------
+
+Release 3.2 is 3.1's RTL, layouts, GDS and views with two statements of the
+specification (Resets) about ``STATUS`` bit 0 corrected, and a bench that
+checks the corrected text at the ports. A reading of the top's RTL found
+them, and runs of the bench confirmed both before the text changed. The
+slave's RTL is unchanged since 1.0, so the old statements were wrong for
+every release, and no release's function changes.
+
+- A read of ``STATUS`` returns bit 0 as it is in its data phase, while an
+  access to a ``clk``-domain resource is decided by the bit in its address
+  phase. After ``hresetn`` rises, a read at the fourth ``hclk`` edge
+  therefore returns bit 0 clear, where the old text said it reads 1 at the
+  third and fourth edges. Accesses at the third and fourth edges still end
+  with ERROR and are served from the fifth.
+- The bit clears at the second ``hclk`` edge after the third ``clk`` edge
+  after ``rst_n`` rises, up to 66.1 ns after the rise, where the old text
+  said within three ``hclk`` cycles (60 ns). The bench saw up to 65.55 ns. A
+  missed recovery or setup time adds its window, not a whole cycle. The bit
+  is set at the second ``hclk`` edge after ``rst_n`` falls, within 40 ns
+  (39.90 ns seen).
+
+The corrected specification (Resets) and interface (Register map,
+``STATUS``) state which phase's value a read returns, what a read and an
+access at the edge where the bit changes each see, and both bounds from the
+synchronizer stages (eaf25bd). A master still leaves two idle cycles after a
+reset, and after a read of bit 0 clear its next access is served unless
+``rst_n`` falls again before it ends. The integration manual (Start-up)
+says so.
+
+The bench of 3.2 adds ``eco/bench_v3_2.patch`` (b9fd462) after the patch
+of 3.1, for the 3.x configurations only. It only adds lines, keeps twelve
+runs and leaves the workload run unchanged. It reads ``STATUS`` at the
+third, fourth and fifth edges after ``hresetn``, makes ``clk``-domain
+accesses at the fourth and fifth, pairs a ``STATUS`` read with an access at
+the next edge, and traces the bit in every ``hclk`` cycle across 27 falls
+and 27 rises of ``rst_n``, at phases that reach each bound within 1 ns. It
+also checks the ignored transfers at the first and second edges, the
+handshake after an abandoned read, the asynchronous assertion of both
+resets and the synchronizers' straight path in ``test_mode``. Each check
+was seen to fail once on a copy of the RTL with one change, such as one
+more synchronizer stage. The run record of 3.0 (Release 3.2) gives the
+checks, the bad inputs, and a table of every rule of the specification
+(Resets) with the run that checks it or the reason it is not checked.
+
+.. list-table:: Release 3.2 against 3.1
+   :header-rows: 1
+
+   * - figure
+     - 3.1 (signoff-9)
+     - 3.2 (signoff-10)
+   * - layouts, GDS and views
+     - equal to 3.0's
+     - equal to 3.1's, byte for byte
+   * - specification (Resets), ``STATUS`` bit 0
+     - read at the fourth edge 1, clear within 60 ns
+     - read at the fourth edge 0, clear within 66.1 ns
+   * - bench
+     - 5 checks added, 12 runs
+     - reset rules at their edges added, 12 runs
+   * - ``bench_cycles``, ``power_mw``
+     - 43,826, 17.922 and 80.226 mW
+     - unchanged
+   * - mutants caught
+     - 24 and 25 of 30
+     - 24 and 25 of 30, open
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of b9fd462
+with an empty build folder (signoff-10) rebuilt 1.0 to 3.1 byte for byte,
+signed off the seven configurations of 1.0 to 2.0 and passed every project
+check. The 3.x pair ended in SIGNOFF OPEN on the mutants, 24 of 30 at the
+partition and 25 of 30 at the top against 26, as in 3.1. release-9 in the
+same checkout passed 31 checks at each 3.x configuration and refused the
+open mutants. The bench of 3.2 passed on 2.0's RTL (``make
+bench-v3-on-v2``), ``make handoff`` wrote the 3.2 set (17 files, manifest at
+b9fd462), and the landing checks of b9fd462 passed, 19 of 19 in 1,099 s
+beside the sign-off runs.
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+The corrected documents, the checks of every reset rule that the ports can
+see, each seen to fail once, their runs on 3.0's and 2.0's RTL, and the
+table of the rules in the run record are closed. The mutants stay below the
+bar at both configurations with the survivors of 3.1, whose causes stand
+(the run record Mutants, Release 3.2), so the pending rows stay and 3.2 is
+not signed off. Rules that no port shows, or that the bench leaves loose,
+are named in the rule table with their reasons.

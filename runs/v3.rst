@@ -587,3 +587,388 @@ Worst paths of each level and mode now holds both 3.0 levels from
 signoff-9, among them the top's hold of +0.027 ns from ``w1_terminal[4]``
 into ``u_part1``, which the integration manual (Port timing) gives to the
 chip.
+
+Release 3.2
+-----------
+
+Release 3.2 corrects two statements of the specification (Resets) about
+``STATUS`` bit 0 and checks the corrected text at the ports. A reading of
+the top's RTL against that section found them, and the bench confirmed
+both on 3.0's RTL before the text was committed. The RTL, layouts, GDS and
+views are 3.1's, and the RTL of the slave is unchanged since 1.0, so the
+old statements were wrong for every release.
+
+Findings
+~~~~~~~~
+
+The slave returns bit 0 from the flag's synchronizer in the data phase,
+through the local read data, while it decides the refusal of a
+``clk``-domain access from the same flag in the address phase. With the
+main reset released and ``hresetn`` pulsed, the flag's synchronizer, which
+the slave's reset holds, gives the flag from the fourth ``hclk`` edge after
+the release. A read at the fourth edge therefore returns bit 0 clear,
+where the specification said it reads 1 at the third and fourth edge. An
+access at the fourth edge still ends with ERROR, as specified.
+
+The fall of the bit after ``rst_n`` rises passes the main reset
+synchronizer (two ``clk`` edges), the flag's register (one) and the flag's
+``hclk`` synchronizer (two), so it comes up to 3 x 8.7 + 2 x 20 = 66.1 ns
+after the rise, against three ``hclk`` cycles (60 ns) in the old text. A
+release that misses the synchronizer's recovery time is taken one ``clk``
+edge later, but it came within that window before the edge that missed
+it, so it adds the window and not the 8.7 ns of a whole cycle. The same
+holds for a flag change that misses the setup time of the ``hclk``
+synchronizer. The simulation has no recovery or setup window, so that case
+was derived and not run, and the bench allows the later edge where a
+change falls within 1 ns of an edge.
+
+The runs agreed with the reading (``reset_min`` of the bench below, on
+3.0's RTL and on 2.0's):
+
+- a read of ``STATUS`` at the fourth edge after ``hresetn`` rises returned
+  bit 0 clear, and a ``clk``-domain read and write there ended with ERROR;
+- over 27 phases, reads saw the bit set at the second ``hclk`` edge after
+  ``rst_n`` fell, at most 39.90 ns after the fall;
+- over 27 phases, reads saw it clear at the second ``hclk`` edge after the
+  third ``clk`` edge after ``rst_n`` rose, at most 65.55 ns after the rise,
+  beyond the old 60 ns.
+
+Corrected text
+~~~~~~~~~~~~~~
+
+The design stays as it is, because a status register that returns its flag
+in the data phase is the usual behaviour, and the documents follow it
+(eaf25bd). The specification (Resets) now states that a read returns the
+bit as it is in its data phase and an access is decided by it in its
+address phase, so a read at one edge returns the value that decides an
+access at the next edge. At the edge where the bit changes, a read returns
+the new value and an access the old one. Reads see the bit set from the
+second ``hclk`` edge after ``rst_n`` falls (at most 40 ns) and clear from
+the second ``hclk`` edge after the third ``clk`` edge after it rises (at
+most 66.1 ns), and a missed recovery or setup time adds its window. A
+transfer that has not ended by the edge after the bit is set ends with
+ERROR. After the fabric reset, bit 0 reads set at the third edge and clear
+from the fourth, and accesses end with ERROR at the third and fourth and
+are served from the fifth. The rule for a master stays: two idle cycles
+after a reset, and after a read of bit 0 clear the next access is served
+unless ``rst_n`` falls again before it ends. The interface (Register map)
+says that ``STATUS`` bit 0 is the data phase's value, and that
+``clk``-domain resources end with ERROR while the bit shows the reset in
+their address phase.
+
+The released bench's comment in ``reset_in_transfer`` still gives the old
+bound of three ``hclk`` cycles. Its check, an OKAY ending more than 60 ns
+after ``rst_n`` falls, is the corrected rule at its exact edge, because
+transfers end on ``hclk`` edges and those resets fall 1 to 16 ns after an
+edge, so the latest OKAY it allows is at the edge after the bit is set.
+
+Checks
+~~~~~~
+
+``eco/bench_v3_2.patch`` (b9fd462) is applied by make after the patch of
+3.1, for the 3.x configurations only. It only adds lines (397 added, none
+removed), extends two existing runs, adds two checks that watch every run,
+and keeps twelve runs. The workload run is unchanged. Each added comment names the section that its check tests.
+
+.. list-table:: Checks added in 3.2
+   :header-rows: 1
+
+   * - run
+     - check
+   * - ``reset_min``
+     - ``STATUS`` read at the fourth edge after ``hresetn`` rises (bit 0
+       clear); a ``clk``-domain read and write at the fourth edge (ERROR,
+       no effect) and at the fifth (served, the write taking effect)
+   * - ``reset_min``
+     - a ``STATUS`` read followed at the next edge by a ``clk``-domain
+       read, which must see what the read returned: third and fourth, and
+       fourth and fifth edges after ``hresetn``; the edge before and the
+       edge where the bit clears after ``rst_n`` rises; the edge where it is
+       set, and the one before, which returns clear and is followed by an
+       ERROR because ``rst_n`` fell meanwhile
+   * - ``reset_min``
+     - ``STATUS`` read in every ``hclk`` cycle across 27 falls of
+       ``rst_n`` (nine phases against ``hclk``) and 27 rises (nine phases
+       of the third ``clk`` edge against ``hclk``, three against ``clk``):
+       the bit must change at its exact edge, within its bound, and the
+       sweep must come within 1 ns of each bound
+   * - ``reset_min``
+     - a read at the first edge and a write at the second after
+       ``hresetn`` rises (OKAY, data 0, no effect), and ``clk``-domain reads
+       at both (OKAY, data 0)
+   * - ``reset_min``
+     - a ``clk``-domain read abandoned by ``hresetn`` in each of its first
+       four wait states, then a read of another word at the fifth edge,
+       which must be served with its own word
+   * - ``reset_min``
+     - in ``test_mode``: a read at the first edge after ``hresetn`` is
+       served, ``STATUS`` at the first edge then an access (set, ERROR),
+       at the second then an access (clear, served), and the fall of bit 0
+       at the second ``hclk`` edge after the first ``clk`` edge after
+       ``rst_n`` rises, at two phases
+   * - every run
+     - 0.1 ns after ``rst_n`` falls, ``desc_valid`` and the four stream
+       valids are low; 0.1 ns after ``hresetn`` falls, ``hreadyout`` is
+       high, ``hresp`` OKAY and ``hrdata`` 0
+   * - ``reset_main``
+     - a main reset 1 ns after the edge that raises the first descriptor of
+       four detected bursts, one on each partition, with the counters read
+       after it
+
+Two released lines gained a condition for ``test_mode`` alone, each by an
+added line: transfers at the first two edges are not taken as ignored, and
+the outputs are not compared while the ``clk`` domain runs with its clock
+gates held open. Neither changes a run with ``test_mode`` low.
+
+Each check was seen to fail once. A copy of 3.0's RTL with one change, or
+in one case a copy of the bench, was simulated outside the repository with
+the extended bench, every run as sign-off lists it (the bench copy in
+``reset_min`` alone). The correct RTL passed all twelve runs.
+
+.. list-table:: Bad inputs and the checks that failed on them
+   :header-rows: 1
+
+   * - bad input
+     - check that failed
+   * - one more stage in the flag's ``hclk`` synchronizer
+     - ``STATUS`` at the fourth edge read set; ``clk``-domain read and
+       write at the fifth edge ended with ERROR; the reads at the fifth edge
+       after the four abandoned reads ended with ERROR; the bit rose and
+       fell one edge late
+   * - one stage only in the flag's synchronizer
+     - ``clk``-domain read and write at the fourth edge were served; the
+       bit rose and fell one edge early, and the sweeps fell short of both
+       bounds (0.00 and 45.55 ns)
+   * - bit 0 taken in the address phase, as the old text read
+     - ``STATUS`` at the fourth edge read set; the read and access pair at
+       the fourth and fifth edges read set and was served; the bit rose and
+       fell one edge late
+   * - refusal decided one ``hclk`` edge early
+     - ``clk``-domain read and write at the fourth edge were served, and so
+       were the accesses of the pairs at the third edge after ``hresetn``,
+       before the bit clears after ``rst_n`` rises and at the first edge in
+       ``test_mode``
+   * - flag register with a synchronous reset
+     - the bit rose one edge late at three of the rise phases
+   * - one more stage in the top's main reset synchronizer
+     - the bit fell one edge late at six phases
+   * - one stage in the top's fabric reset synchronizer
+     - the write at the second edge took effect; the ``clk``-domain read at
+       the second edge ended with ERROR; the read at the fourth edge and the
+       pair at the third were served
+   * - no stage in the top's fabric reset synchronizer
+     - the read at the first edge returned ``ID``; ``clk``-domain reads at
+       the first and second edges ended with ERROR
+   * - ``desc_valid`` with a synchronous reset
+     - ``desc_valid`` high 0.1 ns after ``rst_n`` fell (``reset_main``)
+   * - slave state with a synchronous reset
+     - ``hreadyout`` low 0.1 ns after ``hresetn`` fell
+   * - reset synchronizers without their ``test_mode`` path
+     - every ``test_mode`` check
+   * - a bench copy with one phase for every trace
+     - both sweeps fell short of their bounds (30.00 and 55.95 ns), while
+       every trace met its edge
+
+Two probes were not caught, and neither is a fault at the ports. A stream
+valid register with a synchronous reset in the partition is cleared by the
+top's output stage, which resets asynchronously, so the port falls at once.
+A request that does not wait for two quiet cycles before it rises passed
+every run. By a reading of the RTL those cycles are redundant here, since
+the ``clk`` side's request synchronizer leaves reset at the second ``clk``
+edge after ``rst_n`` rises and samples the low request by the fourth, while
+the slave sees the peer ready only at the second ``hclk`` edge after the
+third ``clk`` edge.
+
+Reset rules and their checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each rule of the specification (Resets) as corrected, and
+the run that checks it with the bench of 3.2. "Exact" means at the rule's
+edge or bound. The checks of the released bench and of 3.1 were taken from
+a reading of the patched bench in full and of the model in full but for its
+acquisition and pilot arithmetic, which holds no reset logic.
+
+.. list-table:: Rules of the specification (Resets)
+   :header-rows: 1
+
+   * - rule
+     - run and check
+     - at its edge or bound
+   * - both resets assert asynchronously
+     - every run: outputs 0.1 ns after ``rst_n`` falls, and the slave's
+       outputs 0.1 ns after ``hresetn`` falls; ``reset_main`` resets with a
+       descriptor and four streams starting
+     - exact where the outputs were high, which ``reset_in_descriptor``
+       makes for the main reset and ``reset_min``'s abandoned transfers for
+       the fabric reset
+   * - each reset is released through a two-stage synchronizer at the top,
+       and the main reset through a second one in each partition
+     - ``reset_min``: the edges of ``STATUS`` bit 0 and of the slave's
+       release; ``reset_main``: slot starts at the fourth and fifth
+       ``clk`` edges
+     - exact, seen through those edges only
+   * - each reset lasts at least 8 ``hclk`` cycles (160 ns)
+     - ``reset_min`` and ``reset_main`` apply resets at exactly that length
+       and check what they clear
+     - no shorter reset is applied, since the rule binds the system
+   * - ``rst_n`` clears the rings' pointers
+     - not checked
+     - no run places a read within a lap of the ring write after a main
+       reset in mid-run, so kept pointers would give the same outputs
+   * - ``rst_n`` clears acquisition, pilot, stream and descriptor state
+     - ``reset_main``: no output of work from before the reset, after a
+       reset in traffic and one at a descriptor
+     - only as no leftover output
+   * - ``rst_n`` clears the waveform valid flags
+     - ``reset_main``: slots on waveforms 0 and 2 after the reset are
+       invalid
+     - exact for the two flags set before it
+   * - ``rst_n`` clears the event counters
+     - ``reset_main``: twelve resets behind a dropped slot start, one
+       cycle apart, and every counter read
+     - exact for the counters that were not 0
+   * - ``rst_n`` clears the ``clk`` copy of the configuration
+     - ``reset_main``: a slot start at the fifth edge is dropped
+     - exact for the enable; the other copies are unseen while it is low
+   * - ``rst_n`` starts the terminal sweep
+     - ``reset_main``: words read after the reset are 0
+     - the sweep's length is not checked
+   * - the AHB register file keeps its values and is copied again
+     - ``reset_main``: ``THRESHOLD`` read during and after the reset, and
+       weak bursts detected at it
+     - exact for ``THRESHOLD``; ``CONTROL`` and ``AVERAGING`` are at their
+       defaults there
+   * - ``hresetn`` returns the register file to its defaults
+     - ``reset_fabric``: ``THRESHOLD`` and ``AVERAGING``; ``reset_min``:
+       ``THRESHOLD`` after the write at the second edge
+     - exact; ``CONTROL`` is never changed before it
+   * - ``hresetn`` ends any AHB transfer
+     - ``reset_min``: abandoned terminal and waveform reads, writes at
+       every cycle of their transfer
+     - exact
+   * - the ``clk`` domain keeps running, holds ``cfg_enable`` low and
+       takes the defaults once the copy completes
+     - ``reset_fabric``: descriptors across the reset, two slot starts
+       dropped inside it, bursts at the default threshold after it
+     - loose in time: two points inside the reset, and a 10-cycle allowance
+       of the bench's own, since the specification gives no figure
+   * - west samples and slot starts are discarded during the main reset
+     - ``reset_main``: slot starts in the reset expect no descriptor and are
+       not counted
+     - exact for slot starts; samples are seen only through the ring's
+       alignment
+   * - samples are accepted from the fifth ``clk`` edge after ``rst_n``
+       rises, or the sixth too close to an edge
+     - ``reset_main``: slot starts at the fourth and fifth edges
+     - exact for the fifth; the sixth is the bench's 1 ns window, and no
+       slot start follows such a release
+   * - a read of ``STATUS`` returns bit 0 of its data phase, and an access
+       is decided by the bit of its address phase
+     - ``reset_min``: read and access pairs at the edges where the bit
+       changes, after both resets
+     - exact
+   * - reads see bit 0 set from the second ``hclk`` edge after ``rst_n``
+       falls (40 ns)
+     - ``reset_min``: 27 traces, worst 39.90 ns
+     - exact
+   * - reads see bit 0 clear from the second ``hclk`` edge after the third
+       ``clk`` edge after ``rst_n`` rises (66.1 ns)
+     - ``reset_min``: 27 traces, worst 65.55 ns
+     - exact
+   * - a missed recovery or setup time adds its window
+     - ``reset_min``: traces within 1 ns of an edge allow the later edge
+     - the simulation has no such window, so it never misses one
+   * - a transfer not ended by the edge after bit 0 is set ends with ERROR
+     - ``reset_min``: writes reset in every cycle of their transfer; an
+       access at the edge where the bit is set
+     - exact
+   * - a write that had reached the ``clk`` domain may or may not take
+       effect, and is never written in part
+     - ``reset_min``: 79 writes cut by a reset
+     - exact for whole words
+   * - after a read of bit 0 clear, the next access is served unless
+       ``rst_n`` falls again before it ends
+     - ``reset_min``: pairs at the fourth and fifth edges after ``hresetn``
+       and at the fall after ``rst_n``; a pair where ``rst_n`` falls between
+     - exact
+   * - while ``hresetn`` is asserted, ``hreadyout`` is high, ``hresp``
+       OKAY and no transfer is taken
+     - every run at every ``hclk`` edge; ``reset_fabric``: a write held on
+       the bus through the reset
+     - exact at edges
+   * - transfers at the first or second edge after ``hresetn`` rises are
+       ignored, and served from the third
+     - ``reset_min`` and ``reset_fabric``: reads, writes and ``clk``-domain
+       reads at both edges, and ``hclk``-domain transfers at the third
+     - exact
+   * - ``STATUS`` bit 0 reads set at the third edge and clear from the
+       fourth; ``clk``-domain accesses end with ERROR at the third and
+       fourth and are served from the fifth
+     - ``reset_min``: reads at the third, fourth and fifth edges, reads and
+       writes at the third, fourth and fifth
+     - exact
+   * - a fabric master leaves two idle cycles after reset
+     - not checked
+     - a rule for the master, which the bench follows
+   * - an access that the ``clk`` domain had received when ``hresetn``
+       asserts is completed there and its answer dropped
+     - ``reset_min``: abandoned terminal and waveform reads, and the next
+       access gets its own word
+     - the answer is dropped; completion is unseen for a read, and a cut
+       write may keep either word
+   * - the handshake returns to idle before the first transfer after
+       ``hresetn`` rises
+     - ``reset_min``: a ``clk``-domain read at the fifth edge after each
+       abandoned waveform read is served
+     - exact; after an abandoned terminal read, which the sweep holds, the
+       next access waits for it, as 3.1 checks
+   * - in ``test_mode`` every reset synchronizer passes its reset straight
+       through
+     - ``reset_min``: the top's two synchronizers by the edges above
+     - exact for the top's two; the partitions' synchronizers in
+       ``test_mode`` are not checked, since no samples are driven then, and
+       the shift of a 0 through a synchronizer is not made by this bench
+
+Sign-off of 3.2
+~~~~~~~~~~~~~~~
+
+The extended bench also passes on 2.0's RTL: ``make bench-v3-on-v2``, which
+now applies the patches of 3.1 and 3.2, ran sign-off's design and bench
+checks in the clean clone of b9fd462 (run ``bench-v3-on-v2``)::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 66 s
+    figures: bench_cycles=43826 bench_lost_samples=0 bench_missed_bursts=0 bench_ahb_max_wait=13
+
+signoff-10, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+b9fd462 with an empty build folder, took 2 h 14 min. It rebuilt 1.0 to 3.1
+byte for byte: the 54 DEF, GDS, LEF and Liberty files of every level equal
+signoff-9's, so 3.2's layouts, GDS and views are 3.1's, and the record of
+sign-off figures came out unchanged. The clone sat beside the locked limits,
+so the ``lock`` check ran at every configuration and passed. 46 of its 48
+steps passed, every project check among them (flat timing, ten chains,
+X-propagation, floorplans, spare cover, equivalence, probes, and 0 markers
+from the boundary antenna deck on the 3.0 top in 875 s)::
+
+    SIGNOFF OPEN baq_part_v3 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+    SIGNOFF OPEN baq_top_v3 (not signed off): 30 passed; open: mutants, levels; not applicable: rebuilt, record
+
+The seven configurations of 1.0 to 2.0 ended in SIGNOFF PASS. The bench
+check passed at both 3.x configurations (15 and 16 items), and at the
+partition it noted that the runs took 41 s in all, against 40 s, as in
+signoff-9. In a development build outside the repository the twelve runs
+took 33 s in all on an idle machine.
+The mutants stand at 24 and 25 of 30, as in 3.1 (the run record Mutants,
+Release 3.2).
+
+release-9, ``signoff run --release`` at both 3.x configurations in the same
+clone, passed 31 checks at each and refused the mutants (and, at the top,
+``levels``, which follows the partition)::
+
+    SIGNOFF FAIL baq_part_v3 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+    SIGNOFF FAIL baq_top_v3 (not signed off): 31 passed; failed: mutants, levels; not applicable: rebuilt
+
+The figures repeat those of 3.1: 17.922 and 80.226 mW, +0.609 / +0.062 ns
+at the partition and +1.218 / +0.027 ns at the top, and ``bench_cycles``
+43,826. ``make handoff`` in the same clone wrote the 3.2 set, 17 files with
+a manifest at b9fd462.
