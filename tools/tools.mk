@@ -78,3 +78,49 @@ define prove_release
 	  || { tail -n 8 check.log; exit 1; }
 	@tail -n 1 $(1)/check.log
 endef
+
+
+# Sequential equivalence of an RTL unit with a mutant of it, for mutants that
+# sign-off's own proof leaves undecided: $(1) folder, $(2) top module, $(3)
+# the unit's RTL files, $(4) the same with the mutated files in their place,
+# $(5) Liberty of the cells and macros, $(6) the unit's inputs held low, $(7)
+# clocks, $(8) active-low resets, $(9) modules kept as boxes. The reference is
+# the unit's RTL as written; the mutant is synthesized, with its registers
+# free, so that a mutant that adds, drops or merges registers is compared by
+# its ports alone. The comparison starts from a reset and is unbounded: the
+# checker's certificate covers every later cycle, with the resets free. Each
+# library clock gate stands for the enable of its flops, so a gate's test
+# pin, held low here, is compared as logic. The verdict goes to $(1)/verdict
+# as equivalent, different or undecided, and the job and log stay beside it.
+define prove_mutant
+	@rm -rf $(1)
+	@mkdir -p $(1)/in
+	@gatesyn ref --top $(2) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(9),--blackbox $(box)) \
+	  --findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || { tail -n 30 $(1)/ref.log; exit 1; }
+	@gatesyn --top $(2) $(foreach lib,$(5),--lib $(lib)) $(foreach box,$(9),--blackbox $(box)) \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --threads $(THREADS) --same-polarity -o $(1)/in/net.v $(4) \
+	  > $(1)/synth.log 2>&1 || { tail -n 30 $(1)/synth.log; exit 1; }
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(2)'" \
+	  "verilog_design2_top: '$(2)'" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(5),'$(lib)'))]" \
+	  "mode: reset" \
+	  "reset: {$(subst @, ,$(subst $(eval) ,$(comma)@,$(foreach r,$(8),$(r):@0)))}" \
+	  "reset_cycles: 2" \
+	  "clock_gates: as_enables" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "control_rule: off" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(foreach c,$(7),'$(c)'))]" \
+	  "constants: {$(subst @, ,$(subst $(eval) ,$(comma)@,$(foreach i,$(6),$(i):@0)))}" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" \
+	  > $(1)/job.yaml
+	@cd $$(realpath $(1)) && { eqcheck --config job.yaml > check.log 2>&1; status=$$?; \
+	  case $$status in 0) echo equivalent;; 1) echo different;; *) echo "undecided (status $$status)";; esac > verdict; }
+	@echo "$(1): $$(cat $(1)/verdict)"
+	@tail -n 1 $(1)/check.log | cut -c1-400
+endef
