@@ -1,6 +1,11 @@
 include = "signoff/baq_part_v3.limits.toml"
 design = "designs/baq_part_v3.json"
-patience = 2
+# Time for the mutants check's proofs, which end at 20 s of CPU at the
+# patience of 2 that 1.0 set (run mutants-patience-1, the releases record,
+# Release 3.3). Their own command lines, run again without that limit,
+# ended by themselves after 13 s to 746 s, the longest being survivor 26's
+# (proof-times-1), so the patience is raised 38 times, to give 760 s.
+patience = 76
 
 [files]
 synth = "build/v3/baq_part/synth.v"
