@@ -613,6 +613,7 @@ ci:
 
 include tests/checks.mk
 include flow/clock.mk
+include tests/mutants/mutants.mk
 
 # Antennas of nets that cross a partition's edge, which the partition's
 # abstract hides from sign-off, by a stricter copy of the kit's deck on the
@@ -680,11 +681,13 @@ clock-tree:
 
 .PHONY: clock-tree
 
-# Hand-off views of release 3.2, the spared 3.0 partition and top signed
-# off with 3.2's bench, from their layouts and full sign-off runs, with a
-# manifest. It stops where a sign-off run read another layout.
-# HANDOFF_RELEASE=3.1, 3.0, 2.0 or 1.2 writes that release's set.
-HANDOFF_RELEASE ?= 3.2
+# Hand-off views of release 3.3, the spared 3.0 partition and top signed
+# off with 3.2's bench and the own proofs of the mutants that sign-off leaves
+# undecided, from their layouts and full sign-off runs, with a manifest. It
+# stops where a sign-off run read another layout.
+# HANDOFF_RELEASE=3.2, 3.1, 3.0, 2.0 or 1.2 writes that release's set.
+HANDOFF_RELEASE ?= 3.3
+handoff_3.3 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.2 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.1 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.0 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)

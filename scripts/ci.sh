@@ -68,6 +68,8 @@ step v3-sources make v3-sources
 signoff_step lock-design-part-v3 signoff/baq_part_v3.toml --only lock,design
 signoff_step lock-design-top-v3 signoff/baq_top_v3.toml --only lock,design
 step equivalence-v3 make v3-synth equivalence-v3
+# the quick mutant proofs: two survivors and the caught mutant that must fail
+step mutant-proofs-quick make mutant-proof-part-26 mutant-proof-top-27 mutant-proof-part-0
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan
