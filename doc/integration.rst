@@ -9,7 +9,7 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is released as 3.2. Release 1.1 is the partition and top of
+The block is released as 3.3. Release 1.1 is the partition and top of
 release 1.0, with the top changed by an ECO on its routed database (the
 miss limit of 0, in the specification under Terminal state). Release 1.2 is
 1.1 with clusters of spare cells added in free sites of both levels, so
@@ -25,7 +25,10 @@ sustained workload. Release 3.1 is 3.0's layout, GDS and views, signed off
 with a bench that adds checks to the released one, and release 3.2 is the
 same layout with the specification's statements on ``STATUS`` bit 0 around
 the resets corrected to what every release does (specification, Resets),
-and a bench that checks them. Pins and straps below
+and a bench that checks them. Release 3.3 is 3.2 with more time for
+sign-off's mutant proofs and the project's own proofs of the mutants that
+they leave undecided; its layout, GDS, views and function are 3.2's.
+Pins and straps below
 hold for every release. Clocks and scan chains are given for 3.0, with
 2.0's figures beside them where they differ. The figures come from
 signoff-8, which rebuilt and signed off all five releases, except where a
@@ -509,10 +512,10 @@ The hand-off set is built from the layouts and from the extraction of the
 full sign-off runs of both levels. From release 3.0 the set holds the
 spared 3.0 partition (``build/v3/spares/baq_part``) and the spared 3.0 top
 (``build/v3/spares/baq_top``), with the SPEF of the sign-off runs of
-``baq_part_v3`` and ``baq_top_v3``, and releases 3.1 and 3.2 hold the same
-files.
+``baq_part_v3`` and ``baq_top_v3``, and releases 3.1, 3.2 and 3.3 hold
+the same files.
 ``make layouts``, ``make eco1``, ``make spares`` and ``make v2`` still
-rebuild 1.0 to 2.0, and ``make handoff HANDOFF_RELEASE=3.1`` (or ``3.0``,
+rebuild 1.0 to 2.0, and ``make handoff HANDOFF_RELEASE=3.2`` (or ``3.1``, ``3.0``,
 ``2.0``, ``1.2``) writes that release's set.
 
 .. list-table:: Hand-off set
@@ -639,6 +642,11 @@ and may be a link to a cache folder.
    * - ``make equivalence-v3``
      - the 3.0 partition's synthesized netlist proven equal to 2.0's RTL,
        register by register, with clock gates read as enables
+   * - ``make mutant-proofs-v3``
+     - the 3.x mutant survivors that sign-off's proof leaves undecided,
+       each proven unchanged at its unit's outputs with ``test_mode`` and
+       ``scan_en`` low, and one caught mutant found different (Project
+       checks, Mutant proofs)
    * - ``make register-power``
      - after ``make signoff``: the register activity of partition 0 in the
        workload for 2.0 and 3.0, joined with the instance power of their
@@ -650,11 +658,11 @@ and may be a link to a cache folder.
        ``baq_part_v2``, ``baq_top_v2``, ``baq_part_v3`` and ``baq_top_v3``,
        the partitions and then the tops side by side, which extracts the
        SPEF of every corner, and the project's own checks on the five tops,
-       the spare cover of the six spared levels and the equivalence of 3.0
-       with 2.0
+       the spare cover of the six spared levels, the equivalence of 3.0
+       with 2.0 and the mutant proofs of 3.x
    * - ``make handoff``
-     - after ``make signoff``: the release 3.2 set (``HANDOFF_RELEASE=3.1``,
-       ``3.0``, ``2.0`` or ``1.2`` for theirs), the assembled GDS of the spared top, netlists, LEF,
+     - after ``make signoff``: the release 3.3 set (``HANDOFF_RELEASE=3.2``,
+       ``3.1``, ``3.0``, ``2.0`` or ``1.2`` for theirs), the assembled GDS of the spared top, netlists, LEF,
        Liberty by corner, SPEF of each level and corner, SDC of each mode
        and a manifest in ``build/handoff``
    * - ``make clock-report CLOCK_RUN=build/signoff/NAME``

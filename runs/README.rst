@@ -594,3 +594,67 @@ and release runs, results and checks.
      - 0 (decks clean)
      - -
      - v3.rst
+   * - mutants-patience-1
+     - c664d9b
+     - baq_part_v3, baq_top_v3
+     - ``signoff run --only mutants``, each in its own ``--out``, at patience 2
+       and 4: 24 and 25 of 30; every survivor's proof stopped at 20 s of
+       CPU, its set-aside analysis at 16 s and 50 s; 475 s and 690 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - proof-times-1
+     - c664d9b
+     - baq_part_v3, baq_top_v3
+     - the check's own proof and set-aside command lines of
+       mutants-patience-1 run again outside the repository without their
+       CPU limit: proofs ended after 13 s to 746 s, or had no verdict
+       after 40 min (top 22); one set-aside analysis ended (part 26)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - mutants-patience-2
+     - 03c4f58
+     - baq_part_v3, baq_top_v3
+     - as mutants-patience-1 at the raised patience of 76 and 28: the same
+       limits and verdicts, mutant for mutant; 557 s and 784 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - signoff-11
+     - 41323ab
+     - all nine configurations
+     - clean checkout, ``make signoff``: 1.0 to 3.2 rebuilt byte for byte;
+       SIGNOFF PASS at seven, the 3.x pair SIGNOFF OPEN on mutants (24 and
+       25 of 30); mutant-proofs-v3 passed; 47 of 49 steps passed
+     - 3.0: +0.609 / +1.218
+     - 0
+     - 3.0: +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - 3.0: 571,509 / 439,375
+     - releases.rst
+   * - release-10
+     - 41323ab
+     - baq_part_v3, baq_top_v3
+     - ``signoff run --release`` on the layouts of signoff-11: 31 checks
+       passed at each, mutants (and the top's ``levels``) refused
+     - +0.609 / +1.218
+     - 0
+     - +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - -
+     - releases.rst

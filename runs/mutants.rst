@@ -257,9 +257,10 @@ Survivors
 
 Sign-off's equivalence proof for each survivor runs on the whole design
 under a 20 s CPU limit. At the partition level the proofs of 2, 6 and 14
-found no difference in 5 to 7 frames and stopped at their frame or conflict
-limit, and at the top the proofs of 3, 21 and 27 printed nothing within the
-limit. They therefore stay survivors rather than being replaced. The design
+found no difference in 5 to 7 frames, and at the top the proofs of 3, 21
+and 27 printed nothing within the limit. (Corrected in Release 3.3: the
+last line of the partition's proofs is their first frame bound, after
+which the command goes on, so the CPU limit stopped them too.) They therefore stay survivors rather than being replaced. The design
 was not changed to remove a mutant.
 
 The 3.0 draw takes in the patch's expressions, whose gate enables and kept
@@ -431,3 +432,52 @@ the bench's watchdog stops the run at 2 ms. None of the eleven survivors is caug
 look at the slave's edges, the synchronizers and the reset's assertion, and
 none of the survivors lies on those paths, so the survivors table of 3.1
 stands and the pending rows keep their figures and causes.
+
+Release 3.3
+-----------
+
+Release 3.3 keeps the bench of 3.2 and looks at why sign-off keeps the
+eleven survivors. Elmira-BAQ releases (Release 3.3) gives the table of what
+ended each survivor's proof and set-aside analysis, with the log lines and
+times. In short:
+
+- At both 3.x configurations the check's proof stops at 20 s of CPU and its
+  set-aside analysis at 16 s (partition) or 50 s (top), whatever the
+  patience: the same at 2 and 4, at 16, and at the raised 76 and 28. The
+  last line of a stopped proof is often its first frame bound, after which
+  the command goes on. At the top, every survivor's proof is stopped
+  before it prints a line.
+- Run again without the limit, the proofs ended by themselves after 13 s
+  to 746 s: part 15 is then proved equivalent (119 s), parts 2, 25 and 26
+  end undecided at the command's own 60 s bound, and top 2, 6, 20 and 27
+  are found different (95 s to 129 s). Top 22's had no verdict after
+  40 minutes. Of the set-aside analyses only part 26's ended (a
+  difference in frame 348, with ``test_mode`` free); the others had none
+  after 17 to 33 minutes.
+- No survivor was decided equivalent or set aside in the raised run, so
+  sign-off drew no replacement and the bench needs no new test.
+- ``make mutant-proofs-v3`` proves five survivors unchanged at their
+  unit's outputs with ``test_mode`` and ``scan_en`` low (part 25 and 26,
+  top 2, 6 and 27), and finds the caught part 0 different. For part 2,
+  part 15 and top 22 its proof gave no answer within 1,800 s.
+
+.. list-table:: Mutants with the patience of 1.0 and with 3.3's
+   :header-rows: 1
+
+   * - configuration
+     - patience 2 and 4 (mutants-patience-1)
+     - patience 76 and 28 (mutants-patience-2)
+   * - ``baq_part_v3``, all modules
+     - 24 of 30, check 475 s
+     - 24 of 30, check 557 s
+   * - ``baq_top_v3``, all modules
+     - 25 of 30, check 690 s
+     - 25 of 30, check 784 s
+   * - control logic
+     - 17 and 19 of 20
+     - 17 and 19 of 20
+
+Both runs shared the machine with other work, so the check's times differ
+by load alone; each verdict is the same, mutant for mutant. The control
+draw keeps its survivors (part 95, 98 and 101, top 99), above its bar of
+14 of 20.

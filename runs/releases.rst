@@ -638,3 +638,279 @@ bar at both configurations with the survivors of 3.1, whose causes stand
 (the run record Mutants, Release 3.2), so the pending rows stay and 3.2 is
 not signed off. Rules that no port shows, or that the bench leaves loose,
 are named in the rule table with their reasons.
+
+Release 3.3
+-----------
+
+Release 3.3 is 3.2's RTL, bench, layouts, GDS and views, run through
+sign-off again after a look at why it keeps the eleven mutant survivors of
+3.0 to 3.2, with the time that the manual provides for a large design and
+the project's own proofs of the survivors that it leaves undecided. It is **not
+signed off**: the mutants stay at 24 of 30 (``baq_part_v3``) and 25 of 30
+(``baq_top_v3``) against 26.
+
+What ended each proof
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check first tries to prove each survivor equal to the
+design, and then runs its set-aside analysis, which sets aside a mutant
+that shows only when a clock gate's test pin rises. Both run under a CPU
+limit on their command line: 20 s for the proof, and 16 s (partition) or
+50 s (top) for the analysis. Their logs stop where the limit ends the
+command, so the last line of a proof that was stopped is often its first
+bound, after which it goes on. The times below come from two kinds of run:
+
+- mutants-patience-1 and mutants-patience-2: ``signoff run --only
+  mutants`` at each 3.x configuration, each in its own ``--out``, from the
+  working tree at c664d9b with the patience of 1.0 (2 and 4), and then
+  with the raised patience of 3.3 (76 and 28).
+- proof-times-1: the check's own command lines from its ``.cmd`` files,
+  run again outside the repository without their CPU limit, on the models
+  that mutants-patience-1 wrote, one core each and up to 40 minutes. A
+  set-aside analysis that had not ended after 17 to 33 minutes was
+  stopped.
+
+A check run at patience 16 at both configurations, stopped once its first
+commands were written, gave the same limits on those commands: 20 s for the
+partition's proofs, 16 s and 50 s for the set-aside analyses.
+Patience does not reach these two limits: at 2, 4, 16, 28 and 76 they stay
+the same, although the manual (overview) says that it multiplies every
+tool's time-out.
+
+.. list-table:: The eleven survivors of 3.0 to 3.2 (mutants-patience-2 at patience 76 and 28, proof-times-1 without limit)
+   :header-rows: 1
+   :widths: 14 30 26 16 14
+
+   * - survivor
+     - proof: at sign-off; without limit
+     - set-aside analysis: at sign-off; without limit
+     - unit's own proof
+     - outcome
+   * - part 2, ``streamer.sv``: a prefetch word of carrier 1 without reset
+     - stopped by the 20 s limit after "Reached limit on the number of
+       timeframes (8)" at 0.04 s; without limit "Networks are UNDECIDED.
+       Time = 164.36 sec" after "Reached timeout (60 seconds) in frame 18",
+       177 s of CPU
+     - stopped by the 16 s limit in frame 15; no verdict after 32 min
+     - at ``streamer``: no answer, the checker's budget used up after
+       1,159 s of search with no relation between the registers
+     - plain miss. By a reading of the RTL the word is written before it is read after every reset
+   * - part 3, ``part_ctrl.sv``: ``evt_dropped`` without reset
+     - "Output 0 of miter ... was asserted in frame 3. Networks are not
+       equivalent." within the limit (13 s)
+     - "asserted in frame 3" after 0.07 s
+     - none: decided
+     - plain miss. By a reading of the RTL the partition's
+       ``evt_dropped`` output keeps its value into a reset until the next
+       edge, which the top's counters, in reset too, do not count
+   * - part 15, ``correlator.sv``: ``busy`` cleared by a stuck result
+     - stopped by the 20 s limit after the frame bound; without limit
+       "Networks are equivalent. Time = 107.47 sec", 119 s of CPU
+     - stopped by the 16 s limit in frame 18; no verdict after 31 min
+     - at ``baq_part``, outside the repository: no answer, the budget
+       used up after 1,684 s with no relation between the registers
+     - plain miss. Given 119 s its own proof would replace it, but the
+       limit stays at 20 s, and the unit's proof did not decide it
+   * - part 25, ``correlator.sv``: ``issue_word`` kept under its gate
+     - stopped by the 20 s limit after the frame bound; without limit
+       "Networks are UNDECIDED. Time = 661.47 sec" in frame 48, 672 s
+     - stopped by the 16 s limit in frame 22; no verdict after 28 min
+     - at ``correlator``: equivalent
+     - ``tool:``. Shows only when the gate's test pin rises
+   * - part 26, ``part_ctrl.sv``: ``rotation`` kept under its gate
+     - stopped by the 20 s limit after the frame bound; without limit
+       "Networks are UNDECIDED. Time = 736.20 sec" in frame 44, 746 s
+     - stopped by the 16 s limit in frame 2; without limit "asserted in
+       frame 348" after 322 s, with ``test_mode`` free
+     - at ``part_ctrl``: equivalent
+     - ``tool:``. Shows only when the gate's test pin rises
+   * - part 29, ``bin_combiner.sv``: a power gate enable held high
+     - "asserted in frame 0. Networks are not equivalent." within the
+       limit (17 s)
+     - stopped by the 16 s limit in frame 21; no verdict after 22 min
+     - none: decided
+     - plain miss. By a reading of the RTL it changes only power, but the
+       check's proof reports a difference in frame 0, as it does for the
+       top's gate enables below
+   * - top 2, ``event_counters.sv``: a counter gate enable held high
+     - stopped by the 20 s limit before its first line; without limit
+       "asserted in frame 0. Networks are not equivalent." after 95 s
+     - stopped by the 50 s limit in frame 12; no verdict after 19 min
+     - at ``event_counters``: equivalent
+     - ``tool:``. A power-saving enable, which the manual replaces
+   * - top 6, ``bin_combiner.sv``: an energy gate enable held high
+     - stopped by the 20 s limit before its first line; without limit
+       "asserted in frame 0" after 129 s
+     - stopped by the 50 s limit in frame 2; no verdict after 18 min
+     - at ``bin_combiner``: equivalent
+     - ``tool:``. A power-saving enable, which the manual replaces
+   * - top 20, ``baq_ring_ram.sv``: the read flag also set by a write
+     - stopped by the 20 s limit before its first line; without limit
+       "asserted in frame 6" after 108 s
+     - stopped by the 50 s limit in frame 5; not run without limit
+     - none
+     - plain miss. The word that the read register reloads is the one that
+       the SRAM still holds, but the check's rules cut instances out, so
+       the SRAM's output is free there and the reload is a difference
+   * - top 22, ``config_copy.sv``: ``cfg_enable`` without reset
+     - stopped by the 20 s limit before its first line; without limit no
+       verdict after 40 min, last line the frame bound
+     - stopped by the 50 s limit before its first line; not run without
+       limit
+     - at ``baq_top`` with its partitions: no answer, the budget used up
+       after 1,245 s of search
+     - plain miss. By a reading of the RTL it is cleared at the first edge of a main reset, through its fabric-ready input
+   * - top 27, ``baq_top.sv``: ``scan_en`` stuck at 0 in a gate's test
+       enable
+     - stopped by the 20 s limit before its first line; without limit
+       "asserted in frame 0" after 122 s, with ``scan_en`` free
+     - "asserted in frame 4" after 7.29 s
+     - at ``baq_top``, partitions as boxes: equivalent
+     - ``tool:``. Shows only when the gate's test pin rises
+
+Patience
+~~~~~~~~
+
+The configurations of 3.x raise ``patience`` once, from the logs (03c4f58):
+the partition's from 2 to 76, so that the 20 s that 2 gave would become
+760 s, above the 746 s of its longest proof to end by itself (part 26), and
+the top's from 4 to 28, so that 20 s would become 140 s, above the 130 s of
+top 6. The configurations of 1.0 to 2.0 keep theirs. The mutants check at
+the raised patience (mutants-patience-2) still stopped every proof at 20 s
+and every set-aside analysis at 16 s and 50 s, with the verdicts of
+mutants-patience-1 mutant for mutant, so the raise gave the proofs no time.
+The check took 557 s at the partition and 784 s at the top, against 475 s
+and 690 s before, with other work on the machine in both. No survivor was
+decided, so sign-off drew no replacement and no bench patch was needed.
+
+Own proofs
+~~~~~~~~~~
+
+A survivor's pending reason starts with ``tool:`` only where the mutant is
+of a kind that sign-off's rules replace or set aside, its proof ended
+undecided in mutants-patience-2, and an own unbounded proof shows that no
+output changes. ``make mutant-proofs-v3`` (Project checks, Mutant proofs)
+holds one proof for each such survivor: the mutant as a patch on the 3.x
+sources, its unit synthesized and compared with the unit's RTL by the
+equivalence checker from a reset, with the resets free afterwards, the
+registers free, clock gates read as enables, and ``test_mode`` and
+``scan_en`` low. ``make signoff`` runs it, and CI runs the three quick
+proofs.
+
+.. list-table:: Own proofs (signoff-11, step mutant-proofs-v3, 11 min 24 s in all; the checker's time)
+   :header-rows: 1
+
+   * - proof
+     - unit
+     - verdict
+   * - part 25
+     - ``correlator``
+     - equivalent, 143 s
+   * - part 26
+     - ``part_ctrl``
+     - equivalent, 4 s
+   * - top 2
+     - ``event_counters``, ``test_enable`` low
+     - equivalent, 2 s
+   * - top 6
+     - ``bin_combiner``
+     - equivalent, 482 s
+   * - top 27
+     - ``baq_top``, the partitions as boxes
+     - equivalent, 36 s
+   * - part 0, caught by the bench
+     - ``correlator``
+     - different, 4 s, as expected
+
+Three more proofs were tried and gave no answer, with no relation found
+between the registers: part 2 at the streamer and top 22 at the whole top,
+by their targets in the repository, each within the checker's 1,800 s
+budget, and part 15 at the partition, by the same job outside the
+repository, after 1,684 s of its 1,800. These survivors stay plain misses,
+and ``MUTANT_PROOFS_UNDECIDED`` names their targets, which make signoff does
+not run. Part 15 is the one that sign-off's own proof decides given 119 s.
+
+Each proof starts after a reset, where sign-off's starts from zeros. The
+top's registers include some that reset to 1 (the register defaults of the
+slave), so for top 27 the two starts differ, but its mutant is the same
+logic as the RTL whenever ``scan_en`` is low.
+
+The top's gate enables (2 and 6) are the kind that the manual (function,
+mutants) replaces, "a power-saving enable whose extra loads nothing uses".
+Given time, the check's own proof reports them different in frame 0, as it
+does part 29 within its limit, while the unit proofs find no output that
+changes. This is noted, not worked round.
+
+Sign-off of 3.3
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 41323ab,
+beside the locked limits, with an empty build folder (signoff-11),
+rebuilt 1.0 to 3.2 byte for byte (the 54 DEF, GDS, LEF and Liberty files
+equal signoff-10's, and ``runs/signoff.csv`` is unchanged), passed the lock
+check, signed off the seven configurations of 1.0 to 2.0 and passed 47 of
+49 steps in 2 h 17 min. The 3.x pair ended in SIGNOFF OPEN on the mutants
+(the top also on ``levels``), 24 and 25 of 30. The bench's twelve runs took
+41 s at the partition and 49 s at the top, against the 40 s that the
+manual asks for, under the load of the run. The mutants check at the raised patience again stopped every
+proof at 20 s and every set-aside analysis at 16 s and 50 s, and kept the
+survivors of mutants-patience-2. The step mutant-proofs-v3 passed, six
+proofs with their expected verdicts. release-10 in the same checkout
+passed 31 checks at each 3.x configuration and refused the mutants (and at
+the top ``levels``, which follows the partition's verdict), as release-9
+did. ``make handoff`` wrote the 3.3 set (17 files, manifest release 3.3 at
+41323ab). The landing checks of 41323ab passed, 20 of 20 in 1,034 s
+beside the sign-off run.
+
+.. list-table:: Release 3.3 against 3.2
+   :header-rows: 1
+
+   * - figure
+     - 3.2 (signoff-10)
+     - 3.3 (signoff-11)
+   * - layouts, GDS and views
+     - equal to 3.1's
+     - equal to 3.2's, byte for byte
+   * - ``patience``, 3.x
+     - 2 and 4
+     - 76 and 28, the check's limits unchanged
+   * - ``bench_cycles``, ``power_mw``
+     - 43,826, 17.922 and 80.226 mW
+     - unchanged
+   * - mutants caught
+     - 24 and 25 of 30
+     - 24 and 25 of 30, open; five survivors proved by the unit proofs
+   * - replacements drawn
+     - none
+     - none
+
+Excerpts of signoff-11 and release-10::
+
+    SIGNOFF PASS baq_part: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS baq_part_spares: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS baq_part_v2: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF OPEN baq_part_v3 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, record
+    SIGNOFF PASS baq_top: 31 passed; not applicable: frozen, rebuilt, record
+    SIGNOFF PASS baq_top_eco1: 32 passed; not applicable: rebuilt, record
+    SIGNOFF PASS baq_top_spares: 32 passed; not applicable: rebuilt, record
+    SIGNOFF PASS baq_top_v2: 32 passed; not applicable: rebuilt, record
+    SIGNOFF OPEN baq_top_v3 (not signed off): 30 passed; open: mutants, levels; not applicable: rebuilt, record
+    47 passed, 2 failed
+    mutant-proofs-v3: PASS, 6 proofs with their expected verdicts
+    baq_part_v3 mutants: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    baq_top_v3 mutants: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    release-10: SIGNOFF FAIL baq_part_v3 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, levels
+    release-10: SIGNOFF FAIL baq_top_v3 (not signed off): 31 passed; failed: mutants, levels; not applicable: rebuilt
+
+Closed and open
+~~~~~~~~~~~~~~~
+
+The table of the eleven survivors with the check's log lines, the raise of
+the patience from those logs and its rerun, and the own proofs of the five
+survivors that meet the three conditions are closed. The mutants stay below
+the bar at both 3.x configurations, so 3.3 is not signed off. Both pending
+rows start with ``tool:``, since the check's limits do not follow the
+patience and it leaves survivors undecided that its rules would replace or
+set aside, and each row names the plain misses with their causes: part 2,
+3, 15 and 29 and top 20 and 22. No replacement was drawn, so no bench patch
+was written.
