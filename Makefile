@@ -681,12 +681,15 @@ clock-tree:
 
 .PHONY: clock-tree
 
-# Hand-off views of release 3.3, the spared 3.0 partition and top signed
-# off with 3.2's bench and the own proofs of the mutants that sign-off leaves
-# undecided, from their layouts and full sign-off runs, with a manifest. It
-# stops where a sign-off run read another layout.
-# HANDOFF_RELEASE=3.2, 3.1, 3.0, 2.0 or 1.2 writes that release's set.
-HANDOFF_RELEASE ?= 3.3
+# Hand-off views of a release, from its layouts and full sign-off runs, with
+# a manifest. It stops where a sign-off run read another layout. Unless
+# HANDOFF_RELEASE names another, it writes 2.0, the latest release signed
+# off with SIGNOFF PASS and a passed release run; 3.4, 3.3, 3.2, 3.1 and 3.0
+# (the spared 3.0 partition and top) are not signed off, and 1.2 is. The set
+# goes to HANDOFF_DIR.
+HANDOFF_RELEASE ?= 2.0
+HANDOFF_DIR ?= build/handoff
+handoff_3.4 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.3 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.2 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.1 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
@@ -695,6 +698,6 @@ handoff_2.0 = $(V2_SPARE_TOP) $(SIGNOFF_RUN_top_v2) baq_part $(V2_SPARE_PART) $(
 handoff_1.2 = $(SPARE_TOP) $(SIGNOFF_RUN_top_spares) baq_part $(SPARE_PART) $(SIGNOFF_RUN_part_spares)
 
 handoff: layouts eco1 spares v2 v3
-	@python3 scripts/handoff.py build/handoff $(HANDOFF_RELEASE) baq_top $(handoff_$(HANDOFF_RELEASE)) "$(baq_part_MACROS)"
+	@python3 scripts/handoff.py $(HANDOFF_DIR) $(HANDOFF_RELEASE) baq_top $(handoff_$(HANDOFF_RELEASE)) "$(baq_part_MACROS)"
 
 .PHONY: layouts signoff handoff clock-report

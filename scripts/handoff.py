@@ -120,6 +120,10 @@ def main():
     for name, *_ in rows:
         print(f"{out}/{name}")
     print(f"{out}/manifest.csv: release {release}, {len(rows)} files at {commit}")
+    for level in levels:
+        verdict = runs[level].get("verdict", "?")
+        if verdict != "PASS":
+            print(f"{out}: release {release} is not signed off: the sign-off run of {level} ended SIGNOFF {verdict}")
     return 0
 
 

@@ -1,11 +1,9 @@
 include = "signoff/baq_part_v3.limits.toml"
 design = "designs/baq_part_v3.json"
-# Time for the mutants check's proofs, which end at 20 s of CPU at the
-# patience of 2 that 1.0 set (run mutants-patience-1, the releases record,
-# Release 3.3). Their own command lines, run again without that limit,
-# ended by themselves after 13 s to 746 s, the longest being survivor 26's
-# (proof-times-1), so the patience is raised 38 times, to give 760 s.
-patience = 76
+# Patience as 1.0 set it: raised in 3.3, it left the mutants check's 20 s
+# proof and 16 s set-aside limits unchanged at 2, 16 and 76 (Elmira-BAQ
+# releases, Release 3.3), and only lengthens every other check's time-out.
+patience = 2
 
 [files]
 synth = "build/v3/baq_part/synth.v"

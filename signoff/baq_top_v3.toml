@@ -1,11 +1,9 @@
 include = "signoff/baq_top_v3.limits.toml"
 design = "designs/baq_top_v3.json"
-# Time for the mutants check's proofs, which end at 20 s of CPU at the
-# patience of 4 that 1.0 set (run mutants-patience-1, the releases record,
-# Release 3.3). Their own command lines, run again without that limit,
-# ended by themselves after 95 s to 130 s, the longest being survivor 6's
-# (proof-times-1), so the patience is raised 7 times, to give 140 s.
-patience = 28
+# Patience as 1.0 set it: raised in 3.3, it left the mutants check's 20 s
+# proof and 50 s set-aside limits unchanged at 4, 16 and 28 (Elmira-BAQ
+# releases, Release 3.3), and only lengthens every other check's time-out.
+patience = 4
 
 [files]
 synth = "build/eco1/synth.v"

@@ -1,10 +1,15 @@
-# Own proofs of the 3.x survivors that sign-off's mutants check leaves
-# undecided at its time limits (Elmira-BAQ releases, Release 3.3). Each
-# compares a unit of 3.x's RTL with a copy that holds one mutant, written as
-# a patch in this folder, from a reset and with no bound on the cycles after
-# it, with test_mode and scan_en low (or the test enable that they make).
-# The unit is the mutant's module, or the smallest unit whose outputs hide
-# it. A proof passes only with the verdict that its target expects: each
+# Own proofs of 3.x mutant survivors (Elmira-BAQ releases, Releases 3.3 and
+# 3.4). Each compares a unit of 3.x's RTL with a copy that holds one mutant,
+# written as a patch in this folder: the unit's outputs after a reset, with
+# no bound on the cycles after it, with test_mode and scan_en low (or the
+# test enable that they make). The unit is the mutant's module, or the
+# smallest unit whose outputs hide it. This is not the rule of sign-off's
+# mutants check, which replaces a mutant only for no output change from a
+# start of zeros under any inputs, and sets one aside only where its test
+# pin's inputs are held at 0. A proof stands in for that check only for a
+# survivor that counts against it, by a fault of the check shown in its own
+# log lines, and none of these does: every 3.x survivor is a plain miss.
+# A proof passes only with the verdict that its target expects: each
 # survivor's must be equivalent, and mutant-proof-part-0, a mutant that the
 # bench catches, must be found different, so that the proof is seen to fail.
 
