@@ -658,3 +658,56 @@ and release runs, results and checks.
      - 0 (decks clean)
      - -
      - releases.rst
+   * - mutants-patience-3
+     - 37459a5
+     - baq_part_v3, baq_top_v3
+     - as mutants-patience-2, with the check's transient models copied
+       while it ran: the same limits (20 s, 16 s and 50 s) and verdicts;
+       the set-aside models hold ``scan_en`` and ``test_mode`` free;
+       317 s and 493 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - scan-en-hold-1
+     - 37459a5
+     - baq_top_v3
+     - the check's set-aside command for top 27 run without limit on its
+       own model and on a copy with ``scan_en`` tied to 0: "asserted in
+       frame 4" after 5.19 s, and "Property proved" after 0.01 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - signoff-12
+     - b2f55c9
+     - all nine configurations
+     - clean checkout, ``make signoff``: 1.0 to 3.3 rebuilt byte for byte,
+       every figure equal to signoff-11's; SIGNOFF PASS at seven, the 3.x
+       pair SIGNOFF OPEN on mutants (24 and 25 of 30) at patience 2 and 4;
+       mutant-proofs-v3 passed; 47 of 49 steps passed
+     - 3.0: +0.609 / +1.218
+     - 0
+     - 3.0: +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - 3.0: 571,509 / 439,375
+     - releases.rst
+   * - release-11
+     - b2f55c9
+     - baq_part_v3, baq_top_v3
+     - ``signoff run --release`` on the layouts of signoff-12: 31 checks
+       passed at each, mutants (and the top's ``levels``) refused
+     - +0.609 / +1.218
+     - 0
+     - +0.062 / +0.027
+     - -
+     - 0 (decks clean)
+     - -
+     - releases.rst
