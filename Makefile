@@ -684,11 +684,12 @@ clock-tree:
 # Hand-off views of a release, from its layouts and full sign-off runs, with
 # a manifest. It stops where a sign-off run read another layout. Unless
 # HANDOFF_RELEASE names another, it writes 2.0, the latest release signed
-# off with SIGNOFF PASS and a passed release run; 3.4, 3.3, 3.2, 3.1 and 3.0
-# (the spared 3.0 partition and top) are not signed off, and 1.2 is. The set
-# goes to HANDOFF_DIR.
+# off with SIGNOFF PASS and a passed release run; 3.5, 3.4, 3.3, 3.2, 3.1 and
+# 3.0 (the spared 3.0 partition and top) are not signed off, and 1.2 is. The
+# set goes to HANDOFF_DIR.
 HANDOFF_RELEASE ?= 2.0
 HANDOFF_DIR ?= build/handoff
+handoff_3.5 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.4 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.3 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.2 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)

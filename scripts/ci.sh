@@ -68,8 +68,10 @@ step v3-sources make v3-sources
 signoff_step lock-design-part-v3 signoff/baq_part_v3.toml --only lock,design
 signoff_step lock-design-top-v3 signoff/baq_top_v3.toml --only lock,design
 step equivalence-v3 make v3-synth equivalence-v3
-# the quick mutant proofs: two survivors and the caught mutant that must fail
-step mutant-proofs-quick make mutant-proof-part-26 mutant-proof-top-27 mutant-proof-part-0
+# the quick mutant proofs: two survivors, top 27 with scan_en held as
+# [[inserted]] holds it, and the two that must be found different: top 27
+# with neither test input held and a mutant that the bench catches
+step mutant-proofs-quick make mutant-proof-part-26 mutant-proof-top-27 mutant-proof-top-27-free mutant-proof-part-0
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan
