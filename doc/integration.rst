@@ -11,8 +11,8 @@ the interface (Top ports) and the registers in the interface (Register map).
 
 The block is signed off as release 2.0, the latest release with SIGNOFF
 PASS at both levels and a passed release run, and ``make handoff`` writes
-its set. Releases 3.0 to 3.4 are not signed off: their mutants stay below
-the bar (Elmira-BAQ releases, Release 3.4), and their sets are written only
+its set. Releases 3.0 to 3.5 are not signed off: their mutants stay below
+the bar (Elmira-BAQ releases, Releases 3.4 and 3.5), and their sets are written only
 when they are named. Release 1.1 is the partition and top of
 release 1.0, with the top changed by an ECO on its routed database (the
 miss limit of 0, in the specification under Terminal state). Release 1.2 is
@@ -31,9 +31,10 @@ same layout with the specification's statements on ``STATUS`` bit 0 around
 the resets corrected to what every release does (specification, Resets),
 and a bench that checks them. Release 3.3 is 3.2 with more time for
 sign-off's mutant proofs and the project's own proofs of the mutants that
-they leave undecided, and release 3.4 is 3.3 with the patience of 1.0 and
-every survivor settled as a plain miss; their layout, GDS, views and
-function are 3.2's.
+they leave undecided, release 3.4 is 3.3 with the patience of 1.0 and
+every survivor settled as a plain miss, and release 3.5 is 3.4 with the
+top's row put down to a fault of sign-off's mutants check; their layout,
+GDS, views and function are 3.2's.
 Pins and straps below
 hold for every release. Clocks and scan chains are given for 3.0, with
 2.0's figures beside them where they differ. The figures come from
@@ -518,13 +519,14 @@ The hand-off set is built from the layouts and from the extraction of the
 full sign-off runs of both levels. From release 3.0 the set holds the
 spared 3.0 partition (``build/v3/spares/baq_part``) and the spared 3.0 top
 (``build/v3/spares/baq_top``), with the SPEF of the sign-off runs of
-``baq_part_v3`` and ``baq_top_v3``, and releases 3.1 to 3.4 hold the same
+``baq_part_v3`` and ``baq_top_v3``, and releases 3.1 to 3.5 hold the same
 files. None of these is signed off.
 ``make layouts``, ``make eco1``, ``make spares`` and ``make v2`` still
 rebuild 1.0 to 2.0. ``make handoff`` writes the set of release 2.0, the
 spared 2.0 partition and top with the SPEF of the sign-off runs of
 ``baq_part_v2`` and ``baq_top_v2``, which are signed off. ``make handoff
-HANDOFF_RELEASE=3.4`` (or ``3.3``, ``3.2``, ``3.1``, ``3.0``, ``1.2``)
+HANDOFF_RELEASE=3.5`` (or ``3.4``, ``3.3``, ``3.2``, ``3.1``, ``3.0``,
+``1.2``)
 writes that release's set, and ``HANDOFF_DIR`` another folder than
 ``build/handoff``. For a set whose sign-off runs did not end in SIGNOFF
 PASS, ``make handoff`` ends with a line that says the release is not signed
@@ -657,8 +659,9 @@ and may be a link to a cache folder.
    * - ``make mutant-proofs-v3``
      - the 3.x mutant survivors that sign-off's proof leaves undecided,
        each proven unchanged at its unit's outputs with ``test_mode`` and
-       ``scan_en`` low, and one caught mutant found different (Project
-       checks, Mutant proofs)
+       ``scan_en`` low (top 27 with ``scan_en`` alone low), and two found
+       different, top 27 with no input held and one caught mutant
+       (Project checks, Mutant proofs)
    * - ``make register-power``
      - after ``make signoff``: the register activity of partition 0 in the
        workload for 2.0 and 3.0, joined with the instance power of their
@@ -674,8 +677,8 @@ and may be a link to a cache folder.
        with 2.0 and the mutant proofs of 3.x
    * - ``make handoff``
      - after ``make signoff``: the set of release 2.0, which is signed off
-       (``HANDOFF_RELEASE=3.4``, ``3.3``, ``3.2``, ``3.1``, ``3.0`` or
-       ``1.2`` for theirs, which except 1.2 are not), the assembled GDS of the spared top, netlists, LEF,
+       (``HANDOFF_RELEASE=3.5``, ``3.4``, ``3.3``, ``3.2``, ``3.1``,
+       ``3.0`` or ``1.2`` for theirs, which except 1.2 are not), the assembled GDS of the spared top, netlists, LEF,
        Liberty by corner, SPEF of each level and corner, SDC of each mode
        and a manifest in ``build/handoff``
    * - ``make clock-report CLOCK_RUN=build/signoff/NAME``

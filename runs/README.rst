@@ -711,3 +711,66 @@ and release runs, results and checks.
      - 0 (decks clean)
      - -
      - releases.rst
+   * - mutant-proofs-35
+     - 04d19c1
+     - baq_part_v3, baq_top_v3
+     - clean checkout, ``make mutant-proofs-v3``: seven proofs with their
+       expected verdicts in 348 s; top 27 with ``scan_en`` alone held
+       equivalent, top 27 with no input held different
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - mutants-top-35
+     - 04d19c1
+     - baq_top_v3
+     - ``signoff run --only mutants`` in its own ``--out`` at patience 4:
+       25 of 30, the same five survivors, the row with ``tool:`` matched,
+       SIGNOFF PARTIAL; the limits of 20 s and 50 s again; 447 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - lock-35
+     - 04d19c1
+     - all nine configurations
+     - ``signoff lock``: LOCK PASS, 0 of 45 locked files missing or
+       changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - ci-35
+     - 04d19c1
+     - all nine configurations
+     - ``bash .ci/run`` in a clean checkout with an empty HOME:
+       20 of 20 steps passed in 750 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - handoff-35
+     - 04d19c1
+     - baq_part_v3, baq_top_v3
+     - ``make handoff HANDOFF_RELEASE=3.5`` on signoff-12's build folder:
+       17 files, the views equal to the 3.4 set byte for byte, with the two
+       "not signed off" lines
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
