@@ -315,9 +315,17 @@ spares: spares-part spares-top
 # inputs are the same, and builds its clock tree and all after it anew; the
 # top is laid out anew from the patched RTL's synthesized netlist with the
 # 2.0 partition's views. The spare stage then runs on both, as in 1.2.
+# Release 2.1 is 2.0 with the waveform table's memory inputs changing only
+# at clock edges (implementation manual, Resets). Its top is synthesized
+# from 2.0's RTL with that patch and laid out anew in these folders with
+# 2.0's settings, on 2.0's partition. 2.0's own top, which 3.0 keeps, is
+# laid out from 1.1's netlist in V20_TOP.
 V2 = build/v2
 V2_PART = $(V2)/baq_part
 V2_TOP = $(V2)/baq_top
+V20_TOP = $(V2)/baq_top_20
+V2_PATCHES = eco/rtl.patch eco/bench.patch eco/wave_edge.patch eco/bench_edge.patch
+baq_top_v2_RTL = $(addprefix $(V2)/src/,$(baq_top_RTL))
 V2_SPARE_PART = $(V2)/spares/baq_part
 V2_SPARE_TOP = $(V2)/spares/baq_top
 v2_baq_part_SETTINGS = $(baq_part_SETTINGS) flow/baq_part/v2.tcl $(LAYOUT_HOOKS)
@@ -341,7 +349,27 @@ $(V2_PART)/6_place.odb: $(call stamp,build/baq_part/6_place.odb)
 	@mkdir -p $(@D)
 	@cp build/baq_part/6_place.odb $@
 
-$(V2_TOP)/synth.v: $(call stamp,$(ECO)/synth.v)
+$(V2)/src/patched: $(call stamp,$(V2_PATCHES) $(ECO_SOURCES))
+	@echo "v2: patched sources"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl tb $(@D)/
+	@for patch in $(V2_PATCHES); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	@touch $@
+
+$(addprefix $(V2)/src/,$(sort $(baq_part_RTL) $(baq_top_RTL)) tb/baq_model.sv tb/baq_tb.sv): $(V2)/src/patched ;
+
+# 2.1's top, synthesized as 1.1's was, with 1.0's partition views
+$(V2_TOP)/synth.v: $(call stamp,tools/synth.tcl constraints/baq_top.sdc $(baq_top_v2_RTL) $(baq_top_BLOCK_VIEWS))
+	@mkdir -p $(@D)
+	@echo "$(V2_TOP): synthesis"
+	@DESIGN=baq_top OUT_DIR=$(@D) SDC=constraints/baq_top.sdc RTL_FILES="$(baq_top_v2_RTL)" \
+	  MACRO_LIBS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) $(filter %.lib,$(baq_top_BLOCK_VIEWS))" \
+	  MACRO_LEFS="$(foreach m,$(baq_top_MACROS),$(SRAM_VIEWS)/lef/$(m).lef) $(filter %.lef,$(baq_top_BLOCK_VIEWS))" \
+	  $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+# 2.0's top, from 1.1's netlist
+$(V20_TOP)/synth.v: $(call stamp,$(ECO)/synth.v)
 	@mkdir -p $(@D)
 	@cp $(ECO)/synth.v $@
 
@@ -351,21 +379,26 @@ $(eval $(call v2_stage,baq_part,$(V2_PART),9_global_route.odb,global_route,$(V2_
 $(eval $(call v2_stage,baq_part,$(V2_PART),10_route.odb,detailed_route,$(V2_PART)/9_global_route.odb))
 $(eval $(call v2_stage,baq_part,$(V2_PART),final.def,fill,$(V2_PART)/10_route.odb))
 
-$(eval $(call v2_stage,baq_top,$(V2_TOP),1_floorplan.odb,floorplan,$(V2_TOP)/synth.v flow/tracks.tcl flow/pins.tcl flow/baq_top/floorplan.tcl $(v2_top_BLOCK_VIEWS)))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),2_scan_swap.odb,scan_swap,$(V2_TOP)/1_floorplan.odb))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),3_pdn.odb,pdn,$(V2_TOP)/2_scan_swap.odb flow/baq_top/pdn.tcl))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),4_global_place.odb,place,$(V2_TOP)/3_pdn.odb))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),5_scan_stitch.odb,scan_stitch,$(V2_TOP)/4_global_place.odb))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),6_place.odb,legalize,$(V2_TOP)/5_scan_stitch.odb))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),7_cts.odb,cts,$(V2_TOP)/6_place.odb))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),8_cts_repair.odb,cts_repair,$(V2_TOP)/7_cts.odb))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),9_global_route.odb,global_route,$(V2_TOP)/8_cts_repair.odb flow/block_antennas.tcl))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),10_route.odb,detailed_route,$(V2_TOP)/9_global_route.odb))
-$(eval $(call v2_stage,baq_top,$(V2_TOP),final.def,fill,$(V2_TOP)/10_route.odb))
+# the top's stages, in 2.1's folder and in 2.0's: $(1) folder
+define v2_top_stages
+$(eval $(call v2_stage,baq_top,$(1),1_floorplan.odb,floorplan,$(1)/synth.v flow/tracks.tcl flow/pins.tcl flow/baq_top/floorplan.tcl $(v2_top_BLOCK_VIEWS)))
+$(eval $(call v2_stage,baq_top,$(1),2_scan_swap.odb,scan_swap,$(1)/1_floorplan.odb))
+$(eval $(call v2_stage,baq_top,$(1),3_pdn.odb,pdn,$(1)/2_scan_swap.odb flow/baq_top/pdn.tcl))
+$(eval $(call v2_stage,baq_top,$(1),4_global_place.odb,place,$(1)/3_pdn.odb))
+$(eval $(call v2_stage,baq_top,$(1),5_scan_stitch.odb,scan_stitch,$(1)/4_global_place.odb))
+$(eval $(call v2_stage,baq_top,$(1),6_place.odb,legalize,$(1)/5_scan_stitch.odb))
+$(eval $(call v2_stage,baq_top,$(1),7_cts.odb,cts,$(1)/6_place.odb))
+$(eval $(call v2_stage,baq_top,$(1),8_cts_repair.odb,cts_repair,$(1)/7_cts.odb))
+$(eval $(call v2_stage,baq_top,$(1),9_global_route.odb,global_route,$(1)/8_cts_repair.odb flow/block_antennas.tcl))
+$(eval $(call v2_stage,baq_top,$(1),10_route.odb,detailed_route,$(1)/9_global_route.odb))
+$(eval $(call v2_stage,baq_top,$(1),final.def,fill,$(1)/10_route.odb))
+$(1)/11_fill.odb $(1)/final.v: $(1)/final.def ;
+$(1)/6_place.def: $(1)/6_place.odb ;
+endef
+$(eval $(call v2_top_stages,$(V2_TOP)))
+$(eval $(call v2_top_stages,$(V20_TOP)))
 
 $(V2_PART)/11_fill.odb $(V2_PART)/final.v: $(V2_PART)/final.def ;
-$(V2_TOP)/11_fill.odb $(V2_TOP)/final.v: $(V2_TOP)/final.def ;
-$(V2_TOP)/6_place.def: $(V2_TOP)/6_place.odb ;
 
 $(V2_PART)/views/baq_part.lef: $(call stamp,$(V2_PART)/$(VIEW_DB) flow/abstract_lef.tcl $(v2_baq_part_SETTINGS))
 	@mkdir -p $(@D)
@@ -415,13 +448,14 @@ $(V2)/spares/%/spares.png: $(call stamp,$(V2)/spares/%/final.gds flow/patch_pict
 	  || { tail -n 30 $(V2)/spares/$*/spares_picture.log; exit 1; }
 
 v2-part: $(V2_PART)/final.gds $(V2_PART)/views/baq_part.lef $(foreach corner,$(CORNERS),$(V2_PART)/views/baq_part_$(corner).lib)
-v2-top: $(V2_TOP)/final.gds
+v2-top: $(V2_TOP)/final.gds $(V20_TOP)/final.def
+v2-sources: $(V2)/src/patched
 v2-spares: $(V2_SPARE_PART)/final.gds $(V2_SPARE_PART)/views/baq_part.lef $(foreach corner,$(CORNERS),$(V2_SPARE_PART)/views/baq_part_$(corner).lib) \
   $(V2_SPARE_TOP)/final.gds
 v2-pictures: $(V2_SPARE_PART)/final.png $(V2_SPARE_TOP)/final.png $(V2_SPARE_PART)/spares.png $(V2_SPARE_TOP)/spares.png
 v2: v2-part v2-top v2-spares v2-pictures
 
-.PHONY: v2-part v2-top v2-spares v2-pictures v2
+.PHONY: v2-part v2-top v2-sources v2-spares v2-pictures v2
 
 # Release 3.0: the partition's register power lowered at the RTL
 # (implementation manual, Register power of release 3.0). Its RTL is 2.0's
@@ -494,8 +528,8 @@ $(V3_PART)/views/baq_part_budget.lib: $(V3_PART)/views/baq_part_slow.lib ;
 # spares, on the routed 3.0 partition and on 2.0's routed top
 $(V3_SPARE_PART)/final.def: export START_DB = $(V3_PART)/11_fill.odb
 $(eval $(call v3_stage,baq_part,$(V3_SPARE_PART),final.def,spares,$(V3_PART)/11_fill.odb flow/baq_part/spares.tcl flow/baq_part/v3_spares.tcl))
-$(V3_SPARE_TOP)/final.def: export START_DB = $(V2_TOP)/11_fill.odb
-$(eval $(call v3_stage,baq_top,$(V3_SPARE_TOP),final.def,spares,$(V2_TOP)/11_fill.odb flow/baq_top/spares.tcl flow/baq_top/v3_spares.tcl $(v3_part_BLOCK_VIEWS)))
+$(V3_SPARE_TOP)/final.def: export START_DB = $(V20_TOP)/11_fill.odb
+$(eval $(call v3_stage,baq_top,$(V3_SPARE_TOP),final.def,spares,$(V20_TOP)/11_fill.odb flow/baq_top/spares.tcl flow/baq_top/v3_spares.tcl $(v3_part_BLOCK_VIEWS)))
 $(V3_SPARE_PART)/11_fill.odb $(V3_SPARE_PART)/final.v: $(V3_SPARE_PART)/final.def ;
 $(V3_SPARE_TOP)/11_fill.odb $(V3_SPARE_TOP)/final.v: $(V3_SPARE_TOP)/final.def ;
 
@@ -612,6 +646,7 @@ ci:
 .PHONY: probe ci
 
 include tests/checks.mk
+include tests/edges/edges.mk
 include flow/clock.mk
 include tests/mutants/mutants.mk
 
@@ -683,11 +718,12 @@ clock-tree:
 
 # Hand-off views of a release, from its layouts and full sign-off runs, with
 # a manifest. It stops where a sign-off run read another layout. Unless
-# HANDOFF_RELEASE names another, it writes 2.0, the latest release signed
-# off with SIGNOFF PASS and a passed release run; 3.5, 3.4, 3.3, 3.2, 3.1 and
-# 3.0 (the spared 3.0 partition and top) are not signed off, and 1.2 is. The
-# set goes to HANDOFF_DIR.
-HANDOFF_RELEASE ?= 2.0
+# HANDOFF_RELEASE names another, it writes 2.1, the release signed off with
+# the waveform table's mend; 3.5, 3.4, 3.3, 3.2, 3.1 and 3.0 (the spared 3.0
+# partition and top) are not signed off, and 1.2 is. Neither 1.2 nor 3.x has
+# the mend. 2.0's spared top is no longer built, so its set is not offered.
+# The set goes to HANDOFF_DIR.
+HANDOFF_RELEASE ?= 2.1
 HANDOFF_DIR ?= build/handoff
 handoff_3.5 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.4 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
@@ -695,7 +731,7 @@ handoff_3.3 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(
 handoff_3.2 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.1 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
 handoff_3.0 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(SIGNOFF_RUN_part_v3)
-handoff_2.0 = $(V2_SPARE_TOP) $(SIGNOFF_RUN_top_v2) baq_part $(V2_SPARE_PART) $(SIGNOFF_RUN_part_v2)
+handoff_2.1 = $(V2_SPARE_TOP) $(SIGNOFF_RUN_top_v2) baq_part $(V2_SPARE_PART) $(SIGNOFF_RUN_part_v2)
 handoff_1.2 = $(SPARE_TOP) $(SIGNOFF_RUN_top_spares) baq_part $(SPARE_PART) $(SIGNOFF_RUN_part_spares)
 
 handoff: layouts eco1 spares v2 v3

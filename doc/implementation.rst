@@ -423,6 +423,42 @@ inactive during shift.
    * - 5
      - first sample taken by the partition input registers
 
+Each SRAM wrapper registers an access (request, write, address and data)
+and drives the macro from those registers. A register with an asynchronous
+clear changes the macro's inputs between clock edges when ``rst_n`` falls,
+and if a write is registered at that moment, the macro can take part of the
+word or write at a wrong address. That is harmless only where the memory's
+content need not outlive the reset.
+
+.. list-table:: Memory inputs at a main reset
+   :header-rows: 1
+
+   * - wrapper
+     - memory
+     - registers at the macro's inputs
+     - content after a main reset
+   * - ``baq_wave_ram``
+     - waveform table
+     - request and write cleared by the synchronized main reset at a
+       ``clk`` edge, address and data with no reset (release 2.1)
+     - kept, because software rewrites only word 0 of each waveform
+   * - ``baq_term_ram``
+     - terminal state
+     - asynchronous clear
+     - rewritten whole by the sweep before any seed or update
+   * - ``baq_ring_ram``
+     - rings
+     - asynchronous clear
+     - never read before it is written again, because the pointers are
+       cleared
+
+A write that the waveform table's wrapper has registered before the reset
+is therefore taken whole at the next edge. The synchronized reset still
+asserts between edges, so the request register can go metastable at the
+edge after it. It resolves within the cycle, before the macro samples it.
+Releases 1.0 to 2.0 and 3.0 to 3.5 keep the asynchronous clear in the
+waveform table's wrapper as well.
+
 Crossings
 ~~~~~~~~~
 

@@ -55,10 +55,13 @@ signoff_step lock-design-bench-eco1 signoff/baq_top_eco1.toml --only lock,design
 signoff_step lock-design-part-spares signoff/baq_part_spares.toml --only lock,design
 signoff_step lock-design-top-spares signoff/baq_top_spares.toml --only lock,design
 
-# Release 2.0 reads the same RTL and benches as 1.2: its partition shares the
-# bench, coverage and mutant runs of lock-design-bench-part, its top those of
-# lock-design-bench-eco1.
+# Release 2.1's partition is 2.0's, which reads the same RTL and bench as
+# 1.2 and shares the bench, coverage and mutant runs of
+# lock-design-bench-part. Its top reads 2.0's RTL with the waveform table's
+# patch, whose bench, coverage and mutants run in the full sign-off; here its
+# sources are patched and checked.
 signoff_step lock-design-part-v2 signoff/baq_part_v2.toml --only lock,design
+step v2-sources make v2-sources
 signoff_step lock-design-top-v2 signoff/baq_top_v2.toml --only lock,design
 
 # Release 3.0 reads the RTL with the power patch. Its bench, coverage and
@@ -72,6 +75,9 @@ step equivalence-v3 make v3-synth equivalence-v3
 # [[inserted]] holds it, and the two that must be found different: top 27
 # with neither test input held and a mutant that the bench catches
 step mutant-proofs-quick make mutant-proof-part-26 mutant-proof-top-27 mutant-proof-top-27-free mutant-proof-part-0
+# the waveform table's memory inputs at a main reset, on 2.1's RTL and on
+# 2.0's, where the check must find the fault
+step sram-edges make sram-edges sram-edges-unmended
 step probe-latency make probe
 step flow-part-place make place-part
 step floorplan-check make check-floorplan

@@ -64,6 +64,8 @@ check_lane() {
   step spare-cover-v3-baq_top make --no-print-directory spare-cover-v3-baq_top
   step equivalence-v3 make --no-print-directory equivalence-v3
   step mutant-proofs-v3 make --no-print-directory mutant-proofs-v3
+  step sram-edges make --no-print-directory sram-edges
+  step sram-edges-unmended make --no-print-directory sram-edges-unmended
   step probe make --no-print-directory probe
   step probe-eco1 make --no-print-directory probe-eco1
   step probe-spares make --no-print-directory probe-spares
@@ -105,7 +107,7 @@ steps="baq_part baq_part_spares baq_part_v2 baq_part_v3 baq_top baq_top_eco1 baq
   xprop xprop-eco1 xprop-spares xprop-v2 xprop-v3 flat-timing flat-timing-eco1 flat-timing-spares flat-timing-v2 flat-timing-v3
   check-floorplan-baq_part check-floorplan-baq_top check-floorplan-eco1 check-floorplan-spares check-floorplan-v2 check-floorplan-v3
   spare-cover-baq_part spare-cover-baq_top spare-cover-v2-baq_part spare-cover-v2-baq_top spare-cover-v3-baq_part spare-cover-v3-baq_top
-  equivalence-v3 mutant-proofs-v3 probe probe-eco1 probe-spares probe-v2 probe-v3
+  equivalence-v3 mutant-proofs-v3 sram-edges sram-edges-unmended probe probe-eco1 probe-spares probe-v2 probe-v3
   antenna-boundary antenna-boundary-eco1 antenna-boundary-spares antenna-boundary-v2 antenna-boundary-v3"
 passed=0
 failed=0

@@ -1,17 +1,16 @@
 include = "signoff/baq_top_v2.limits.toml"
-design = "designs/baq_top_eco1.json"
+design = "designs/baq_top_v2.json"
 patience = 4
 
 [files]
-synth = "build/eco1/synth.v"
+synth = "build/v2/baq_top/synth.v"
 def = "build/v2/spares/baq_top/final.def"
 gds = "build/v2/spares/baq_top/final.gds"
 
-# 1.1's routed top, to which the spare clusters are added
-# 1.2's routed top, for which 2.0 is a drop-in: laid out anew, so only the
+# 2.0's routed top, for which 2.1 is a drop-in: laid out anew, so only the
 # boundary is kept
 [frozen]
-start = "build/spares/baq_top/final.def"
+start = "build/v2/baq_top_20/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]
@@ -107,7 +106,7 @@ reason = "the scan path is selected only by scan_en, which is low outside shift"
 
 [[crossing]]
 scheme = "static"
-from = ["u_ahb_slave.u_response.data[8]", "u_ahb_slave.u_response.data[20]", "u_record_pipe3.edge_rec_data[48]", "u_regression.g_context[*].stored_num", "u_regression.product_low[27]", "u_term_avg.g_queue[14].entry[23]", "u_wave_table.wave_data[31]", "u_wave_table.wave_valid[0]"]
+from = ["u_ahb_slave.response_data[10]", "u_ahb_slave.u_response.data[27]", "u_event_counters.g_counter[4].total[9]", "u_record_pipe2.edge_iq[14]", "u_record_pipe3.rec_data[0]", "u_regression.g_context[*].stored_num", "u_term_avg.g_queue[19].entry[9]", "u_wave_table.wave_valid[1]"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan outputs carry no function outside shift; these are the last flops of the top's chain segments and of chain 8"

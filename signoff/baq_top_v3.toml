@@ -13,7 +13,7 @@ gds = "build/v3/spares/baq_top/final.gds"
 # 2.0's routed top, whose layout 3.0 keeps with new spares and the 3.0
 # partition, so only the boundary is held to it
 [frozen]
-start = "build/v2/spares/baq_top/final.def"
+start = "build/v2/baq_top_20/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 [[mode]]

@@ -155,8 +155,8 @@ spare-cover-baq_top:
 	@python3 tests/spares/cover.py --def $(SPARE_TOP)/final.def $(foreach lef,$(SPARE_LEFS) $(SPARE_PART)/views/baq_part.lef,--lef $(lef)) \
 	  --limits tests/spares/baq_top.toml
 
-# The same checks on the spared top of release 2.0, with the spared 2.0
-# partition. Its scan chains run through the top's segments ahead of the
+# The same checks on the spared top of release 2.1, with the spared 2.0
+# partition. Its scan chains run through the top's segments behind the
 # partitions' chains.
 V2_CHECKS = build/checks/v2
 SIGNOFF_RUN_part_v2 ?= build/signoff/baq_part_v2
@@ -174,8 +174,8 @@ flat-timing-v2:
 	@$(MAKE) --no-print-directory flat-timing CHECKS=$(V2_CHECKS) \
 	  SIGNOFF_RUN_baq_part=$(SIGNOFF_RUN_part_v2) SIGNOFF_RUN_baq_top=$(SIGNOFF_RUN_top_v2)
 
-probe-v2: $(ECO)/src/patched
-	@PROBE_OUT=$(V2_CHECKS)/probe PROBE_DESIGN=designs/baq_top_eco1.json bash tests/probe/run.sh
+probe-v2: $(V2)/src/patched
+	@PROBE_OUT=$(V2_CHECKS)/probe PROBE_DESIGN=designs/baq_top_v2.json bash tests/probe/run.sh
 
 check-floorplan-v2: $(call stamp,$(V2_SPARE_TOP)/11_fill.odb flow/check_floorplan.tcl flow/baq_top/check.tcl signoff/baq_top_v2.limits.toml $(v2_baq_top_SETTINGS))
 	@echo "baq_top: check_floorplan of the spared 2.0 top"
