@@ -811,9 +811,9 @@ The longest wire of the record path runs from the record pins of
 ``u_part0``, about 3,900 um above the south edge, to its transport
 registers at about 2,100 to 2,400 um. These 1.7 mm lie within the top's
 5.44 ns share of the boundary budget, of which flat timing (flat-1) finds at
-most 4.51 ns used at ``u_part0``. ``rec_grant`` leaves a register of its
-own for each partition, so the grant too reaches every instance through the
-same number of registers.
+most 4.51 ns used at ``u_part0``. ``rec_grant`` is decoded for all four
+partitions from one counter register, so the grant too reaches every
+instance through the same number of registers.
 
 The planned latency is 9 cycles against the limit of 10. The spare cycle may
 be used only by adding a register to the record path and the stream path of

@@ -174,13 +174,15 @@ Resets
      - held high
    * - ``hresetn``
      - low
-     - 160 ns (8 ``hclk`` cycles)
+     - 2.5 us (125 ``hclk`` cycles)
      - held high
 
 Both resets assert asynchronously and are released through synchronizers
 inside the block, so they may rise at any time and in any order. Both clocks
 must run while either reset is asserted. What each reset does alone is given
-in the specification (Resets). A main reset alone keeps the AHB registers
+in the specification (Resets). The minimum length of ``hresetn`` is set by
+the longest ``clk``-domain access that it can cut, a terminal access that
+waits through the terminal sweep, which ends within it. A main reset alone keeps the AHB registers
 but clears the waveform valid flags, so software must write word 0 of every
 waveform again after it.
 

@@ -148,8 +148,10 @@ are low while ``eP_valid`` is low.
      - the read data in the cycle that ends an OKAY read (``hreadyout``
        high); in the cycle that ends an OKAY write of ``WAVE``, ``TERM_LO``
        or ``TERM_HI``, the word of the latest AHB read of the same memory
-       since the main reset, or 0 if there was none; 0 in every other
-       cycle, wait states and ERROR responses included
+       since the last main reset before the write's address phase, or 0 if
+       there was none (a main reset that falls during the write does not
+       change the word); 0 in every other cycle, wait states and ERROR
+       responses included
 
 Partition ports
 ---------------
@@ -313,11 +315,14 @@ is in reset, as ``STATUS`` bit 0 shows it in their address phase
      - swept to 0
      - terminal ``t``, bits 47:32 in 15:0
 
-Writes to read-only registers and counters end with ERROR and have no effect.
+Bits that the table does not name read as 0, and writes to them are
+ignored. Writes to read-only registers and counters end with ERROR and have
+no effect.
 Counters are 32 bits, wrap, and are cleared by the main reset only. A slot
 with an invalid waveform counts in ``WAVE_ERRORS`` and not in ``MISSES``. A write
-of ``TERM_LO`` is held in one register, cleared by the main reset, and the next write of any ``TERM_HI`` writes that terminal's
-whole word with the held low half. A read of either half reads the SRAM.
+of ``TERM_LO`` is held in one register, cleared by the main reset only,
+and the next write of any ``TERM_HI`` writes that terminal's whole word with
+the held low half. A read of either half reads the SRAM.
 
 Shared resources
 ----------------

@@ -19,7 +19,8 @@ Signal model
 ------------
 
 Every carrier runs at up to 10 Msymbol/s with two samples a symbol, so a
-carrier delivers at most 20 Msample/s and a partition at most 80 Msample/s,
+carrier delivers at most 20 Msample/s (in any ``k`` cycles, at most
+``k / 5.75 + 2`` of its samples) and a partition at most 80 Msample/s,
 one sample in a cycle at most. A sample is 8-bit two's complement I and Q
 (I in bits 15:8, Q in bits 7:0). Symbol ``k`` of a burst that starts at
 sample ``n0`` is the sample ``n0 + 2k``. The sample between two symbols is
@@ -155,10 +156,11 @@ Cycle budget. The correlator takes the 64 hypotheses in
 ``ceil(64 / LANES)`` groups. A group takes 64 correlation cycles and a few
 cycles of window fill, and stretches by the cycles that ring writes take
 from it. The bin combiner gives its result a few tens of cycles after the
-last segment sum. At 8 lanes a job takes at most 600 cycles from the
-correlator's start to the decision, and at 4 lanes at most 1,150, against
-the 1,550 cycles that the shortest burst leaves. The seed read comes before
-the correlator's start and is not counted.
+last segment sum. The release has ``LANES`` = 4, so a job takes at most
+1,176 cycles from the correlator's start to the decision (16 groups of at
+most 72 cycles and 24 cycles of the combiner), against the 1,550 cycles
+that the shortest burst leaves. The seed read comes before the correlator's
+start and is not counted.
 
 Pilot extraction
 ----------------
@@ -169,7 +171,9 @@ where ``n0 = s0 + tau``, ``q`` is the pilot pattern and ``z`` is the sample
 derotated by the measured bin: ``z[n] = x[n] * exp(-j * 2 * pi * b * (n - n0)
 / 128)``, with the same table and rounding as in acquisition. The phase of
 ``P[j]`` is computed by a CORDIC in 12 iterations and given as a 12-bit
-unsigned fraction of a cycle (0 to 4095 for 0 to 4095/4096 cycle). Block
+unsigned fraction of a cycle (0 to 4095 for 0 to 4095/4096 cycle). Where
+``|P[j]|`` is at least 128, the phase is within 1.5/4096 cycle of the angle
+of ``P[j]``. Block
 ``j`` can be measured once its last sample is in the ring.
 
 The residual frequency after the bin is removed is at most half a bin,
@@ -231,6 +235,13 @@ whose waveform is invalid waits only for (b). Every slot's record also
 waits for the last record of the carrier's previous slot, so records leave
 in slot order. This keeps descriptors in slot order on each carrier and keeps a descriptor
 from appearing while the carrier's previous burst is still streaming.
+
+A slot's descriptor leaves at most 155 cycles after the last of the
+conditions that its record waits for and its decision, or at most 120
+cycles after the record of its previous pilot block, whichever is later.
+The pilot engine takes the blocks of the four carriers in turn and starts
+its CORDIC at most once in 28 cycles. A record that waits for the ring
+write to come round again (see Overruns) is not covered by this bound.
 
 Regression and descriptors
 --------------------------
@@ -391,7 +402,7 @@ miss count becomes 0 and the burst count grows by one. A word whose valid bit
 is clear takes ``m`` as its average, its valid bit is set, its miss count
 is 0 and its burst count 1. A missed burst increments the miss count, and
 when the count reaches or exceeds ``cfg_miss_limit`` the valid bit and the
-count are cleared and the averages are kept. A ``cfg_miss_limit`` of 0
+miss count are cleared, and the averages and the burst count are kept. A ``cfg_miss_limit`` of 0
 disables the clearing: a missed burst still increments the miss count, which
 saturates at 7, and the valid bit and the averages are kept, so the
 terminal's next seed still comes from its average and its next detected
@@ -417,8 +428,11 @@ Configuration and events
 The AHB register file in the ``hclk`` domain holds the configuration.
 A handshake loop copies all of it to the ``clk`` domain repeatedly. The copy
 is current once one transfer has completed after both domains have left
-reset. Until then, and while ``hresetn`` is asserted, ``cfg_enable`` to the
-partitions is low, and slot starts are discarded and counted as dropped.
+reset, at most 2 microseconds after both resets have risen. Until then, and
+while ``hresetn`` is asserted, ``cfg_enable`` to the partitions is low, and
+slot starts are discarded and counted as dropped. Slot starts are discarded
+from the fourth rising edge of ``clk`` after ``hresetn`` falls, or the fifth
+when it falls too close to an edge.
 Samples are still written to the rings. The west port is a continuous
 real-time stream: a carrier's last three samples wait in the ingress until
 its next samples complete the ring word, so a carrier whose samples stop
@@ -449,10 +463,15 @@ two-stage synchronizer.
        the ``clk`` copy of the configuration, and starts the terminal sweep.
        The AHB register file keeps its values and is copied again.
    * - ``hresetn``
-     - 8 ``hclk`` cycles (160 ns)
+     - 2.5 us (125 ``hclk`` cycles)
      - returns the AHB register file to its defaults and ends any AHB
        transfer. The ``clk`` domain keeps running, holds ``cfg_enable`` low
        and takes the defaults once the copy completes.
+
+The minimum length of ``hresetn`` is set by the longest ``clk``-domain
+access that it can cut. A terminal access can wait through the terminal
+sweep, about 2.2 us at 115 MHz, or up to 40 cycles behind the queue, and it
+ends within 2.5 us.
 
 While the ``clk`` domain is in reset, west samples and slot starts are
 discarded. A partition accepts samples from the fifth rising edge of
