@@ -1243,7 +1243,10 @@ has one within ``d`` less 15 um, as in 1.2.
 The counts of the cover check are those of the table, and its 95th
 percentile bars stand some 12 um above what the clusters give (273 and
 341 um at the worst type). The longer reach halves the clusters of 1.2 (23
-and 34). A fix on a path with less slack than the level's worst needs a
+and 34). The top of release 2.1 keeps the plan with candidate tiles of
+250 um instead of 150 um, about the width of its logic column. With the
+narrower tiles its clusters paired up across the column and gave 360 um at
+the 95th percentile, and with the wider ones they give 341 um. A fix on a path with less slack than the level's worst needs a
 nearer spare or the cluster's buffer to drive the long leg.
 
 Scan chains
