@@ -734,7 +734,11 @@ handoff_3.0 = $(V3_SPARE_TOP) $(SIGNOFF_RUN_top_v3) baq_part $(V3_SPARE_PART) $(
 handoff_2.1 = $(V2_SPARE_TOP) $(SIGNOFF_RUN_top_v2) baq_part $(V2_SPARE_PART) $(SIGNOFF_RUN_part_v2)
 handoff_1.2 = $(SPARE_TOP) $(SIGNOFF_RUN_top_spares) baq_part $(SPARE_PART) $(SIGNOFF_RUN_part_spares)
 
-handoff: layouts eco1 spares v2 v3
-	@python3 scripts/handoff.py $(HANDOFF_DIR) $(HANDOFF_RELEASE) baq_top $(handoff_$(HANDOFF_RELEASE)) "$(baq_part_MACROS)"
+handoff: layouts eco1 spares v2 v3 sdc-$(HANDOFF_RELEASE)
+	@python3 scripts/handoff.py $(HANDOFF_DIR) $(HANDOFF_RELEASE) baq_top $(handoff_$(HANDOFF_RELEASE)) "$(baq_part_MACROS)" \
+	  --sdc $(SDC_VIEWS)/$(HANDOFF_RELEASE) --flat $(handoff_flat_$(HANDOFF_RELEASE)) --flat-run "$(call context_run,$(HANDOFF_RELEASE))"
 
 .PHONY: layouts signoff handoff clock-report
+
+include flow/handoff.mk
+include tests/sdc_views.mk

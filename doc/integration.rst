@@ -387,9 +387,10 @@ starts or ends at one of its pins.
 .. in-context slack, generated
 
 The table below is written by ``scripts/context_slack.py`` from the flat
-timing of signoff-4. Slack is in ns. Inside and outside are the partition's
-and the top's shares of the worst boundary path at the slow corner, against
-3.00 ns and 5.44 ns (36.40 ns outside in ``shift``).
+timing of release 2.1 (sign-off runs baq_part_v2 and baq_top_v2). Slack is in
+ns. Inside and outside are the partition's and the top's shares of the worst
+boundary path at the slow corner, against 3.00 ns and 5.44 ns (36.74 ns
+outside in ``shift``).
 
 .. list-table:: In-context slack of each instance
    :header-rows: 1
@@ -404,68 +405,68 @@ and the top's shares of the worst boundary path at the slow corner, against
      - outside, slow
    * - ``u_part0``
      - ``func``
-     - 2.621
-     - 0.307
-     - 3.682
-     - 0.152
-     - 1.964
-     - 4.680
+     - 3.017
+     - 0.263
+     - 3.814
+     - 0.075
+     - 1.907
+     - 4.453
    * - ``u_part0``
      - ``shift``
-     - 25.613
-     - 0.307
-     - 28.421
-     - 0.152
-     - 1.964
-     - 12.521
+     - 29.664
+     - 0.263
+     - 30.341
+     - 0.075
+     - 1.907
+     - 9.306
    * - ``u_part1``
      - ``func``
-     - 2.639
-     - 0.301
-     - 3.688
-     - 0.142
-     - 1.950
-     - 4.654
+     - 3.048
+     - 0.230
+     - 3.823
+     - 0.064
+     - 1.899
+     - 4.234
    * - ``u_part1``
      - ``shift``
-     - 25.099
-     - 0.301
-     - 28.232
-     - 0.142
-     - 1.950
-     - 13.081
+     - 29.237
+     - 0.230
+     - 30.229
+     - 0.064
+     - 1.899
+     - 9.713
    * - ``u_part2``
      - ``func``
-     - 2.630
-     - 0.341
-     - 3.669
-     - 0.128
-     - 1.910
-     - 4.637
+     - 2.986
+     - 0.298
+     - 3.795
+     - 0.096
+     - 1.880
+     - 4.304
    * - ``u_part2``
      - ``shift``
-     - 24.962
-     - 0.341
-     - 28.152
-     - 0.128
-     - 1.910
-     - 13.235
+     - 29.149
+     - 0.298
+     - 30.162
+     - 0.096
+     - 1.880
+     - 9.772
    * - ``u_part3``
      - ``func``
-     - 2.496
-     - 0.229
-     - 3.670
-     - 0.091
-     - 1.956
-     - 4.785
+     - 2.990
+     - 0.294
+     - 3.798
+     - 0.092
+     - 1.865
+     - 4.464
    * - ``u_part3``
      - ``shift``
-     - 24.983
-     - 0.229
-     - 28.142
-     - 0.091
-     - 1.956
-     - 13.210
+     - 28.675
+     - 0.294
+     - 30.004
+     - 0.092
+     - 1.865
+     - 10.253
 
 .. end of in-context slack
 
@@ -551,7 +552,11 @@ off, and the manifest gives each SPEF's sign-off verdict.
    * - SPEF
      - each level at each of the three corners
    * - SDC
-     - each level in ``func`` and in ``shift``
+     - each level in ``func`` and in ``shift`` at each of the three corners,
+       with the port delays resolved (below)
+   * - in-context slack
+     - ``in_context_slack.rst``, the table of each instance's in-context
+       slack (Partition budget set) from the release's flat timing
    * - manifest
      - ``manifest.csv``, one row for every file of the set
 
@@ -574,6 +579,99 @@ The top's own flow reads a budget view of the partition at the slow corner
 (Elmira-BAQ implementation, Timing budgets). It is not part of the set, and
 sign-off and flat timing read the real views.
 
+Each SDC view holds the constraints of one level in one mode at one corner
+(``baq_part_func_slow.sdc`` to ``baq_top_shift_fast.sdc``), as sign-off
+resolves them on the routed layout. It contains the clocks, propagated,
+with their uncertainties, the case analysis, the derates, the driving cell
+and load of every port, and every port delay as a number. The port delays
+of both levels count from the mean clock arrival at the registers, so each
+names the register nearest that mean as its reference pin
+(``-reference_pin``). Every exception and case analysis is preceded by the
+comment that stands above it in ``constraints/LEVEL.sdc`` and gives its
+reason. Where the timer has joined exceptions that differ only in their
+objects, as the hold false paths from ``rst_n`` and ``hresetn``, the joined
+line carries the comment of every line it came from. A view reads on its
+own, with no ``source`` line, variable or procedure, and needs only the
+netlist, Liberty and parasitics of its level. Times are in ns, capacitances
+in pF and resistances in kohm, as its ``set_units`` line states.
+
+Sign-off times each mode and corner in a session of its own and finds the
+register nearest the mean anew in each, and that register differs between
+corners. At the fast corner the slow corner's register is clocked 12.7 ps
+before the mean in the partition and 11.1 ps after it on the top's
+``hclk``, so one view for all corners would miss sign-off's timing by that
+much. Each view must therefore be read with the Liberty and SPEF of its own
+corner.
+
+``make sdc-2.1`` writes the views of release 2.1 to ``build/sdc/2.1`` from
+the sign-off runs of its set (``make sdc-RELEASE`` for another release),
+and ``make handoff`` writes them before it collects the set. For each view
+OpenROAD reads the netlist and parasitics of the level's sign-off run with
+the Liberty of the corner, then the constraints with ``SIGNOFF_MODE`` set,
+as sign-off reads them after the clock tree, and writes what it holds with
+``write_sdc`` (``flow/sdc_view.tcl``). A view is written again whenever the
+content of that script, the constraints, sign-off's constraint helper, the
+netlist, the parasitics or the libraries changes, and ``VIEW.inputs``
+beside it lists these files with their checksums. The views of release 2.1
+agreed line by line with the constraints that sign-off's own sessions of
+``baq_part_v2`` and ``baq_top_v2`` wrote out, apart from the unit of the
+loads and the comments.
+
+``make sdc-views`` times every view of the release handed off against the
+constraints it came from (Project checks, SDC views). For release 2.1 every
+view gave the same slacks and unconstrained endpoints (none) as the
+constraints, and the worst slacks below, which are those of sign-off.
+
+.. list-table:: Worst slack with the SDC views of release 2.1, in ns
+   :header-rows: 1
+
+   * - level and mode
+     - setup, slow
+     - hold, slow
+     - setup, typical
+     - hold, typical
+     - setup, fast
+     - hold, fast
+   * - ``baq_part``, ``func``
+     - 0.913
+     - 0.214
+     - 1.651
+     - 0.127
+     - 2.071
+     - 0.053
+   * - ``baq_part``, ``shift``
+     - 32.213
+     - 0.214
+     - 32.951
+     - 0.127
+     - 33.371
+     - 0.053
+   * - ``baq_top``, ``func``
+     - 1.135
+     - 0.309
+     - 3.434
+     - 0.174
+     - 3.759
+     - 0.083
+   * - ``baq_top``, ``shift``
+     - 27.324
+     - 0.309
+     - 28.503
+     - 0.174
+     - 29.181
+     - 0.083
+
+Timers can differ in how they time an output delay against a reference
+pin. OpenROAD takes the reference register's late clock arrival for setup
+and its early arrival for hold. The layout tool's timer takes them the
+other way round, as for a capturing register, so its slack at the
+partition's outputs is about 0.094 ns lower in both checks (0.058 to
+0.167 ns at the top's), and it gives the partition's worst setup slack in
+``func`` at the slow corner (at ``e_iq[1]``) as 0.819 ns against 0.913 ns.
+At the partition's inputs the two agree within 1 ps. The views are therefore
+written and checked with OpenROAD, and a chip's own timer should be held to
+the table above before its output slacks are trusted.
+
 .. list-table:: Columns of the manifest
    :header-rows: 1
 
@@ -584,10 +682,11 @@ sign-off and flat timing read the real views.
    * - ``release``
      - the release that the set belongs to
    * - ``view``
-     - GDS, netlist, LEF, Liberty, SPEF or SDC
+     - GDS, netlist, LEF, Liberty, SPEF, SDC or in-context slack
    * - ``made by``
-     - the flow stage that wrote the file, or for SPEF the sign-off run with
-       its verdict and corner
+     - the flow stage that wrote the file, for SPEF the sign-off run with
+       its verdict and corner, and for SDC the sign-off run in whose timing
+       it was resolved
    * - ``source``
      - the path the file was copied from
    * - ``commit``
@@ -607,6 +706,11 @@ sign-off and flat timing read the real views.
   checksum
 * the partition's sign-off run did not read the partition's DEF, or read it
   with another checksum
+* an SDC view is missing, was not resolved from the constraints and the
+  netlist and parasitics of the sign-off run handed off, or is older than
+  the content of one of its inputs
+* a result of the release's flat timing is missing, cannot be read, or is
+  older than the parasitics of either sign-off run
 
 A layout or view rebuilt after its sign-off run therefore needs ``make
 signoff`` again before the hand-off.

@@ -95,6 +95,8 @@ signoff_lane() {
   step flat-timing-spares make --no-print-directory flat-timing-spares
   step flat-timing-v2 make --no-print-directory flat-timing-v2
   step flat-timing-v3 make --no-print-directory flat-timing-v3
+  step sdc-views make --no-print-directory sdc-2.1 sdc-views
+  step sdc-views-damaged make --no-print-directory sdc-views-damaged
 }
 
 antenna_lane &
@@ -105,6 +107,7 @@ wait
 steps="baq_part baq_part_spares baq_part_v2 baq_part_v3 baq_top baq_top_eco1 baq_top_spares baq_top_v2 baq_top_v3
   scan-shift-baq_part scan-shift-baq_top scan-shift-eco1 scan-shift-spares scan-shift-v2 scan-shift-v3
   xprop xprop-eco1 xprop-spares xprop-v2 xprop-v3 flat-timing flat-timing-eco1 flat-timing-spares flat-timing-v2 flat-timing-v3
+  sdc-views sdc-views-damaged
   check-floorplan-baq_part check-floorplan-baq_top check-floorplan-eco1 check-floorplan-spares check-floorplan-v2 check-floorplan-v3
   spare-cover-baq_part spare-cover-baq_top spare-cover-v2-baq_part spare-cover-v2-baq_top spare-cover-v3-baq_part spare-cover-v3-baq_top
   equivalence-v3 mutant-proofs-v3 sram-edges sram-edges-unmended probe probe-eco1 probe-spares probe-v2 probe-v3
