@@ -9,35 +9,42 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is signed off as release 2.0, the latest release with SIGNOFF
-PASS at both levels and a passed release run, and ``make handoff`` writes
-its set. Releases 3.0 to 3.5 are not signed off: their mutants stay below
-the bar (Elmira-BAQ releases, Releases 3.4 and 3.5), and their sets are written only
-when they are named. Release 1.1 is the partition and top of
-release 1.0, with the top changed by an ECO on its routed database (the
-miss limit of 0, in the specification under Terminal state). Release 1.2 is
-1.1 with clusters of spare cells added in free sites of both levels, so
-that a later fix can be made in metal alone (Spare cells, below). Release
-2.0 has the function of 1.2 and the same outline, pins, straps and
-partition pins, and new base layers at both levels: a shallower clock tree
-at each level, the top's scan flip-flops spread over all nine ``clk``
-chains, and its own spare clusters. Release 3.0 has the function of 2.0 and
-the same outline, pins and top layout, with a partition whose registers
-are gated by 128 clock gates instead of 58, laid out anew, and new spare
-clusters at both levels. It draws 18 mW a partition instead of 24 in the
-sustained workload. Release 3.1 is 3.0's layout, GDS and views, signed off
-with a bench that adds checks to the released one, and release 3.2 is the
-same layout with the specification's statements on ``STATUS`` bit 0 around
-the resets corrected to what every release does (specification, Resets),
-and a bench that checks them. Release 3.3 is 3.2 with more time for
-sign-off's mutant proofs and the project's own proofs of the mutants that
-they leave undecided, release 3.4 is 3.3 with the patience of 1.0 and
-every survivor settled as a plain miss, and release 3.5 is 3.4 with the
-top's row put down to a fault of sign-off's mutants check; their layout,
-GDS, views and function are 3.2's.
+The block is signed off as release 2.1, with SIGNOFF PASS at both levels,
+and ``make handoff`` writes its set. Release 2.1 is 2.0 with the waveform
+table's memory inputs changing only at clock edges, so that a main reset
+during a table write leaves the word whole at its own address or
+unwritten (Elmira-BAQ implementation, Resets). Its partition is 2.0's, and
+its top was laid out anew with 2.0's settings, outline, pins and straps.
+Releases 3.0 to 3.5 are not signed off: their mutants stay below the bar
+(Elmira-BAQ releases, Releases 3.4 and 3.5), and their sets are written
+only when they are named. Neither they nor 1.0 to 2.0 have the waveform
+table's mend. Release 1.1 is the partition and top of release 1.0, with
+the top changed by an ECO on its routed database (the miss limit of 0, in
+the specification under Terminal state). Release 1.2 is 1.1 with clusters
+of spare cells added in free sites of both levels, so that a later fix can
+be made in metal alone (Spare cells, below). Release 2.0 has the function
+of 1.2 and the same outline, pins, straps and partition pins, and new base
+layers at both levels: a shallower clock tree at each level, the top's scan
+flip-flops spread over all nine ``clk`` chains, and its own spare clusters.
+Release 3.0 has the function of 2.0 and the same outline, pins and top
+layout, with a partition whose registers are gated by 128 clock gates
+instead of 58, laid out anew, and new spare clusters at both levels. It
+draws 18 mW a partition instead of 24 in the sustained workload. Release
+3.1 is 3.0's layout, GDS and views, signed off with a bench that adds
+checks to the released one, and release 3.2 is the same layout with the
+specification's statements on ``STATUS`` bit 0 around the resets corrected
+to what every release does (specification, Resets), and a bench that
+checks them. Release 3.3 is 3.2 with more time for sign-off's mutant
+proofs and the project's own proofs of the mutants that they leave
+undecided, release 3.4 is 3.3 with the patience of 1.0 and every survivor
+settled as a plain miss, and release 3.5 is 3.4 with the top's row put
+down to a fault of sign-off's mutants check; their layout, GDS, views and
+function are 3.2's.
 Pins and straps below
 hold for every release. Clocks and scan chains are given for 3.0, with
-2.0's figures beside them where they differ. The figures come from
+2.0's figures beside them where they differ. The top of 2.1 has 2.0's
+settings, and its own figures are given in Elmira-BAQ releases (Release
+2.1). The figures come from
 signoff-8, which rebuilt and signed off all five releases, except where a
 figure names another run.
 
@@ -387,10 +394,9 @@ starts or ends at one of its pins.
 .. in-context slack, generated
 
 The table below is written by ``scripts/context_slack.py`` from the flat
-timing of release 2.1 (sign-off runs baq_part_v2 and baq_top_v2). Slack is in
-ns. Inside and outside are the partition's and the top's shares of the worst
-boundary path at the slow corner, against 3.00 ns and 5.44 ns (36.74 ns
-outside in ``shift``).
+timing of flat-21. Slack is in ns. Inside and outside are the partition's and
+the top's shares of the worst boundary path at the slow corner, against 3.00
+ns and 5.44 ns (36.74 ns outside in ``shift``).
 
 .. list-table:: In-context slack of each instance
    :header-rows: 1
@@ -410,7 +416,7 @@ outside in ``shift``).
      - 3.814
      - 0.075
      - 1.907
-     - 4.453
+     - 4.454
    * - ``u_part0``
      - ``shift``
      - 29.664
@@ -447,7 +453,7 @@ outside in ``shift``).
      - ``shift``
      - 29.149
      - 0.298
-     - 30.162
+     - 30.161
      - 0.096
      - 1.880
      - 9.772
@@ -525,12 +531,12 @@ spared 3.0 partition (``build/v3/spares/baq_part``) and the spared 3.0 top
 ``baq_part_v3`` and ``baq_top_v3``, and releases 3.1 to 3.5 hold the same
 files. None of these is signed off.
 ``make layouts``, ``make eco1``, ``make spares`` and ``make v2`` still
-rebuild 1.0 to 2.0. ``make handoff`` writes the set of release 2.0, the
-spared 2.0 partition and top with the SPEF of the sign-off runs of
-``baq_part_v2`` and ``baq_top_v2``, which are signed off. ``make handoff
-HANDOFF_RELEASE=3.5`` (or ``3.4``, ``3.3``, ``3.2``, ``3.1``, ``3.0``,
-``1.2``)
-writes that release's set, and ``HANDOFF_DIR`` another folder than
+rebuild 1.0 to 1.2, 2.0's routed top and 2.1. ``make handoff`` writes the
+set of release 2.1, the spared 2.0 partition and the spared 2.1 top with
+the SPEF of the sign-off runs of ``baq_part_v2`` and ``baq_top_v2``, which
+are signed off. ``make handoff HANDOFF_RELEASE=3.5`` (or ``3.4``, ``3.3``,
+``3.2``, ``3.1``, ``3.0``, ``1.2``) writes that release's set, which lacks
+the waveform table's mend, and ``HANDOFF_DIR`` another folder than
 ``build/handoff``. For a set whose sign-off runs did not end in SIGNOFF
 PASS, ``make handoff`` ends with a line that says the release is not signed
 off, and the manifest gives each SPEF's sign-off verdict.
@@ -614,13 +620,14 @@ content of that script, the constraints, sign-off's constraint helper, the
 netlist, the parasitics or the libraries changes, and ``VIEW.inputs``
 beside it lists these files with their checksums. The views of release 2.1
 agreed line by line with the constraints that sign-off's own sessions of
-``baq_part_v2`` and ``baq_top_v2`` wrote out, apart from the unit of the
-loads and the comments.
+``baq_part_v2`` and ``baq_top_v2`` wrote out in signoff-13 and top-21,
+apart from the unit of the loads and the comments.
 
 ``make sdc-views`` times every view of the release handed off against the
-constraints it came from (Project checks, SDC views). For release 2.1 every
-view gave the same slacks and unconstrained endpoints (none) as the
-constraints, and the worst slacks below, which are those of sign-off.
+constraints it came from (Project checks, SDC views). For release 2.1
+(sdc-21) every view gave the same slacks and unconstrained endpoints (none)
+as the constraints, and the worst slacks below, which are those of
+sign-off.
 
 .. list-table:: Worst slack with the SDC views of release 2.1, in ns
    :header-rows: 1

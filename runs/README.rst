@@ -774,3 +774,132 @@ and release runs, results and checks.
      - -
      - -
      - releases.rst
+   * - top-trial-42
+     - 9e4a19e
+     - baq_top_v2
+     - first 2.1 top, ``signoff run`` in full: SIGNOFF FAIL on ``faults``
+       alone, since the spare cover of the clean layout failed at the 95th
+       percentile (360.4 um against 355 um)
+     - +1.135
+     - 0
+     - +0.083
+     - -
+     - 0 (decks clean)
+     - 441,215
+     - releases.rst
+   * - spares-grid-42
+     - 9e4a19e
+     - baq_top_v2
+     - spare stage with tiles of 150, 300 and 250 um, 17 clusters each:
+       3, 8 and 0 types over the 95th percentile bar
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - signoff-13
+     - d0d4199
+     - all nine configurations
+     - clean checkout, ``make signoff SIGNOFF_FLAGS=--record``: every
+       release rebuilt; SIGNOFF PASS at ``baq_part``, ``baq_part_spares``,
+       ``baq_part_v2``, ``baq_top``, ``baq_top_eco1`` and ``baq_top_spares``,
+       ``baq_part_v3`` OPEN on mutants, all 32 check-lane steps passed; the
+       2.x and 3.x tops, flat timing and the last antenna decks had not ended
+       within the session
+     - 2.1: +0.913
+     - 0
+     - 2.1: +0.053
+     - -
+     - 0 (decks clean)
+     - 2.1: 556,580
+     - releases.rst
+   * - top-21
+     - fe90ee4
+     - baq_top_v2
+     - ``signoff run`` on a layout equal byte for byte to signoff-13's:
+       SIGNOFF PASS, 33 passed, mutants 27 of 30
+     - +1.135
+     - 0
+     - +0.083
+     - -
+     - 0 (decks clean)
+     - 441,215
+     - releases.rst
+   * - flat-21
+     - fe90ee4
+     - baq_top_v2
+     - ``make flat-timing-v2`` on the partition's run and top-21: FLAT
+       TIMING PASS in both modes
+     - +1.005
+     - 0
+     - +0.064
+     - -
+     - -
+     - -
+     - releases.rst
+   * - release-12
+     - d0d4199
+     - baq_part_v2, baq_top_v2
+     - ``signoff run --release`` on signoff-13's layouts: ``baq_part_v2``
+       SIGNOFF PASS, 32 passed; ``baq_top_v2`` had not ended
+       within the session
+     - +0.913
+     - 0
+     - +0.053
+     - -
+     - 0 (decks clean)
+     - -
+     - releases.rst
+   * - sdc-21
+     - fe90ee4
+     - baq_part_v2, baq_top_v2
+     - ``make sdc-2.1 sdc-views sdc-views-damaged``: twelve views, SDC VIEWS PASS with
+       every port slack equal, and the check seen to fail on the two-line
+       view and on a view without two output delays
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - edges-42
+     - d0d4199
+     - baq_top_v2
+     - ``make sram-edges sram-edges-unmended`` (in signoff-13 and CI):
+       EDGES PASS on 2.1, EDGES FAIL on 2.0's RTL with 141 memory and 80
+       wrapper input changes between edges
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - ci-42
+     - fe90ee4
+     - all nine configurations
+     - ``bash .ci/run`` in a clean checkout with an empty HOME: 22 of 22
+       steps passed in 1,488 s beside signoff-13
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
+   * - handoff-21
+     - fe90ee4
+     - baq_part_v2, baq_top_v2
+     - ``make handoff`` on the partition's run and top-21, with the records
+       uncommitted: 26 files, the twelve SDC views and
+       ``in_context_slack.rst``, release 2.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
