@@ -754,10 +754,11 @@ and may be a link to a cache folder.
        partition and on 1.1's routed top, the spared partition's views, GDS
        and pictures
    * - ``make v2``
-     - release 2.0: the partition's clock tree and all after it on 1.0's
-       placement, the top laid out anew from the patched RTL's synthesized
-       netlist with balanced chains, the spare stage on both, views, GDS and
-       pictures, in ``build/v2``
+     - release 2.1: the partition's clock tree and all after it on 1.0's
+       placement, the top synthesized from 2.0's RTL with the waveform
+       table's patch and laid out anew with balanced chains, the spare stage
+       on both, views, GDS and pictures, in ``build/v2``, and 2.0's routed
+       top in ``build/v2/baq_top_20``
    * - ``make v3``
      - release 3.0: the power patch and the benches of 3.1 and 3.2 applied to a copy
        of the sources in ``build/v3/src``, the partition synthesized and laid out anew inside
@@ -787,13 +788,25 @@ and may be a link to a cache folder.
        the partitions and then the tops side by side, which extracts the
        SPEF of every corner, and the project's own checks on the five tops,
        the spare cover of the six spared levels, the equivalence of 3.0
-       with 2.0 and the mutant proofs of 3.x
+       with 2.0, the mutant proofs of 3.x, the memory inputs at a main
+       reset on 2.1 and 2.0, and the SDC views of 2.1
    * - ``make handoff``
-     - after ``make signoff``: the set of release 2.0, which is signed off
+     - after ``make signoff``: the set of release 2.1, which is signed off
        (``HANDOFF_RELEASE=3.5``, ``3.4``, ``3.3``, ``3.2``, ``3.1``,
-       ``3.0`` or ``1.2`` for theirs, which except 1.2 are not), the assembled GDS of the spared top, netlists, LEF,
-       Liberty by corner, SPEF of each level and corner, SDC of each mode
-       and a manifest in ``build/handoff``
+       ``3.0`` or ``1.2`` for theirs, which except 1.2 are not, and which
+       lack the waveform table's mend), the assembled GDS of the spared top,
+       netlists, LEF, Liberty by corner, SPEF of each level and corner, the
+       SDC views of each level, mode and corner, the in-context slack and a
+       manifest in ``build/handoff``
+   * - ``make sram-edges``, ``make sram-edges-unmended``
+     - the memory inputs at a main reset on 2.1's RTL, and on 2.0's, where
+       the check must fail (Project checks, Memory inputs at clock edges)
+   * - ``make sdc-2.1``, ``make sdc-views``, ``make sdc-views-damaged``
+     - after ``make signoff``: the SDC views of 2.1, and their check
+       against the constraints, with the check seen to fail
+   * - ``make context-slack``
+     - after flat timing: the table of in-context slack above, from the
+       flat timing of the release handed off
    * - ``make clock-report CLOCK_RUN=build/signoff/NAME``
      - clock arrival at every sink, the trees' cells, depth, skew and power
        at each corner, from a sign-off run of either level
