@@ -891,11 +891,11 @@ and release runs, results and checks.
      - -
      - releases.rst
    * - handoff-21
-     - fe90ee4
+     - 4eae892
      - baq_part_v2, baq_top_v2
-     - ``make handoff`` on the partition's run and top-21, with the records
-       uncommitted: 26 files, the twelve SDC views and
-       ``in_context_slack.rst``, release 2.1
+     - ``make handoff`` on the partition's run and top-21: 26 files, the
+       twelve SDC views and ``in_context_slack.rst``, release 2.1, the
+       manifest at 4eae892
      - -
      - -
      - -
