@@ -806,8 +806,8 @@ and release runs, results and checks.
        release rebuilt; SIGNOFF PASS at ``baq_part``, ``baq_part_spares``,
        ``baq_part_v2``, ``baq_top``, ``baq_top_eco1`` and ``baq_top_spares``,
        ``baq_part_v3`` OPEN on mutants, all 32 check-lane steps passed; the
-       2.x and 3.x tops, flat timing and the last antenna decks had not ended
-       within the session
+       2.x and 3.x tops, flat timing and the last antenna decks stopped
+       unfinished after 3 hours
      - 2.1: +0.913
      - 0
      - 2.1: +0.053
@@ -843,11 +843,11 @@ and release runs, results and checks.
      - d0d4199
      - baq_part_v2, baq_top_v2
      - ``signoff run --release`` on signoff-13's layouts: ``baq_part_v2``
-       SIGNOFF PASS, 32 passed; ``baq_top_v2`` had not ended
-       within the session
-     - +0.913
+       SIGNOFF PASS, 32 passed; ``baq_top_v2`` SIGNOFF PASS, 33
+       passed, its record check against 2.0's rows
+     - +0.913 / +1.135
      - 0
-     - +0.053
+     - +0.053 / +0.083
      - -
      - 0 (decks clean)
      - -
