@@ -616,7 +616,7 @@ OpenROAD reads the netlist and parasitics of the level's sign-off run with
 the Liberty of the corner, then the constraints with ``SIGNOFF_MODE`` set,
 as sign-off reads them after the clock tree, and writes what it holds with
 ``write_sdc`` (``flow/sdc_view.tcl``). A view is written again whenever the
-content of that script, the constraints, sign-off's constraint helper, the
+content of that script, the constraints, sign-off's constraint script, the
 netlist, the parasitics or the libraries changes, and ``VIEW.inputs``
 beside it lists these files with their checksums. The views of release 2.1
 agreed line by line with the constraints that sign-off's own sessions of
