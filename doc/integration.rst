@@ -9,8 +9,9 @@ burst descriptors to the demodulators on its east edge, and is configured
 over AHB-Lite on its north edge. The ports and their functions are listed in
 the interface (Top ports) and the registers in the interface (Register map).
 
-The block is signed off as release 2.1, with SIGNOFF PASS at both levels,
-and ``make handoff`` writes its set. Release 2.1 is 2.0 with the waveform
+The block is signed off as release 2.1, with SIGNOFF PASS at both levels
+in signoff-14, a ``make signoff`` from a clean checkout of 60134c7, and
+``make handoff`` writes its set. Release 2.1 is 2.0 with the waveform
 table's memory inputs changing only at clock edges, so that a main reset
 during a table write leaves the word whole at its own address or
 unwritten (Elmira-BAQ implementation, Resets). Its partition is 2.0's, and
@@ -394,9 +395,9 @@ starts or ends at one of its pins.
 .. in-context slack, generated
 
 The table below is written by ``scripts/context_slack.py`` from the flat
-timing of flat-21. Slack is in ns. Inside and outside are the partition's and
-the top's shares of the worst boundary path at the slow corner, against 3.00
-ns and 5.44 ns (36.74 ns outside in ``shift``).
+timing of signoff-14. Slack is in ns. Inside and outside are the partition's
+and the top's shares of the worst boundary path at the slow corner, against
+3.00 ns and 5.44 ns (36.74 ns outside in ``shift``).
 
 .. list-table:: In-context slack of each instance
    :header-rows: 1
@@ -620,12 +621,12 @@ content of that script, the constraints, sign-off's constraint script, the
 netlist, the parasitics or the libraries changes, and ``VIEW.inputs``
 beside it lists these files with their checksums. The views of release 2.1
 agreed line by line with the constraints that sign-off's own sessions of
-``baq_part_v2`` and ``baq_top_v2`` wrote out in signoff-13 and top-21,
-apart from the unit of the loads and the comments.
+``baq_part_v2`` and ``baq_top_v2`` wrote out in signoff-14, apart from
+the unit of the loads and the comments.
 
 ``make sdc-views`` times every view of the release handed off against the
 constraints it came from (Project checks, SDC views). For release 2.1
-(sdc-21) every view gave the same slacks and unconstrained endpoints (none)
+(signoff-14) every view gave the same slacks and unconstrained endpoints (none)
 as the constraints, and the worst slacks below, which are those of
 sign-off.
 

@@ -903,3 +903,31 @@ and release runs, results and checks.
      - -
      - -
      - releases.rst
+   * - signoff-14
+     - 60134c7
+     - all nine configurations
+     - clean checkout, ``make signoff SIGNOFF_FLAGS=--record`` with an
+       empty build folder, run to its end in 12,160 s: every release
+       rebuilt; SIGNOFF PASS at seven, 2.1's two levels among them, the 3.x
+       pair SIGNOFF OPEN on mutants (24 and 25 of 30); 51 of 53 steps
+       passed, every project check among them; 2.1's top rows recorded
+     - 2.1: +0.913 / +1.135
+     - 0
+     - 2.1: +0.053 / +0.083
+     - -
+     - 0 (decks clean)
+     - 2.1: 556,580 / 441,215
+     - releases.rst
+   * - release-13
+     - 60134c7
+     - baq_part_v2, baq_top_v2
+     - ``signoff run --release`` in signoff-14's checkout on its layouts,
+       judged against the rows it recorded: SIGNOFF PASS, 32 and 33 passed,
+       each record check 19 of 19
+     - +0.913 / +1.135
+     - 0
+     - +0.053 / +0.083
+     - -
+     - 0 (decks clean)
+     - -
+     - releases.rst

@@ -122,19 +122,19 @@ baq_top_v2,bench_ahb_max_wait,13
 baq_top_v2,bench_cycles,43826
 baq_top_v2,bench_lost_samples,0
 baq_top_v2,bench_missed_bursts,0
-baq_top_v2,cell_area_um2,439792
+baq_top_v2,cell_area_um2,441215
 baq_top_v2,core_area_um2,8.24832e+06
 baq_top_v2,die_area_um2,8.27531e+06
 baq_top_v2,excepted_endpoints,280
 baq_top_v2,exceptions,16
-baq_top_v2,hold_slack_ns,0.088354
+baq_top_v2,hold_slack_ns,0.08299
 baq_top_v2,max_delays_ns,28.7
 baq_top_v2,period_ns,8.7
-baq_top_v2,power_mw,105.974
-baq_top_v2,setup_slack_ns,1.21346
-baq_top_v2,synth_cells,13336
-baq_top_v2,timed_endpoints,23374
-baq_top_v2,wire_length_um,1.88987e+06
+baq_top_v2,power_mw,106.194
+baq_top_v2,setup_slack_ns,1.13467
+baq_top_v2,synth_cells,13330
+baq_top_v2,timed_endpoints,23248
+baq_top_v2,wire_length_um,1.90948e+06
 baq_top_v3,bench_ahb_max_wait,13
 baq_top_v3,bench_cycles,43826
 baq_top_v3,bench_lost_samples,0
