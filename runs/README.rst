@@ -931,3 +931,16 @@ and release runs, results and checks.
      - 0 (decks clean)
      - -
      - releases.rst
+   * - handoff-22
+     - 3c295f1
+     - baq_part_v2, baq_top_v2
+     - ``make handoff`` in signoff-14's build folder, its checkout moved to
+       3c295f1 (records only since 60134c7): 26 files, release 2.1, every
+       SPEF from a SIGNOFF PASS run, the manifest at 3c295f1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
