@@ -944,3 +944,15 @@ and release runs, results and checks.
      - -
      - -
      - releases.rst
+   * - ci-46
+     - 191bd04
+     - all nine configurations
+     - ``bash .ci/run`` in a clean checkout with an empty HOME: 22 of 22
+       steps passed in 1,149 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - releases.rst
